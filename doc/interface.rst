@@ -1,0 +1,193 @@
+Interface
+=========
+
+Celle-ALF has four ports besides its clocks and resets: two sample inputs on the west side, two result outputs on the east side, the dependency gate on the north side and the register port next to it. Slot 0 takes ``in0_`` and drives ``out0_``, slot 1 takes ``in1_`` and drives ``out1_``. Every port is registered next to its pin.
+
+Pins
+----
+
+Clocks and resets
+~~~~~~~~~~~~~~~~~
+
+========== === ===== =====================================================
+Pin        Dir Width Description
+========== === ===== =====================================================
+clk        in  1     core clock, 889 ps
+rst_n      in  1     core reset, active low, asserted asynchronously
+pclk       in  1     register port clock, 4 ns, asynchronous to ``clk``
+prst_n     in  1     register port reset, active low, asserted asynchronously
+========== === ===== =====================================================
+
+Both resets are released through a two-stage reset synchronizer in their own domain.
+
+Sample inputs (west, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Shown for slot 0. Slot 1 has the same pins with the prefix ``in1_``.
+
+================= === ===== ==========================================================
+Pin               Dir Width Description
+================= === ===== ==========================================================
+in0_valid         in  1     transfer offered
+in0_ready         out 1     transfer taken at a rising edge where both are high
+in0_data          in  20    two samples of one row of a column pair, left column in bits 9:0
+in0_sao_mode      in  3     SAO class of the CTU: 0 off, 1 band, 2 edge 0 deg, 3 edge 90 deg, 4 edge 135 deg, 5 edge 45 deg; 6 and 7 act as off
+in0_sao_band      in  5     first of the four offset bands
+in0_sao_offset    in  24    four signed 6-bit offsets, offset k in bits 6k+5:6k
+in0_alf_on        in  1     ALF applied to this CTU and component
+in0_first         in  1     first transfer of a picture
+================= === ===== ==========================================================
+
+The CTU parameters (``sao_mode``, ``sao_band``, ``sao_offset``, ``alf_on``) belong to the CTU and component that contain the two samples. They must be the same on every transfer of one CTU and component. The design takes them from the transfer of the CTU's first column pair in the first row of the band.
+
+``in0_ready`` is low while the slot is idle, while the slot's scan is at a slot that needs no input, and in the cycle after a refused edge on ``out0_`` (see below). After a start, transfers are taken and dropped until one with ``in0_first`` high arrives. That transfer is the first sample pair of the picture. ``in0_first`` is not read on later transfers of the picture.
+
+Results (east, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~
+
+================= === ===== ==========================================================
+Pin               Dir Width Description
+================= === ===== ==========================================================
+out0_valid        out 1     result offered
+out0_ready        in  1     result taken at a rising edge where both are high
+out0_data         out 20    two results of one row of a column pair, left column in bits 9:0
+out0_band_end     out 1     last result of a band (the last owned row and pair of Cr)
+out0_picture_end  out 1     last result of the picture, always with ``out0_band_end``
+================= === ===== ==========================================================
+
+A rising edge at which ``out0_valid`` is high and ``out0_ready`` is low is a refused edge. The scan takes no slot at the edge that follows a refused edge, so that a backlog in the output queue drains at the same rate as it builds up. Only results of owned column pairs are sent (see the geometry registers).
+
+Dependency gate (north, ``clk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= === ===== ==========================================================
+Pin               Dir Width Description
+================= === ===== ==========================================================
+gate_req          in  1     request, held until ``gate_grant``
+gate_slot         in  1     slot of the picture that motion fetch works for
+gate_parity       in  1     parity of that picture, as given with its start
+gate_row          in  13    lowest luma row of the reference picture that the CTU row reaches
+gate_grant        out 1     one-cycle grant
+gate_final0       out 13    final-row counter of slot 0
+gate_final1       out 13    final-row counter of slot 1
+================= === ===== ==========================================================
+
+Register port (north, ``pclk``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+================= === ===== ==========================================================
+Pin               Dir Width Description
+================= === ===== ==========================================================
+csr_req           in  1     access request, four-phase
+csr_write         in  1     1 for a write
+csr_addr          in  10    word address
+csr_wdata         in  32    write data
+csr_ack           out 1     access done
+csr_rdata         out 32    read data, valid while ``csr_ack`` is high
+================= === ===== ==========================================================
+
+Scan (south)
+~~~~~~~~~~~~
+
+================= === ===== ==========================================================
+Pin               Dir Width Description
+================= === ===== ==========================================================
+scan_en           in  1     shift enable, also the clock gates' test enable
+scan_in           in  17    chain inputs: 0 to 15 on ``clk``, 16 on ``pclk``
+scan_out          out 17    chain outputs, tied low in the RTL and stitched after placement
+================= === ===== ==========================================================
+
+Register port protocol
+----------------------
+
+An access is a four-phase handshake on ``pclk``. You drive ``csr_write``, ``csr_addr`` and ``csr_wdata`` and raise ``csr_req``. The port performs the access and raises ``csr_ack``, with ``csr_rdata`` valid for a read. You lower ``csr_req``, and the port lowers ``csr_ack``. A new request may be raised once ``csr_ack`` is low. The inputs must be stable while ``csr_req`` is high. ``csr_ack`` rises no earlier than the second edge after ``csr_req`` is sampled high.
+
+While ``prst_n`` is low, ``csr_ack`` is low. After ``prst_n`` rises, the port acknowledges nothing until its synchronized view of the core has refilled, which takes three ``pclk`` edges after the reset synchronizer releases.
+
+Register map
+------------
+
+Addresses are 32-bit word addresses. Unmapped addresses read as 0 and ignore writes, and every access is acknowledged.
+
+=============== ======================= ====== ==========================================================
+Address         Name                    Access Description
+=============== ======================= ====== ==========================================================
+0x000 to 0x047  COEF (slot 0)           W      coefficient store halves of sets 0 to 17
+0x048 to 0x08F  COEF (slot 1)           W      coefficient store halves of sets 18 to 35
+0x100 + 8s      WIDTH[s]                RW     luma columns received, bits 11:0 (16 to 2048, multiple of 8)
+0x101 + 8s      HEIGHT[s]               RW     luma rows, bits 12:0 (8 to 4320, even)
+0x102 + 8s      OWNED[s]                RW     first owned group in bits 8:0, last owned group in bits 24:16
+0x103 + 8s      REGION_X[s]             RW     CTU column bounds bx0, bx1, bx2 in bits 5:0, 13:8, 21:16
+0x104 + 8s      REGION_Y[s]             RW     CTU row bounds by0, by1, by2 in bits 6:0, 14:8, 22:16
+0x105 + 8s      START[s]                W      bit 0 starts slot s, bit 1 is the picture's parity
+0x110           STATUS                  R/W1C  see below
+=============== ======================= ====== ==========================================================
+
+``s`` is the slot, 0 or 1. COEF reads return 0. Writes to 0x090 to 0x0FF are ignored.
+
+Coefficient halves
+~~~~~~~~~~~~~~~~~~
+
+COEF address ``a`` writes half ``a[0]`` of store word ``a >> 1``. Set ``k`` (0 to 35) occupies words ``2k`` and ``2k+1``. For slot ``s``, sets ``18s`` to ``18s+15`` are the luma sets of regions 0 to 15, set ``18s+16`` is Cb and set ``18s+17`` is Cr.
+
+===== ===== ========================================================
+Word  Half  Bits 7:0, 15:8, 23:16, 31:24
+===== ===== ========================================================
+2k    0     c0, c1, c2, c3
+2k    1     c4, c5, c6, c7
+2k+1  0     c8, unused, unused, unused
+2k+1  1     unused
+===== ===== ========================================================
+
+Each coefficient is a signed 8-bit number.
+
+Geometry
+~~~~~~~~
+
+A group is four luma columns, or two chroma columns. Group ``g`` holds luma columns ``4g`` to ``4g+3`` and chroma columns ``2g`` and ``2g+1``. Results of a column pair are sent east only when the pair lies in an owned group, from OWNED's first to its last group, both included. Set the first group to 0 and the last to ``WIDTH/4 - 1`` to send every column.
+
+The luma coefficient set of a CTU follows its region. For a CTU at CTU column ``c`` and CTU row ``r`` (64 luma samples a side), ``rx`` is the number of the bounds bx0, bx1 and bx2 that are at most ``c``, and ``ry`` the number of by0, by1 and by2 that are at most ``r``. The region is ``4 ry + rx``. Chroma CTUs take the region of the luma CTU at the same place, but use the Cb or Cr set.
+
+STATUS
+~~~~~~
+
+===== =============== ====== ==============================================================
+Bit   Name            Access Description
+===== =============== ====== ==============================================================
+0     BUSY0           R      slot 0 is busy in the port's view
+1     BUSY1           R      slot 1 is busy in the port's view
+2     CORE_READY      R      the core is out of reset, synchronized
+8     ERR_WRITE       W1C    a COEF or geometry write to a busy slot was refused
+9     ERR_START       W1C    a start of a busy slot, or while the core was not ready, was refused
+10    CORE_RESET      W1C    the core went into reset; pending starts were cancelled
+===== =============== ====== ==============================================================
+
+A slot is busy in the port's view from the write of its START until the core's busy level for it, through a two-stage synchronizer, is low. That synchronizer is set to busy by ``prst_n``.
+
+Starts
+------
+
+A START write to an idle slot, while CORE_READY is 1, raises that slot's start request toward the core. The request carries the slot's geometry and the parity bit, which cannot change while it is up because writes to a busy slot are refused. The core acts on a request that it has seen low since its own reset. It copies the geometry and parity, marks the slot busy, makes it the slot that holds the later picture, clears its final-row counter and raises its acknowledge. The port then lowers the request and the core lowers the acknowledge. A start whose WIDTH is below 16 or HEIGHT below 8 is acknowledged and does nothing.
+
+A slot stays busy until the transfer of its picture's last result (``out_picture_end``).
+
+Collisions
+----------
+
+================================================ ==============================================================================
+Case                                             Outcome
+================================================ ==============================================================================
+COEF or geometry write to a busy slot            refused, ERR_WRITE set, the register or set unchanged
+START of a busy slot                             refused, ERR_START set
+START while CORE_READY is 0                      refused, ERR_START set
+COEF write against a core read of the store      cannot meet on one set, because the core reads only the sets of busy slots
+Gate request in the same cycle as a start        the decision uses the state after the start (see the specification)
+Gate request in the same cycle as a completion   the decision uses the state after the completion
+Core reset alone (``rst_n``)                     both pictures are abandoned, counters cleared, outputs idle; the port cancels pending starts and sets CORE_RESET
+Port reset alone (``prst_n``)                    port registers cleared; the core finishes its pictures with the geometry it copied
+Access in the first cycle after ``prst_n``       not acknowledged until the busy view has refilled; then handled as in any other cycle
+Start request raised just before a port reset   the request falls with the reset; if the core saw it, it copies cleared geometry (WIDTH 0) and does nothing
+Transfer in the first cycle after ``rst_n``      not taken, because every slot is idle; ``in_ready`` stays low until a start
+================================================ ==============================================================================
+
+While ``rst_n`` is low, ``in0_ready``, ``in1_ready``, ``out0_valid``, ``out1_valid`` and ``gate_grant`` are low and both final-row counters are 0.

@@ -1,0 +1,138 @@
+Celle-ALF specification
+=======================
+
+Celle-ALF applies sample adaptive offset (SAO) and the adaptive loop filter (ALF) to two pictures at once, for one vertical quarter of an 8K AVS3 picture. Each picture is handled by its own slot: its own input, two lanes, memories and output. The slots share the coefficient store, the register port and the dependency gate. The core clock is 889 ps. Pins and registers are in :doc:`interface`.
+
+Video format
+------------
+
+Samples are 10 bits, 4:2:0. A CTU is 64 x 64 luma samples and 32 x 32 samples of each chroma component. A slot receives ``W`` luma columns (WIDTH) and ``H`` luma rows (HEIGHT). Each chroma component is ``W/2`` by ``H/2``. In the rules below, ``Wc`` and ``Hc`` are the width and height of the component being processed, and ``B`` is its CTU height (64 for luma, 32 for chroma).
+
+Bands and scan order
+--------------------
+
+A band is one CTU row. Band ``n`` covers component rows ``Bn`` to ``Bn+B-1``, and the picture has ``ceil(H/64)`` bands. Within a band, the deblocker sends all of luma, then Cb, then Cr. A component is sent as column pairs, left to right. Pair ``p`` holds columns ``2p`` and ``2p+1``. A pair is sent top to bottom, one row per transfer.
+
+The design scans a band of one component as ``Wc/2 + 2`` column pairs. Each pair has the same sequence of slots:
+
+1. four carried slots, rows ``Bn-4`` to ``Bn-1``, read from the row store (not in band 0);
+2. one input slot for each row of the band in the picture, rows ``Bn`` to ``min(Bn+B, Hc)-1``;
+3. four padding slots below the picture, in the last band only.
+
+The last two pairs of each band and component are padding pairs. They have the same slot sequence and take no input. A slot takes at most one cycle, and the scan takes at most one slot a cycle.
+
+=========================== ============================= =========================== ===========================
+Band                        Scanned rows                  Filtered rows               Kept for the next band
+=========================== ============================= =========================== ===========================
+0, not last                 0 to B-1                      0 to B-5                    B-4 to B-1
+n > 0, not last             Bn-4 to Bn+B-1                Bn-4 to Bn+B-5              Bn+B-4 to Bn+B-1
+last (n > 0)                Bn-4 to Hc-1, then 4 padding  Bn-4 to Hc-1                none
+only band (n = 0, last)     0 to Hc-1, then 4 padding     0 to Hc-1                   none
+=========================== ============================= =========================== ===========================
+
+For example, a luma picture of 1920 x 200 has four bands. Band 1 scans luma rows 60 to 127 in 68 slots a pair and filters rows 60 to 123. Band 3 scans rows 188 to 199 and four padding slots, 16 slots a pair, and filters rows 188 to 199.
+
+Units and boundaries
+--------------------
+
+The filtered rows of a band form a unit. The boundary between two units, four rows above a CTU row boundary, is a virtual boundary. The top and bottom of the picture and its left and right columns bound the units too. Neither filter reads a sample outside the unit of the sample that it filters.
+
+For a sample at row ``y`` and column ``x`` of a unit from row ``top`` to row ``bot``:
+
+- a neighbour at row ``y+dy`` and column ``x+dx`` is available when ``top <= y+dy <= bot`` and ``0 <= x+dx <= Wc-1``;
+- ``dv = min(y - top, bot - y, 3)`` and ``dh = min(x, Wc - 1 - x, 3)``.
+
+The left and right columns of the received width are treated as picture edges even where they are overlap columns. Overlap columns are not owned, so their results are not sent.
+
+SAO
+---
+
+SAO works on deblocked samples. Let ``a`` be the sample and ``o0`` to ``o3`` the CTU's offsets.
+
+Band class (``sao_mode`` 1): the band is ``a >> 5``. If ``(band - sao_band) mod 32`` is ``k`` with ``k < 4``, the offset is ``ok``, otherwise 0.
+
+Edge classes (``sao_mode`` 2 to 5) compare ``a`` with two neighbours:
+
+========= ==================== ====================
+Mode      Neighbour n0 (dy,dx) Neighbour n1 (dy,dx)
+========= ==================== ====================
+2 (0)     (0, -1)              (0, +1)
+3 (90)    (-1, 0)              (+1, 0)
+4 (135)   (-1, -1)             (+1, +1)
+5 (45)    (-1, +1)             (+1, -1)
+========= ==================== ====================
+
+If either neighbour is unavailable the offset is 0. Otherwise ``e = sign(a - n0) + sign(a - n1)``, and the offset is ``o0`` for ``e = -2``, ``o1`` for ``-1``, 0 for 0, ``o2`` for ``+1`` and ``o3`` for ``+2``.
+
+The SAO result is ``clip(a + offset, 0, 1023)``. Modes 0, 6 and 7 pass ``a`` through.
+
+For example, row 60 of band 1 with mode 3 has its upper neighbour in row 59, which lies in band 0's unit, so the offset is 0 and the sample passes through.
+
+ALF
+---
+
+ALF works on SAO results. The filter is point symmetric with nine coefficients. Coefficient ``ck`` (k = 0 to 7) weights the pair of taps at ``(dy, dx)`` and ``(-dy, -dx)``:
+
+==== ========== ==== ==========
+k    (dy, dx)   k    (dy, dx)
+==== ========== ==== ==========
+0    (-3, 0)    4    (-1, +1)
+1    (-2, 0)    5    (0, -3)
+2    (-1, -1)   6    (0, -2)
+3    (-1, 0)    7    (0, -1)
+==== ========== ==== ==========
+
+``c8`` weights the sample itself. Near a boundary each tap is pulled in: ``(dy, dx)`` becomes ``(sign(dy) min(|dy|, dv), sign(dx) min(|dx|, dh))``. Both taps of a pair therefore move by the same amount, and the filter stays point symmetric.
+
+With ``s(dy, dx)`` the SAO result at the pulled-in tap,
+
+``sum = c8 s(0,0) + sum over k of ck (s(dy,dx) + s(-dy,-dx))``
+
+``alf = clip((sum + 32) >> 6, 0, 1023)``, where ``>>`` is an arithmetic shift. A pair sum reaches 2046, so the products are formed as 11-bit unsigned by 8-bit signed numbers.
+
+The result is ``alf`` when the CTU's ``alf_on`` is 1, and the SAO result otherwise.
+
+For example, in a flat area of 600 with c0 to c7 at 2 and c8 at 32, the sum is 16 x 2 x 600 + 32 x 600 = 38,400 and the result is 600.
+
+Parameters and coefficient sets
+-------------------------------
+
+Every sample takes the parameters of its own CTU. The carried rows ``Bn-4`` to ``Bn-1`` belong to CTU row ``n-1``, so they take that row's SAO class, offsets, ``alf_on`` and luma region. The luma set is ``18s + region``, Cb uses ``18s+16`` and Cr ``18s+17``, where ``s`` is the slot.
+
+Results and output order
+------------------------
+
+A result is sent for every filtered sample of every owned pair. One transfer carries the two results of one row of a pair. The order is the scan order: band, component, pair and row. The results of pair ``p`` leave while the scan works on pair ``p+2``.
+
+Latency
+-------
+
+The window of the sample at row ``y`` and column ``x`` is the 9 x 9 footprint of rows ``y-4`` to ``y+4`` and columns ``x-4`` to ``x+4``, whatever the boundary rules replace inside it. The slot that completes it is the slot of row ``y+4`` in the pair that holds column ``x+4``: for both samples of pair ``p``, the slot of row ``y+4`` in pair ``p+2``. That slot is an input slot inside the picture, and a padding slot below the picture or in a padding pair.
+
+The latency of a result is the number of rising edges from the edge that takes its completing slot to the edge that transfers it east, less the refused edges among them, the first edge included. An input slot is taken at the edge of its input transfer. A slot that needs no input is taken at the first edge after the previous slot that does not follow a refused edge.
+
+The latency is 11 cycles for every result, within the limit of 15: the input register, eight pipeline stages, the output queue and the output register. Time that a result waits while the writeback refuses it is not counted, and the scan gives up one slot for each refused edge so that the queue never holds a backlog when ``out_ready`` is high. For example:
+
+- Row 59 of band 0 (luma) is completed by the slot of row 63 in pair ``p+2``, an input slot. Its window reaches rows 60 to 63 of band 1's unit, which the boundary rules never read.
+- Row 199 of a picture 200 rows high is completed by the fourth padding slot of its pair, taken four cycles after the slot of row 199 when no edge is refused.
+- The last pair of a band is completed by the second padding pair.
+
+Dependency gate
+---------------
+
+Each slot has a final-row counter, shown on ``gate_final0`` and ``gate_final1``. It is 0 after a core reset and after its slot starts a picture. When the last result of band ``n`` is transferred east, the counter becomes ``64n + 56``, or ``H`` for the last band. At that point luma rows up to ``64n+59`` and chroma rows up to ``32n+27`` (luma ``64n+55``) have been accepted.
+
+The slot started last holds the later picture. Motion fetch raises ``gate_req`` with ``gate_slot`` (``s``), ``gate_parity`` and ``gate_row``, and holds them until ``gate_grant``. The request is registered at the pin. In the cycle after it is registered, the gate grants when slot ``s`` has started a picture since the core's reset, that start carried ``gate_parity``, and one of these holds for the other slot ``o``:
+
+- slot ``s`` no longer holds the later picture, because ``o`` started a newer one;
+- ``o`` is idle;
+- ``o``'s final-row counter is above ``gate_row``.
+
+The decision uses the state after any start or completion in the same cycle. While it fails the request waits and is decided again in each cycle. ``gate_grant`` is high for one cycle. After a grant the gate takes a new request only once ``gate_req`` has been low.
+
+For example, slot 0 filters picture 0 with parity 0 and its counter is 120. Motion fetch raises a request for slot 1, parity 1, row 100, before slot 1's start. The gate waits for that start. Once slot 1 is started with parity 1 it holds the later picture, and the gate grants at once, because 120 is above 100.
+
+Resets
+------
+
+A core reset (``rst_n``) abandons both pictures: the scans, lanes, queues and counters return to idle, and the start handshakes restart. The port domain sees CORE_READY fall, cancels pending starts and sets CORE_RESET. A port reset (``prst_n``) clears the port's registers and error bits, and the core finishes the pictures it has with the geometry it copied at their starts. Neither reset starts a picture.
