@@ -167,7 +167,7 @@ A slot is busy in the port's view from the write of its START until the core's b
 Starts
 ------
 
-A START write to an idle slot, while CORE_READY is 1, raises that slot's start request toward the core. The request carries the slot's geometry and the parity bit, which cannot change while it is up because writes to a busy slot are refused. The core acts on a request that it has seen low since its own reset. It copies the geometry and parity, marks the slot busy, makes it the slot that holds the later picture, clears its final-row counter and raises its acknowledge. The port then lowers the request and the core lowers the acknowledge. A start whose WIDTH is below 16 or HEIGHT below 8 is acknowledged and does nothing.
+A START write to an idle slot, while CORE_READY is 1, raises that slot's start request toward the core. The request carries the slot's geometry and the parity bit, which cannot change while it is up because writes to a busy slot are refused. The core acts on a request that it has seen low since its own reset. It copies the geometry and parity, marks the slot busy, makes it the slot that holds the later picture, clears its final-row counter and raises its acknowledge. The port then lowers the request and the core lowers the acknowledge. A start is acknowledged and does nothing when its geometry is out of range: WIDTH below 16 or above 2048, HEIGHT below 8 or above 4320, or an OWNED last group below its first group or at or beyond ``WIDTH/4``. WIDTH bits 2:0 and HEIGHT bit 0 are not stored and read as 0. Every register resets to 0, so with REGION_X and REGION_Y at reset every CTU is in region 15.
 
 A slot stays busy until the transfer of its picture's last result (``out_picture_end``).
 

@@ -111,7 +111,7 @@ The window of the sample at row ``y`` and column ``x`` is the 9 x 9 footprint of
 
 The latency of a result is the number of rising edges from the edge that takes its completing slot to the edge that transfers it east, less the refused edges among them, the first edge included. An input slot is taken at the edge of its input transfer. A slot that needs no input is taken at the first edge after the previous slot that does not follow a refused edge.
 
-The latency is 11 cycles for every result, within the limit of 15: the input register, eight pipeline stages, the output queue and the output register. Time that a result waits while the writeback refuses it is not counted, and the scan gives up one slot for each refused edge so that the queue never holds a backlog when ``out_ready`` is high. For example:
+The latency is 11 cycles for every result, within the limit of 15: the input register, eight pipeline stages, the output queue and the output register. Time that a result waits while the writeback refuses it is not counted. The scan gives up the slot at the edge after each refused edge, so no two slots are taken with only refused edges between them. The output queue holds each result until the eleventh edge that is not refused, counted from its slot's edge, and offers it then. A result is therefore never sent early because an input gap drained the queue, and never late because of an earlier refusal. For example:
 
 - Row 59 of band 0 (luma) is completed by the slot of row 63 in pair ``p+2``, an input slot. Its window reaches rows 60 to 63 of band 1's unit, which the boundary rules never read.
 - Row 199 of a picture 200 rows high is completed by the fourth padding slot of its pair, taken four cycles after the slot of row 199 when no edge is refused.

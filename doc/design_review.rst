@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before the RTL was written, and again later from the plan and requirements alone. Each finding below came with a failing case. The last column names the bench run (``+test=NAME`` of ``tb/celle_alf_tb.sv``) or the flow step that shows the fix.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Pair sums reach 2046, so a signed 11 x 8 product wraps. A flat area at 600 with c0 to c7 at 2 and c8 at 32 gave 88.
+     - Products are 11-bit unsigned by 8-bit signed, 19 bits, summed to 23 bits.
+     - ``coef`` (flat 600, extremes -128 and 127, clipping at 0 and 1023)
+   * - R2
+     - high
+     - Switching sets by scan position gives the carried rows the band's own set, and the last two pairs of a CTU the next CTU's set.
+     - A tag per slot names the CTU of the sample at each stage. Four sets and four parameter records per picture.
+     - ``ctu`` (a different set and class in every CTU, luma and chroma)
+   * - R3
+     - high
+     - Windows that stop with the scan lose an SAO row after a two-cycle input gap.
+     - Each window moves with the valid bit of the stage that fills it.
+     - ``gaps``
+   * - R4
+     - high
+     - Padding slots advance without a credit, so results are dropped while the writeback is not ready.
+     - The scan takes no slot after a refused edge, padding slots included, so the 16-entry output queue cannot overflow. An assertion in the queue holds it.
+     - ``backpressure``
+   * - R5
+     - high
+     - When the slots swap roles, a request is compared with the wrong counter and never granted.
+     - The request names its slot, and the rule is stated per slot.
+     - ``gate``
+   * - R6
+     - high
+     - A start toggle cleared by one domain's reset makes a phantom start.
+     - Four-phase start handshake; the core acts only on a request it has seen low since its reset.
+     - ``core_reset``, ``port_reset``
+   * - R7
+     - high
+     - A port reset clears the busy bit, so a coefficient write right after it reaches a running slot.
+     - The busy view resets to busy and the port acknowledges nothing until it has refilled.
+     - ``port_reset``
+   * - R8
+     - medium
+     - The advance enable drives about 450 loads and the set select 72.
+     - Clock gates per group of about 24 registers; enable and select registers cloned in the RTL.
+     - fan-out script on the synthesized and final netlists
+   * - R9
+     - medium
+     - One lane gives 0.92 samples per cycle against 1.416 needed.
+     - Two lanes per picture.
+     - ``workload`` (``FIGURE samples_per_cycle``)
+   * - R10
+     - medium
+     - Results at the right end of a band, the picture bottom and a virtual boundary would complete early if the window were the samples actually used.
+     - The window is the fixed 9 x 9 footprint; padding slots complete it outside the picture.
+     - every run (``FIGURE latency_cycles``, checked on every sample)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - S1
+     - high
+     - Motion fetch for the next picture asks before its slot is started. The slot does not hold the later picture yet, so the gate grants rows of the reference that are not filtered.
+     - Each start and each request carries the picture's parity. A request waits until its slot has started the picture of that parity.
+     - ``gate``
+   * - S2
+     - high
+     - A one-cycle gap after a slot makes its delay-line write meet the next slot's read on the single port.
+     - Reads have priority; a one-word holding register writes in the next cycle.
+     - ``gaps`` (one-cycle gaps after even and odd slots)
+   * - S3
+     - high
+     - The virtual-boundary rules of SAO and ALF are this design's own. If the standard treats a neighbour across the boundary as available, the reference picture differs.
+     - Open. The standard's text and conformance streams are not at hand, so the rules stay as specified and are listed as an open risk.
+     - not covered
+   * - S4
+     - medium
+     - Overlap columns are filtered as picture edges and sent east, so neighbouring instances send different values for the same columns.
+     - OWNED gives the first and last owned group; only owned pairs are sent.
+     - ``edges``
+   * - S5
+     - medium
+     - After back-pressure the output queue keeps a backlog, so later results take longer than the latency with ready high.
+     - The scan gives up one slot for each refused edge, and refused edges are not counted in the latency.
+     - ``backpressure``
