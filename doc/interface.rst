@@ -18,7 +18,7 @@ pclk       in  1     register port clock, 4 ns, asynchronous to ``clk``
 prst_n     in  1     register port reset, active low, asserted asynchronously
 ========== === ===== =====================================================
 
-Both resets are released through a two-stage reset synchronizer in their own domain.
+Both resets are released through a two-stage reset synchronizer in their own domain. Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``prst_n`` for at least 4 ``pclk`` cycles, because the free-running pipeline stages have no reset and are flushed while the inputs are held idle.
 
 Sample inputs (west, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
