@@ -186,8 +186,8 @@ Gate request in the same cycle as a completion   the decision uses the state aft
 Core reset alone (``rst_n``)                     both pictures are abandoned, counters cleared, outputs idle; the port cancels pending starts and sets CORE_RESET
 Port reset alone (``prst_n``)                    port registers cleared; the core finishes its pictures with the geometry it copied
 Access in the first cycle after ``prst_n``       not acknowledged until the busy view has refilled; then handled as in any other cycle
-Start request raised just before a port reset   the request falls with the reset; if the core saw it, it copies cleared geometry (WIDTH 0) and does nothing
+Start request raised just before a port reset   the request falls with the reset; the core either starts with the geometry written before the reset or does not start
 Transfer in the first cycle after ``rst_n``      not taken, because every slot is idle; ``in_ready`` stays low until a start
 ================================================ ==============================================================================
 
-While ``rst_n`` is low, ``in0_ready``, ``in1_ready``, ``out0_valid``, ``out1_valid`` and ``gate_grant`` are low and both final-row counters are 0.
+From the first ``clk`` edge after ``rst_n`` falls, ``in0_ready``, ``in1_ready``, ``out0_valid``, ``out1_valid`` and ``gate_grant`` are low and both final-row counters are 0. If both slots are started in the same cycle, slot 1 holds the later picture.
