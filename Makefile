@@ -1,0 +1,117 @@
+# Celle-ALF build
+
+SHELL = /bin/bash
+.SHELLFLAGS = -o pipefail -c
+
+BUILD ?= build
+NETLIST ?= $(BUILD)/synth/celle_alf.v
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export BUILD NETLIST
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place image check test ci-flow signoff signoff-early clean FORCE
+
+all: place image
+
+# Rewrite a stage's stamp only when the hash of one of its inputs changes, so that a stage reruns
+# on new content and never on a new date alone.
+$(BUILD)/stamps/%: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $($*_inputs) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+# synthesis
+synth_inputs = $(RTL) tools/synth.tcl constraints/celle_alf_func.sdc
+synth: $(NETLIST)
+$(NETLIST): $(BUILD)/stamps/synth
+	mkdir -p $(BUILD)/synth $(BUILD)/logs
+	$(SYNTH) $(BUILD)/synth $(RTL) 2>&1 | tee $(BUILD)/logs/synth.log
+
+# floorplan: outline, macros, pins, taps, grid and scan flops
+floorplan_inputs = flow/floorplan.tcl flow/libraries.tcl $(NETLIST)
+macros_inputs = flow/macros.tcl flow/libraries.tcl $(BUILD)/floorplan/1_floorplan.odb
+pins_inputs = flow/pins.tcl flow/libraries.tcl $(BUILD)/floorplan/2_macros.odb
+taps_inputs = flow/taps.tcl flow/libraries.tcl $(BUILD)/floorplan/3_pins.odb
+grid_inputs = flow/grid.tcl flow/libraries.tcl $(BUILD)/floorplan/4_taps.odb
+scan_swap_inputs = flow/scan_swap.tcl flow/libraries.tcl $(BUILD)/floorplan/5_grid.odb
+
+floorplan: $(BUILD)/floorplan/6_scan.odb
+
+$(BUILD)/stamps/floorplan: $(NETLIST)
+$(BUILD)/floorplan/1_floorplan.odb: $(BUILD)/stamps/floorplan
+	mkdir -p $(@D) $(BUILD)/logs
+	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/1_floorplan.log
+
+$(BUILD)/stamps/macros: $(BUILD)/floorplan/1_floorplan.odb
+$(BUILD)/floorplan/2_macros.odb: $(BUILD)/stamps/macros
+	$(LAYOUT) flow/macros.tcl 2>&1 | tee $(BUILD)/logs/2_macros.log
+
+$(BUILD)/stamps/pins: $(BUILD)/floorplan/2_macros.odb
+$(BUILD)/floorplan/3_pins.odb: $(BUILD)/stamps/pins
+	$(LAYOUT) flow/pins.tcl 2>&1 | tee $(BUILD)/logs/3_pins.log
+
+$(BUILD)/stamps/taps: $(BUILD)/floorplan/3_pins.odb
+$(BUILD)/floorplan/4_taps.odb: $(BUILD)/stamps/taps
+	$(LAYOUT) flow/taps.tcl 2>&1 | tee $(BUILD)/logs/4_taps.log
+
+$(BUILD)/stamps/grid: $(BUILD)/floorplan/4_taps.odb
+$(BUILD)/floorplan/5_grid.odb: $(BUILD)/stamps/grid
+	$(LAYOUT) flow/grid.tcl 2>&1 | tee $(BUILD)/logs/5_grid.log
+
+$(BUILD)/stamps/scan_swap: $(BUILD)/floorplan/5_grid.odb
+$(BUILD)/floorplan/6_scan.odb: $(BUILD)/stamps/scan_swap
+	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(BUILD)/logs/6_scan.log
+
+# placement: global, scan chains, repair and detailed placement
+constraints = flow/constraints.tcl constraints/celle_alf_func.sdc
+global_inputs = flow/global_place.tcl flow/libraries.tcl $(constraints) $(BUILD)/floorplan/6_scan.odb
+stitch_inputs = flow/scan_stitch.tcl flow/libraries.tcl $(BUILD)/place/7_global.odb
+repair_inputs = flow/repair.tcl flow/libraries.tcl $(constraints) $(BUILD)/place/8_stitched.odb
+
+place: $(BUILD)/place/celle_alf.def
+
+$(BUILD)/stamps/global: $(BUILD)/floorplan/6_scan.odb
+$(BUILD)/place/7_global.odb: $(BUILD)/stamps/global
+	mkdir -p $(@D)
+	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/7_global.log
+
+$(BUILD)/stamps/stitch: $(BUILD)/place/7_global.odb
+$(BUILD)/place/8_stitched.odb: $(BUILD)/stamps/stitch
+	$(LAYOUT) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/8_stitch.log
+
+$(BUILD)/stamps/repair: $(BUILD)/place/8_stitched.odb
+$(BUILD)/place/celle_alf.def: $(BUILD)/stamps/repair
+	$(LAYOUT) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/9_repair.log
+
+# picture of the placed layout
+image: $(BUILD)/place/celle_alf.png
+$(BUILD)/place/celle_alf.png: $(BUILD)/place/celle_alf.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE=$@ $(VIEWER) flow/image.tcl
+
+# floorplan and scan targets on the placed layout
+check: $(BUILD)/place/celle_alf.def
+	python3 checks/layout_targets.py $(BUILD)/place/celle_alf.def
+
+test: check
+
+# Run the flow through global placement and scan stitching, as on every landing. It fails on an
+# unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected
+# supply, and on the floorplan and scan targets.
+ci-flow: $(BUILD)/place/8_stitched.odb
+	MODE=func $(LAYOUT) flow/ci_check.tcl 2>&1 | tee $(BUILD)/logs/ci_check_func.log
+	MODE=shift $(LAYOUT) flow/ci_check.tcl 2>&1 | tee $(BUILD)/logs/ci_check_shift.log
+	python3 checks/layout_targets.py $(BUILD)/place/8_stitched.def
+
+# sign-off, early on a placed layout (CI gives the stitched one), and whole
+EARLY_DEF ?= $(BUILD)/place/celle_alf.def
+signoff-early: $(EARLY_DEF)
+	signoff run signoff/celle_alf.toml --early $(EARLY_DEF) --out $(BUILD)/signoff/early
+
+signoff:
+	signoff run signoff/celle_alf.toml --out $(BUILD)/signoff/full
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/stamps $(BUILD)/logs
+
+FORCE:

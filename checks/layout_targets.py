@@ -1,0 +1,275 @@
+#!/usr/bin/env python3
+# Floorplan and scan targets on a placed layout
+
+import glob
+import os
+import re
+import sys
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
+CHANNEL = 15.0
+SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
+THROUGH = re.compile(r"^(BUF|INV|HB|ICG)")
+
+failures = []
+
+
+def check(condition, text):
+    print(("  ok    " if condition else "  FAIL  ") + text.rstrip())
+    if not condition:
+        failures.append(text)
+
+
+def read_lef():
+    """Size and output pins of every cell and macro"""
+    sizes, outputs = {}, {}
+    for path in glob.glob(os.path.join(PLATFORM, "lef/*.lef")):
+        master = pin = None
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                master = words[1]
+                outputs[master] = set()
+            elif words[0] == "SIZE" and master:
+                sizes[master] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN" and master:
+                pin = words[1]
+            elif words[0] == "DIRECTION" and pin and words[1] == "OUTPUT":
+                outputs[master].add(pin)
+    return sizes, outputs
+
+
+def read_def(path):
+    """Die, rows, components, pins, blockages and nets of a DEF"""
+    text = open(path).read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    design = {"rows": [], "components": {}, "pins": {}, "blockages": [], "nets": {}, "wires": []}
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = [int(v) / units for v in die.groups()]
+    for row in re.finditer(r"^ROW \S+ \S+ (\d+) (\d+) (\S+) DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, step = int(row.group(1)), int(row.group(2)), int(row.group(4)), int(row.group(6))
+        design["rows"].append((x / units, y / units, (x + count * step) / units))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S).group(1)
+    for item in section.split(";"):
+        found = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(PLACED|FIXED|FIRM|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", item, re.S)
+        if found:
+            name, master, _, x, y, orientation = found.groups()
+            design["components"][name] = (master, int(x) / units, int(y) / units, orientation)
+    section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
+    for item in section.split(";"):
+        found = re.search(r"-\s+(\S+).*?DIRECTION (\S+).*?LAYER (\S+).*?\+\s+PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item, re.S)
+        if found:
+            name, direction, layer, x, y = found.groups()
+            design["pins"][name] = (direction, layer, int(x) / units, int(y) / units)
+    section = re.search(r"^BLOCKAGES \d+ ;(.*?)^END BLOCKAGES", text, re.M | re.S)
+    for item in (section.group(1).split(";") if section else []):
+        found = re.search(r"-\s+(PLACEMENT|LAYER\s+(\S+)).*?RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", item, re.S)
+        if found:
+            layer = found.group(2) or "PLACEMENT"
+            design["blockages"].append((layer, [int(v) / units for v in found.groups()[2:]]))
+    section = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S).group(1)
+    for item in section.split(";"):
+        found = re.match(r"\s*-\s+(\S+)(.*)", item, re.S)
+        if not found:
+            continue
+        name, body = found.groups()
+        head = body.split("+")[0]
+        design["nets"][name] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+        for layer, points in re.findall(r"(?:ROUTED|NEW)\s+(\S+)((?:\s+\(\s*[-\d*]+\s+[-\d*]+(?:\s+-?\d+)?\s*\)(?:\s+\S+)?)+)", body):
+            xy = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
+            last = None
+            for x, y in xy:
+                x = last[0] if x == "*" else int(x) / units
+                y = last[1] if y == "*" else int(y) / units
+                if last:
+                    design["wires"].append((name, layer, min(last[0], x), min(last[1], y), max(last[0], x), max(last[1], y)))
+                last = (x, y)
+    return design
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def main(path):
+    sizes, outputs = read_lef()
+    design = read_def(path)
+    components = design["components"]
+    print(f"layout targets: {path}")
+
+    # outline and keep-out
+    core = [min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 0.27]
+    width, height = core[2] - core[0], core[3] - core[1]
+    check(abs(width / height - 1.5) < 0.01, f"core {width:.2f} x {height:.2f} um is 3:2 wide")
+    placement = [box for layer, box in design["blockages"] if layer == "PLACEMENT"]
+    check(len(placement) == 1, "one placement blockage holds the keep-out")
+    keepout = placement[0] if placement else [0, 0, 0, 0]
+    side = keepout[2] - keepout[0]
+    check(abs(keepout[2] - core[2]) < 0.01 and abs(keepout[1] - core[1]) < 0.01, "the keep-out is at the core's south-east corner")
+    check(abs(side - height / 5) < 0.3 and abs(keepout[3] - keepout[1] - height / 5) < 0.3,
+          f"the keep-out is {side:.2f} x {keepout[3] - keepout[1]:.2f} um, a fifth of the core height")
+    blocked = {layer for layer, box in design["blockages"] if layer != "PLACEMENT" and box[0] <= keepout[0] and box[1] <= keepout[1]
+               and box[2] >= keepout[2] and box[3] >= keepout[3]}
+    check(SIGNAL_LAYERS <= blocked, "every signal layer is blocked over the keep-out")
+    inside = []
+    for name, (master, x, y, orientation) in components.items():
+        w, h = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        if overlaps([x, y, x + w, y + h], keepout):
+            inside.append(name)
+    check(not inside, f"no cell or macro in the keep-out {' '.join(inside[:5])}")
+    special = {"VDD", "VSS"}
+    crossing = [net for net, layer, *box in design["wires"] if net not in special and overlaps(box, keepout)]
+    check(not crossing, f"no signal wire in the keep-out {' '.join(crossing[:5])}")
+
+    # utilization over the core less the keep-out, without taps
+    area = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values() if not m.startswith("TAPCELL"))
+    free = width * height - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
+    utilization = area / free
+    least_height = 2 * sizes["fakeram7_256x256"][1] + 14.0
+    check(utilization <= 0.60, f"utilization {100 * utilization:.1f}% is at most 60%")
+    check(utilization >= 0.53 or height < least_height + 0.6,
+          f"utilization {100 * utilization:.1f}% is at least 53%, or the core is at its least height of {least_height:.1f} um")
+
+    # pin sides
+    die = design["die"]
+    middle = (die[1] + die[3]) / 2
+    macros = {n: c for n, c in components.items() if c[0].startswith("fake")}
+    strip = max(x + sizes[m][0] for m, x, y, o in macros.values() if m == "fakeram7_256x256")
+    rules = [(r"in0_", "W", lambda x, y: y > middle), (r"in1_", "W", lambda x, y: y < middle),
+             (r"(clk|rst_n)$", "W", lambda x, y: abs(y - middle) < 5),
+             (r"out0_", "E", lambda x, y: y > middle), (r"out1_", "E", lambda x, y: keepout[3] < y < middle),
+             (r"(csr_|pclk|prst_n)", "N", lambda x, y: x < (die[0] + die[2]) / 2),
+             (r"gate_", "N", lambda x, y: x > strip), (r"scan_", "S", lambda x, y: True)]
+    wrong = []
+    for name, (direction, layer, x, y) in design["pins"].items():
+        if name in special:
+            continue
+        edge = "W" if x <= die[0] + 0.1 else "E" if x >= die[2] - 0.1 else "S" if y <= die[1] + 0.1 else "N" if y >= die[3] - 0.1 else "?"
+        rule = [(side_, where) for pattern, side_, where in rules if re.match(pattern, name)]
+        if not rule or rule[0][0] != edge or not rule[0][1](x, y) or layer not in SIGNAL_LAYERS:
+            wrong.append(name)
+    check(not wrong, f"every pin on its side and layer {' '.join(wrong[:5])}")
+
+    # macros: halves, pin edges facing open channels, coefficient store on the centre line
+    boxes = {}
+    for name, (master, x, y, orientation) in macros.items():
+        boxes[name] = [x, y, x + sizes[master][0], y + sizes[master][1]]
+    pictures = sorted({n.split(".")[0] for n, c in macros.items() if c[0] != "fakeregfile_128x64"})
+    for name, (master, x, y, orientation) in macros.items():
+        box = boxes[name]
+        faces_west = orientation in ("N", "FS")
+        if master == "fakeregfile_128x64":
+            check(box[1] < (core[1] + core[3]) / 2 < box[3] and faces_west, f"{name} sits on the centre line and faces west")
+            continue
+        north = name.split(".")[0] == pictures[0]
+        flush = abs(box[3] - core[3]) < 0.1 if north else abs(box[1] - core[1]) < 0.1
+        check(flush, f"{name} is flush with the {'north' if north else 'south'} edge")
+        if master == "fakeram7_64x256":
+            check(faces_west, f"{name} faces west, towards its window logic")
+        edge = box[0] if faces_west else box[2]
+        gap = edge - core[0] if faces_west else core[2] - edge
+        for other, that in boxes.items():
+            if other != name and that[1] < box[3] and box[1] < that[3]:
+                distance = edge - that[2] if faces_west else that[0] - edge
+                if distance >= 0:
+                    gap = min(gap, distance)
+        if not faces_west and box[1] < keepout[3]:
+            gap = min(gap, keepout[0] - edge)
+        check(gap >= CHANNEL - 0.01, f"{name} ({orientation}) faces a channel of {gap:.2f} um")
+
+    # scan chains
+    driver = {}
+    readers = {}
+    pins_of = {}
+    for net, terms in design["nets"].items():
+        for component, pin in terms:
+            if component == "PIN":
+                if design["pins"].get(pin, ("INPUT",))[0] == "INPUT":
+                    driver[net] = ("PIN", pin)
+                else:
+                    readers.setdefault(net, []).append(("PIN", pin))
+            elif pin in outputs.get(components.get(component, ("",))[0], ()):
+                driver[net] = (component, pin)
+            else:
+                readers.setdefault(net, []).append((component, pin))
+            pins_of[(component, pin)] = net
+
+    def source(net):
+        while net in driver:
+            component, pin = driver[net]
+            if component == "PIN":
+                return driver[net]
+            master = components[component][0]
+            if not THROUGH.match(master):
+                return driver[net]
+            net = pins_of.get((component, "CLK" if master.startswith("ICG") else "A"))
+        return None
+
+    def domain(flop):
+        found = source(pins_of.get((flop, "CLK")))
+        return found[1] if found and found[0] == "PIN" else None
+
+    def first_stage(flop):
+        found = source(pins_of.get((flop, "D")))
+        if not found or found[0] == "PIN":
+            return False
+        master = components[found[0]][0]
+        return bool(re.match(r"^(DFF|SDF)", master)) and domain(found[0]) != domain(flop)
+
+    # follow a net through buffers and inverters to the scan inputs and scan_out ports that it reaches
+    def reached(net):
+        queue, seen, found = [net], set(), []
+        while queue:
+            net = queue.pop()
+            if net is None or net in seen:
+                continue
+            seen.add(net)
+            for component, pin in readers.get(net, []):
+                if component == "PIN":
+                    found.append(pin) if pin.startswith("scan_out") else None
+                elif pin == "SI":
+                    found.append(component)
+                elif THROUGH.match(components[component][0]) and not components[component][0].startswith("ICG"):
+                    queue.append(pins_of.get((component, "Y")))
+        return found
+
+    scan_flops = {n for n, c in components.items() if c[0].startswith("SDFH")}
+    chained = set()
+    lengths = {"clk": [], "pclk": []}
+    for index in range(17):
+        chain = []
+        found = reached(pins_of.get(("PIN", f"scan_in[{index}]")))
+        while len(found) == 1 and found[0] in scan_flops and found[0] not in chain:
+            chain.append(found[0])
+            found = reached(pins_of.get((found[0], "QN")))
+        clock = "pclk" if index == 16 else "clk"
+        clocks = {domain(flop) for flop in chain}
+        check(found == [f"scan_out[{index}]"], f"chain {index} runs from scan_in to scan_out, {len(chain)} flops")
+        check(clocks == {clock}, f"chain {index} stays on {clock}")
+        if chain:
+            check(not first_stage(chain[-1]), f"chain {index} does not end on a synchronizer's first stage")
+        lengths[clock].append(len(chain))
+        chained |= set(chain)
+    check(chained == scan_flops, f"{len(chained)} of {len(scan_flops)} scan flops are in a chain")
+    spread = max(lengths["clk"]) - min(lengths["clk"]) if lengths["clk"] else 0
+    check(spread <= 0.1 * max(lengths["clk"] or [1]), f"the 16 core chains hold {min(lengths['clk'] or [0])} to {max(lengths['clk'] or [0])} flops")
+
+    # routing layers
+    check(not [w for w in design["wires"] if w[0] not in special and w[1] not in SIGNAL_LAYERS and not w[1].startswith("V")],
+          "signal wires stay on M1 to M7")
+    settings = open(os.path.join(os.path.dirname(__file__), "..", "flow", "constraints.tcl")).read()
+    layers = re.search(r"set_routing_layers -signal M(\d)-M(\d) -clock M(\d)-M(\d)", settings)
+    check(layers is not None and max(int(v) for v in layers.groups()) <= 7 and min(int(v) for v in layers.groups()) >= 1,
+          "the flow routes signals and clocks within M1 to M7")
+
+    print(f"layout targets: {len(failures)} failures")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1]))

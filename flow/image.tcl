@@ -1,0 +1,18 @@
+# Layout picture
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(IMAGE_DEF)
+
+# draw cells, macros, pins and the keep-out over the supply wires
+save_image -width 1200 \
+    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Tracks/Pref false} -display_option {{Tracks/Non Pref} false} \
+    $::env(IMAGE)
+puts "image: wrote $::env(IMAGE)"
