@@ -104,11 +104,20 @@ module out_queue #(
     end
   end
 
+  // Hold the east flags with the offer
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_band_end <= 1'b0;
+      out_picture_end <= 1'b0;
+    end else if (advance) begin
+      out_band_end <= head[21];
+      out_picture_end <= head[20];
+    end
+  end
+
   // Hold the east data with the offer
   always_ff @(posedge clk) begin
     if (advance) begin
-      out_band_end <= head[21];
-      out_picture_end <= head[20];
       out_data <= head[19:0];
     end
   end

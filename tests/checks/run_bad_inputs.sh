@@ -1,0 +1,56 @@
+#!/usr/bin/env bash
+# Checks on bad inputs
+set -u
+
+root=$(cd "$(dirname "$0")/../.." && pwd)
+cd "$root"
+export CHECKS_WORK="$root/build/checks/bad_inputs"
+mkdir -p "$CHECKS_WORK"
+passed=0
+failed=0
+
+# Run one check on a bad input. It passes when the check fails and names the fault.
+expect_failure() {
+    local name=$1
+    local phrase=$2
+    shift 2
+    echo "bad input $name: running"
+    local output
+    output=$("$@" 2>&1)
+    local status=$?
+    echo "$output" | grep -E "FAIL|$phrase" | sed 's/^/  /'
+    if [ "$status" -ne 0 ] && echo "$output" | grep -qE "$phrase"; then
+        echo "bad input $name: passed, the check failed as it should"
+        passed=$((passed + 1))
+    else
+        echo "bad input $name: FAILED, exit status $status"
+        failed=$((failed + 1))
+    fi
+}
+
+# register with 30 loads
+expect_failure fanout_30_loads "over 24 loads, worst 30" \
+    env NETLIST=tests/cases/bad/fanout_30_loads.v sta -no_init -no_splash -exit checks/fanout.tcl
+
+# three SLVT cells in ten
+expect_failure slvt_heavy "SLVT share 30.0% above 28%" \
+    env NETLIST=tests/cases/bad/slvt_heavy.v sta -no_init -no_splash -exit checks/slvt_share.tcl
+
+# idle run with an unknown grant
+expect_failure four_state_x "gate_grant is x" \
+    checks/four_state --log tests/cases/bad/four_state_x.log
+
+# netlist latency one cycle longer than the RTL's
+expect_failure latency_netlist_12 "latency 12 cycles on the netlist against 11" \
+    checks/gate_latency --logs tests/cases/bad/latency_rtl.log tests/cases/bad/latency_netlist_12.log
+
+# chain 5 cut after its first flop
+expect_failure scan_broken_link "chain 5 ends after 1 flops" \
+    checks/scan_shift tests/cases/bad/scan_broken_link.v
+
+# chain 5 with one flop out of shift
+expect_failure scan_dead_enable "chain 5, [0-9]+ of 256 bits wrong" \
+    checks/scan_shift tests/cases/bad/scan_dead_enable.v
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
