@@ -5,12 +5,16 @@ SHELL = /bin/bash
 
 BUILD ?= build
 NETLIST ?= $(BUILD)/synth/celle_alf.v
+PYTHON_EXE ?= python3
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export BUILD NETLIST
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place image check test ci-flow signoff signoff-early clean FORCE
+.PHONY: all synth floorplan place image check test ci-flow signoff signoff-early clean FORCE \
+	clock_tree route eco gds \
+	test-model test-units bench eqcheck check-fanout check-slvt check-four-state check-gate-latency \
+	check-scan check-bad-inputs own-checks ci
 
 all: place image
 
@@ -31,7 +35,7 @@ $(NETLIST): $(BUILD)/stamps/synth
 # floorplan: outline, macros, pins, taps, grid and scan flops
 floorplan_inputs = flow/floorplan.tcl flow/libraries.tcl $(NETLIST)
 macros_inputs = flow/macros.tcl flow/libraries.tcl $(BUILD)/floorplan/1_floorplan.odb
-pins_inputs = flow/pins.tcl flow/libraries.tcl $(BUILD)/floorplan/2_macros.odb
+pins_inputs = flow/pins.tcl flow/pin_order.txt flow/libraries.tcl $(BUILD)/floorplan/2_macros.odb
 taps_inputs = flow/taps.tcl flow/libraries.tcl $(BUILD)/floorplan/3_pins.odb
 grid_inputs = flow/grid.tcl flow/libraries.tcl $(BUILD)/floorplan/4_taps.odb
 scan_swap_inputs = flow/scan_swap.tcl flow/libraries.tcl $(BUILD)/floorplan/5_grid.odb
@@ -84,6 +88,50 @@ $(BUILD)/stamps/repair: $(BUILD)/place/8_stitched.odb
 $(BUILD)/place/celle_alf.def: $(BUILD)/stamps/repair
 	$(LAYOUT) flow/repair.tcl 2>&1 | tee $(BUILD)/logs/9_repair.log
 
+# clock trees, then global and detailed routing with fill
+corners = flow/corners.tcl $(constraints)
+clock_tree_inputs = flow/clock_tree.tcl $(corners) $(BUILD)/place/9_placed.odb
+global_route_inputs = flow/global_route.tcl $(corners) $(BUILD)/clock/10_clock_tree.odb
+detail_route_inputs = flow/detail_route.tcl $(corners) $(BUILD)/route/11_global_route.odb
+
+clock_tree: $(BUILD)/clock/10_clock_tree.odb
+route: $(BUILD)/route/12_routed.odb
+
+$(BUILD)/stamps/clock_tree: $(BUILD)/place/celle_alf.def
+$(BUILD)/clock/10_clock_tree.odb: $(BUILD)/stamps/clock_tree
+	mkdir -p $(@D)
+	$(LAYOUT) flow/clock_tree.tcl 2>&1 | tee $(BUILD)/logs/10_clock_tree.log
+
+$(BUILD)/stamps/global_route: $(BUILD)/clock/10_clock_tree.odb
+$(BUILD)/route/11_global_route.odb: $(BUILD)/stamps/global_route
+	mkdir -p $(@D)
+	$(LAYOUT) flow/global_route.tcl 2>&1 | tee $(BUILD)/logs/11_global_route.log
+
+$(BUILD)/stamps/detail_route: $(BUILD)/route/11_global_route.odb
+$(BUILD)/route/12_routed.odb: $(BUILD)/stamps/detail_route
+	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/12_detail_route.log
+
+# timing ECO on the routed layout, which writes the final database, DEF and netlist
+eco_inputs = flow/eco.tcl $(corners) $(BUILD)/route/12_routed.odb
+eco: $(BUILD)/final/celle_alf.def
+
+$(BUILD)/stamps/eco: $(BUILD)/route/12_routed.odb
+$(BUILD)/final/celle_alf.def: $(BUILD)/stamps/eco
+	mkdir -p $(@D)
+	$(LAYOUT) flow/eco.tcl 2>&1 | tee $(BUILD)/logs/13_eco.log
+
+# GDS of the final layout, with the cells' own layouts and the SRAMs as black boxes
+gds_inputs = flow/gds.py $(BUILD)/final/celle_alf.def
+gds: $(BUILD)/final/celle_alf.gds
+
+$(BUILD)/stamps/gds: $(BUILD)/final/celle_alf.def
+$(BUILD)/final/celle_alf.gds: $(BUILD)/stamps/gds
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/celle_alf.def $@ 2>&1 | tee $(BUILD)/logs/14_gds.log
+
+# small picture of the final layout for the README
+doc/layout.png: $(BUILD)/final/celle_alf.def flow/image.tcl
+	IMAGE_DEF=$< IMAGE=$@ IMAGE_WIDTH=640 $(VIEWER) flow/image.tcl
+
 # picture of the placed layout
 image: $(BUILD)/place/celle_alf.png
 $(BUILD)/place/celle_alf.png: $(BUILD)/place/celle_alf.def flow/image.tcl
@@ -108,10 +156,58 @@ EARLY_DEF ?= $(BUILD)/place/celle_alf.def
 signoff-early: $(EARLY_DEF)
 	signoff run signoff/celle_alf.toml --early $(EARLY_DEF) --out $(BUILD)/signoff/early
 
-signoff:
-	signoff run signoff/celle_alf.toml --out $(BUILD)/signoff/full
+# Rebuild to GDS, run the whole sign-off and then the project's own checks on the final views. Both
+# run even when the first fails.
+signoff: $(BUILD)/final/celle_alf.gds
+	signoff run signoff/celle_alf.toml --out $(BUILD)/signoff/full; \
+	result=$$?; \
+	$(MAKE) own-checks CHECK_NETLIST=$(BUILD)/final/celle_alf.v CHECK_DEF=$(BUILD)/final/celle_alf.def || result=1; \
+	exit $$result
+
+# function: reference model, unit benches and the sign-off bench group
+test-model:
+	python3 -m pytest model -q
+
+test-units:
+	tests/unit/run_units.sh
+
+BENCH_CHECKS ?= lock,design,bench
+bench:
+	signoff run signoff/celle_alf.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+
+# equivalence of the stitched netlist with the RTL
+EQ_NETLIST ?= $(BUILD)/place/celle_alf_stitched.v
+eqcheck: $(EQ_NETLIST)
+	$(EQCHECK) $(EQ_NETLIST) $(BUILD)/eqcheck
+
+# own checks of the targets that sign-off does not measure
+CHECK_NETLIST ?= $(NETLIST)
+CHECK_DEF ?= $(BUILD)/place/celle_alf.def
+check-fanout:
+	NETLIST=$(CHECK_NETLIST) sta -no_init -no_splash -exit checks/fanout.tcl
+
+check-slvt:
+	NETLIST=$(CHECK_DEF) openroad -no_init -no_splash -exit checks/slvt_share.tcl
+
+check-four-state:
+	checks/four_state
+
+check-gate-latency:
+	checks/gate_latency $(CHECK_NETLIST)
+
+check-scan:
+	checks/scan_shift $(CHECK_DEF)
+
+check-bad-inputs:
+	tests/checks/run_bad_inputs.sh
+
+own-checks: check-fanout check-slvt check-four-state check-gate-latency check-scan check-bad-inputs
+
+# landing checks
+ci: test-model test-units bench ci-flow eqcheck
+	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/stamps $(BUILD)/logs
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/route $(BUILD)/final $(BUILD)/stamps $(BUILD)/logs
 
 FORCE:

@@ -59,7 +59,7 @@ def read_def(path):
             design["components"][name] = (master, int(x) / units, int(y) / units, orientation)
     section = re.search(r"^PINS \d+ ;(.*?)^END PINS", text, re.M | re.S).group(1)
     for item in section.split(";"):
-        found = re.search(r"-\s+(\S+).*?DIRECTION (\S+).*?LAYER (\S+).*?\+\s+PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item, re.S)
+        found = re.search(r"-\s+(\S+).*?DIRECTION (\S+).*?LAYER (\S+).*?\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", item, re.S)
         if found:
             name, direction, layer, x, y = found.groups()
             design["pins"][name] = (direction, layer, int(x) / units, int(y) / units)
@@ -153,7 +153,7 @@ def main(path):
         rule = [(side_, where) for pattern, side_, where in rules if re.match(pattern, name)]
         if not rule or rule[0][0] != edge or not rule[0][1](x, y) or layer not in SIGNAL_LAYERS:
             wrong.append(name)
-    check(not wrong, f"every pin on its side and layer {' '.join(wrong[:5])}")
+    check(len(design["pins"]) >= 300 and not wrong, f"every pin on its side and layer ({len(design['pins'])} read) {' '.join(wrong[:5])}")
 
     # macros: halves, pin edges facing open channels, coefficient store on the centre line
     boxes = {}

@@ -5,48 +5,151 @@ read_db $build/floorplan/2_macros.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
-set width [expr {[$die dx] / double($dbu)}]
-set middle [expr {[$die dy] / 2.0 / $dbu}]
 
-# find the east strip beyond the row stores and the top of the keep-out
+# find the row stores' east edge, the macros' west edge and the top of the keep-out
 set strip 0
+set macros_west [$die xMax]
 foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set macros_west [expr {min($macros_west, [$box xMin])}]
     if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
-        set strip [expr {max($strip, [[$inst getBBox] xMax] / double($dbu))}]
+        set strip [expr {max($strip, [$box xMax])}]
     }
 }
-set keepout_top [expr {[[[lindex [$block getBlockages] 0] getBBox] yMax] / double($dbu)}]
+set keepout_top [[[lindex [$block getBlockages] 0] getBBox] yMax]
 
-# list the ports of each group
-proc ports {args} {
-    set names {}
-    foreach pattern $args {
-        foreach bterm [[ord::get_db_block] getBTerms] {
-            if {[string match $pattern [$bterm getName]]} {
-                lappend names [$bterm getName]
+# Name the anchors of the runs in microns. Pins keep 4 um from the die corners, the keep-out and the
+# row stores' edge, so that each pin's register has room in front of it.
+set clearance 4.0
+set to_um [expr {1.0 / $dbu}]
+set anchors [dict create \
+    centre        [expr {([$die yMin] + [$die yMax]) / 2.0 * $to_um}] \
+    north_corner  [expr {[$die yMax] * $to_um - $clearance}] \
+    south_corner  [expr {[$die yMin] * $to_um + $clearance}] \
+    keepout       [expr {$keepout_top * $to_um + $clearance}] \
+    west_corner   [expr {[$die xMin] * $to_um + $clearance}] \
+    east_corner   [expr {[$die xMax] * $to_um - $clearance}] \
+    middle        [expr {([$die xMin] + [$die xMax]) / 2.0 * $to_um}] \
+    strip         [expr {$strip * $to_um + $clearance}] \
+    macros        [expr {$macros_west * $to_um - $clearance}]]
+
+# Put west and east pins on M4 and north and south pins on M5, each on its layer's tracks, at the
+# layer's least width and long enough for its least area.
+set tech [$block getTech]
+set layers {west M4 east M4 north M5 south M5}
+foreach {side name} $layers {
+    set layer [$tech findLayer $name]
+    set grid [$block findTrackGrid $layer]
+    set width [$layer getWidth]
+    set length [expr {2 * int(ceil([$layer getArea] / double($width) / 2))}]
+    if {$side in {west east}} {
+        set tracks($side) [lrange [$grid getGridPatternY 0] 0 2]
+        set size($side) [list [expr {$length * $to_um}] [expr {$width * $to_um}]]
+    } else {
+        set tracks($side) [lrange [$grid getGridPatternX 0] 0 2]
+        set size($side) [list [expr {$width * $to_um}] [expr {$length * $to_um}]]
+    }
+    set inset($side) [expr {$length / 2.0 * $to_um}]
+}
+
+# read the runs of the pin order
+set runs {}
+set file [open flow/pin_order.txt]
+foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line eq "" || [string index $line 0] eq "#"} continue
+    if {[llength $line] == 4} {
+        lappend runs [list {*}$line {}]
+    } else {
+        lset runs end 4 [concat [lindex $runs end 4] [list $line]]
+    }
+}
+close $file
+
+# Place each run from its first anchor towards its second, snapping every position to a track.
+set placed {}
+foreach run $runs {
+    lassign $run side from to pitch pins
+    set start [dict get $anchors $from]
+    set limit [dict get $anchors $to]
+    set step [expr {$limit > $start ? $pitch : -$pitch}]
+    if {$from eq "centre"} {
+        set start [expr {$start + $step / 2}]
+    }
+    lassign $tracks($side) origin count track
+    set position $start
+    set first ""
+    foreach pin $pins {
+        if {$pin ne "-"} {
+            set bterm [$block findBTerm $pin]
+            if {$bterm eq "NULL"} {
+                error "pins: $pin in the pin order is not a port"
             }
+            if {[dict exists $placed $pin]} {
+                error "pins: $pin is listed twice"
+            }
+            set index [expr {round(($position * $dbu - $origin) / double($track))}]
+            set along [expr {($origin + $index * $track) * $to_um}]
+            if {($step > 0 && $along > $limit) || ($step < 0 && $along < $limit)} {
+                error [format "pins: %s at %.3f um passes %s at %.3f um" $pin $along $to $limit]
+            }
+            switch $side {
+                west  {set location [list [expr {[$die xMin] * $to_um + $inset($side)}] $along]}
+                east  {set location [list [expr {[$die xMax] * $to_um - $inset($side)}] $along]}
+                north {set location [list $along [expr {[$die yMax] * $to_um - $inset($side)}]]}
+                south {set location [list $along [expr {[$die yMin] * $to_um + $inset($side)}]]}
+            }
+            place_pin -pin_name $pin -layer [dict get $layers $side] -location $location -pin_size $size($side)
+            dict set placed $pin [list $side $along]
+            if {$first eq ""} {
+                set first $along
+            }
+            set last $along
+        }
+        set position [expr {$position + $step}]
+    }
+    puts [format "pins: %-5s %s to %s, %d pins from %.3f to %.3f um" $side $from $to [llength [lsearch -all -not $pins -]] $first $last]
+}
+
+# Check that every port is placed where the order put it and that no two pins on a side touch.
+set failures 0
+set boxes {}
+foreach bterm [$block getBTerms] {
+    set pin [$bterm getName]
+    if {![dict exists $placed $pin]} {
+        puts "pins: FAIL $pin is missing from the pin order"
+        incr failures
+        continue
+    }
+    lassign [dict get $placed $pin] side along
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set centre [expr {($side in {west east} ? [$box yMin] + [$box yMax] : [$box xMin] + [$box xMax]) / 2.0 * $to_um}]
+    if {abs($centre - $along) > 0.001} {
+        puts [format "pins: FAIL %s moved from %.3f to %.3f um" $pin $along $centre]
+        incr failures
+    }
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+        puts "pins: FAIL $pin lies outside the die"
+        incr failures
+    }
+    lappend boxes [list $pin [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+set spacing [expr {max([[$tech findLayer M4] getSpacing], [[$tech findLayer M5] getSpacing])}]
+foreach a $boxes {
+    lassign $a pin ax0 ay0 ax1 ay1
+    foreach b $boxes {
+        lassign $b other bx0 by0 bx1 by1
+        if {$other ne $pin && $ax0 < $bx1 + $spacing && $bx0 < $ax1 + $spacing && $ay0 < $by1 + $spacing && $by0 < $ay1 + $spacing} {
+            puts "pins: FAIL $pin is closer than the spacing rule to $other"
+            incr failures
         }
     }
-    return $names
 }
-
-# west: picture 0 above the centre, picture 1 below it, clock and reset at the centre
-set_io_pin_constraint -pin_names [ports clk rst_n] -region left:[expr {$middle - 3}]-[expr {$middle + 3}]
-set_io_pin_constraint -pin_names [ports in0_*] -region left:[expr {$middle + 4}]-[expr {2 * $middle - 4}]
-set_io_pin_constraint -pin_names [ports in1_*] -region left:4-[expr {$middle - 4}]
-
-# east: results above the centre and between the centre and the keep-out
-set_io_pin_constraint -pin_names [ports out0_*] -region right:[expr {$middle + 4}]-[expr {2 * $middle - 4}]
-set_io_pin_constraint -pin_names [ports out1_*] -region right:[expr {$keepout_top + 2}]-[expr {$middle - 4}]
-
-# north: register port in the west half, dependency gate in the east strip
-set_io_pin_constraint -pin_names [ports csr_* pclk prst_n] -region top:4-[expr {$width / 2}]
-set_io_pin_constraint -pin_names [ports gate_*] -region top:[expr {$strip + 2}]-[expr {$width - 4}]
-
-# south: scan west of the macros
-set_io_pin_constraint -pin_names [ports scan_*] -region bottom:4-[expr {$width / 4}]
-
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 4 -min_distance 2 -min_distance_in_tracks
+if {$failures} {
+    error "pins: $failures failures"
+}
+puts "pins: [dict size $placed] pins placed in order"
 
 write_db $build/floorplan/3_pins.odb
 write_def $build/floorplan/3_pins.def

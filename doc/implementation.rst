@@ -1,0 +1,283 @@
+Implementation
+==============
+
+Celle-ALF is hardened as one flat block on ASAP7. Picture 0 takes the north half and picture 1 the south half, mirrored about the centre line, and data flows west to east in each half. Samples enter on the west edge, pass through the window and lane logic next to the west edge, and leave from output registers in the east strip. The delay line of each picture stands next to its window logic. The row stores are cold, so they stand east of centre, flush with the north or south edge. The coefficient store sits on the centre line between the two pictures' loaders. What the block does is in :doc:`specification`, and its pins and registers are in :doc:`interface`. How the chip connects to it is in :doc:`integration`.
+
+Figures marked with a run come from that run. Figures that rest on the macros' timing or power views are estimates, because every macro has only a typical view.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is 3:2 wide, with a core of width ``1.5 H`` and height ``H``. The keep-out takes ``(H/5)^2``, so the area left for cells and macros is ``1.5 H^2 - 0.04 H^2 = 1.46 H^2``. At 54% utilization of that area,
+
+``H = sqrt((cells + macros) / 0.54 / 1.46)``
+
+The synthesized netlist has 36,079 cells, 10,957 of them registers, with 5,850 um2 of cells. The nine macros add 20,151 um2:
+
+================== ===== ================ ===========
+Macro              Count Size (um)        Area (um2)
+================== ===== ================ ===========
+fakeram7_256x256   6     33.25 x 84.00    16,758.0
+fakeram7_64x256    2     33.25 x 46.80    3,112.2
+fakeregfile_128x64 1     8.36 x 33.60     280.9
+Total              9                      20,151.1
+================== ===== ================ ===========
+
+So ``H = sqrt(26,001 / 0.54 / 1.46) = 181.6 um``. Each picture's row stores are 84 um tall and flush with opposite edges, and the gap between the two groups must be at least 14 um so that its rows get taps. That needs ``H >= 2 x 84 + 14 = 182.0 um``, which is larger, so the core is raised to 182.0 um. The height is then rounded up to an even number of 0.27 um rows (676 rows, 182.52 um) and the width to whole 0.054 um sites (5,071 sites, 273.834 um). A margin of eight rows (2.16 um) on every side gives a die of 278.154 x 186.84 um.
+
+========================== ===================== =====================
+Figure                     Floorplan             Placement run 001
+========================== ===================== =====================
+Core                       273.834 x 182.52 um
+Die                        278.154 x 186.84 um
+Core area less keep-out    48,639.8 um2
+Utilization                53.5%                 55.6%
+Worst setup slack at SS                          +26.4 ps, an estimate with ideal clocks
+Total negative slack                             0
+========================== ===================== =====================
+
+Utilization is the area of cells and macros, taps excluded, over the core less the keep-out. It rises at placement by the port buffers, the scan enable tree and the timing repair.
+
+Keep-out
+~~~~~~~~
+
+The keep-out is a square of a fifth of the core height, ``182.52 / 5 = 36.504 um``, at the south-east corner of the core. It is rounded outwards to whole sites and rows, so it is 36.504 um wide and 36.72 um tall (136 rows). It carries a placement blockage and a routing obstruction on every layer. The obstruction reaches from the keep-out to the die's south and east edges, so no wire of the block passes between the keep-out and the die edge. Rows inside it are removed and rows that reach into it are cut short at its west edge. The supply straps stop at its edge as well.
+
+Macros
+~~~~~~
+
+Every macro has its pins on its west edge in R0. Picture 1 is picture 0 mirrored about the centre line, so its macros use MX and R180 where picture 0 uses R0 and MY.
+
+================== ================== ============ ============ ==========
+Instance           Macro              North half   South half   Pins face
+================== ================== ============ ============ ==========
+delay line         fakeram7_64x256    R0           MX           west
+row store 0        fakeram7_256x256   R0           MX           west
+row store 1        fakeram7_256x256   R0           MX           west
+row store 2        fakeram7_256x256   MY           R180         east
+================== ================== ============ ============ ==========
+
+The x positions are the same in both halves:
+
+================== =========== =========== ==================================================
+Macro              West (um)   East (um)   Pin edge faces
+================== =========== =========== ==================================================
+delay line         61.454      94.704      59.29 um of window and lane logic
+row store 0        109.716     142.966     a 15.01 um channel to the delay line
+row store 1        157.978     191.228     a 15.01 um channel to row store 0
+row store 2        191.228     224.478     the east strip, 51.52 um in the north half and a 15.01 um channel to the keep-out in the south
+coefficient store  61.454      69.814      the loaders, on the centre line
+================== =========== =========== ==================================================
+
+Each macro is moved by less than one M4 track (48 nm) so that its pins lie on the tracks, downwards in the north half and upwards in the south half. Picture 0's row stores therefore start at y = 100.656 um and picture 1's end at 86.184 um, which leaves a gap of 14.47 um between the groups. The coefficient store (fakeregfile_128x64) is in R0 at (61.454, 76.608), facing west, with its middle 12 nm below the centre line.
+
+The delay line is read or written with 160 bits every cycle, so it stands right next to its window logic with its pins facing it. The row stores take one read and one write every three column pairs, so they can stand further east. Row stores 1 and 2 stand back to back, so that the three pin edges of a picture need only two channels besides the east strip. Each channel is 15 um rounded up to whole sites (278 sites, 15.012 um). A row store has 523 signal pins on its 84 um edge, one every 0.16 um, and the wrapper's write staging and read prefetch registers (608 for a picture's three macros) sit in front of them with their buffers, so the channel holds those registers and the wires that turn out of the pins. Rows beside a macro also need to be at least 14 um long to get taps. The output bus crosses the row stores on M5 to M7, because the macros block M1 to M4.
+
+Pins
+~~~~
+
+The pins are placed from a written order, ``flow/pin_order.txt``, which lists every port bit along each side. ``flow/pins.tcl`` finds the die, the keep-out and the macros by query, and places each run of the order from one anchor towards another at a fixed pitch. West and east pins are on M4, north and south pins on M5. Each pin is snapped to its layer's tracks, is as wide as the layer's least width and as long as its least area needs, and is fixed. Pins keep 4 um from the die corners, the keep-out and the row stores' east edge. A run from the centre starts half a pitch off it, so that the north and south halves mirror each other. The script stops when a port is missing from the order or listed twice, when a run passes its second anchor, or when two pins are closer than the layer's spacing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 18 10 18
+
+   * - Side
+     - Run, in order from the first anchor
+     - Anchors
+     - Pitch
+     - Span (um)
+   * - west
+     - ``clk``, picture 0's CTU parameters, ``in0_first``, ``in0_valid``, ``in0_ready``, ``in0_data``
+     - centre to north corner
+     - 1.44 um
+     - 94.14 to 179.10
+   * - west
+     - ``rst_n``, then picture 1's pins in the same order
+     - centre to south corner
+     - 1.44 um
+     - 92.70 to 7.74
+   * - east
+     - ``out0_band_end``, ``out0_picture_end``, ``out0_valid``, ``out0_ready``, ``out0_data``
+     - centre to north corner
+     - 1.44 um
+     - 94.14 to 130.14
+   * - east
+     - picture 1's pins in the same order
+     - centre to keep-out
+     - 1.44 um
+     - 92.70 to 56.70
+   * - north
+     - ``csr_wdata``, ``csr_addr``, ``csr_write``, ``csr_req``, ``pclk``, ``prst_n``, ``csr_ack``, ``csr_rdata``
+     - west corner to middle
+     - 1.44 um
+     - 4.00 to 120.64
+   * - north
+     - ``gate_req``, ``gate_slot``, ``gate_parity``, ``gate_row``, ``gate_grant``, ``gate_final0``, ``gate_final1``
+     - row stores to east corner
+     - 0.96 um
+     - 228.49 to 271.69
+   * - south
+     - ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` for each chain
+     - west corner to macros
+     - 1.44 um
+     - 4.00 to 54.40
+
+Each bus starts with bit 0 at the end nearer the run's first anchor, and one empty position separates the groups. The order follows the data flow. The clock and the core reset are at the centre of the west edge, where both pictures' input logic and the coefficient store meet. Picture 0's data bits lie opposite its delay line, which takes the window's samples every cycle, and the handshake and CTU parameters lie between them and the centre. The results of each picture leave the east strip next to the centre, and picture 1's last pin is 17.8 um above the keep-out. The register port lies over the west half, where its logic sits next to the coefficient store. The dependency gate lies over the east strip, next to the output queues whose transfers drive its counters. The scan pins lie west of picture 1's delay line.
+
+Compared with the regions that placement run 001 gave the pin placer, the written order in placement run 002 shortened the port nets after global placement from 22,198 um to 19,851 um, with a worst setup slack of +26.2 ps (an estimate). Five of the gate pins are in line with an M5 strap of the grid. Their wires turn in the 2.16 um margin above the core.
+
+Clocking
+--------
+
+Clocks
+~~~~~~
+
+============== ======= ============ ============= ======================================
+Clock          Port    Period func  Period shift  Registers
+============== ======= ============ ============= ======================================
+core           clk     889 ps       10 ns         10,691, of which 10,689 are in chains
+register port  pclk    4 ns         10 ns         266, of which 264 are in a chain
+============== ======= ============ ============= ======================================
+
+The clocks are asynchronous in both modes. Each tree is built after placement from BUFx8, BUFx12f and BUFx16f cells, with a BUFx16f at the root and clusters of at most 24 registers within 40 um. The SRAM clock pins are taken off the tree while it is built and are then joined to the nearest leaf net of their own clock, so that each macro is clocked with the registers around it. Clock skew and insertion delay are still to be measured on the built trees.
+
+Crossings
+~~~~~~~~~
+
+Every crossing between the clocks is one of these:
+
+=============================== ============ ==================================================
+Crossing                        Direction    Synchronization
+=============================== ============ ==================================================
+start request of each slot      pclk to clk  two-flop synchronizer, four-phase handshake
+geometry and parity of a start  pclk to clk  held while the request is up, and copied through a clock gate that the synchronized request enables
+start acknowledge of each slot  clk to pclk  two-flop synchronizer
+busy level of each slot         clk to pclk  two-flop synchronizer that resets to busy
+core ready                      clk to pclk  two-flop synchronizer
+coefficient store               pclk to clk  two-clock macro, whose ports never meet on a set in use
+=============================== ============ ==================================================
+
+Each crossing is bounded to one core period (889 ps) with clock latency ignored, so that a value is never more than one core cycle old when the other side samples it, and its hold check is dropped. In shift the bound is one shift period.
+
+Resets
+~~~~~~
+
+``rst_n`` and ``prst_n`` assert asynchronously and are released through a two-stage reset synchronizer in their own domain (``u_core_reset`` and ``u_port_reset``). These four flops keep their asynchronous reset, so they have no scan twin and stay out of the chains. Every other register resets synchronously on the synchronized reset, and datapath registers have no reset. Each reset port is bounded to one period of its own clock to the synchronizer, and its hold check is dropped. The reset order seen by the chip is in :doc:`integration`.
+
+Modes
+~~~~~
+
+=========== ===================================== ============================================
+Mode        Case analysis                         Timed
+=========== ===================================== ============================================
+``func``    ``scan_en`` = 0                       both clocks at speed, the port budgets
+``shift``   ``scan_en`` = 1, ``rst_n`` = 1,       both clocks at 10 ns, every port at half the
+            ``prst_n`` = 1                        period
+=========== ===================================== ============================================
+
+The flow's own constraints read the functional mode and then free ``scan_en``, so that repair sees the shift paths and builds a buffer tree for its load. In placement run 001 that tree has 738 buffers.
+
+Scan chains
+~~~~~~~~~~~
+
+Scan is mux-D. After the floorplan, each plain flop is replaced by the SDFH scan flop of the same size and threshold, with its enable on ``scan_en``. That is 10,953 of the 10,957 registers. After global placement the flops of each clock are walked in a serpentine over horizontal strips 10.8 um tall and cut into equal chains, so that neighbours in a chain are neighbours on the die. A chain never crosses between the clocks, and a synchronizer's first stage is moved off the end of a chain.
+
+========= ======= ====== =================================
+Chains    Clock   Count  Flops each (placement run 001)
+========= ======= ====== =================================
+0 to 15   clk     16     668, and 669 in chain 15
+16        pclk    1      264
+========= ======= ====== =================================
+
+Clock gates
+~~~~~~~~~~~
+
+The synthesized netlist has 256 clock gates (ICGx1), all behind the ``clock_gate`` wrapper. ASAP7 has no enable flip-flop, so each group of enabled registers, about 24 at most, is clocked through a gate. Each picture has 121 of them, in its loader, delay line, window, row store and scan. The other 14 hold the register port's geometry and the slot control. Their test enable is ``scan_en``, so every gate is open in shift and every chain shifts on each clock edge.
+
+Power grid
+----------
+
+======= =================== ========== ============== ====================================
+Layer   Use                 Width      Pitch          Direction
+======= =================== ========== ============== ====================================
+M1, M2  rails               0.018 um   every row edge along the rows, VDD and VSS alternating
+M5      straps              0.12 um    4.32 um        vertical, VDD and VSS 0.072 um apart
+M6      straps              0.288 um   8.64 um        horizontal, VDD and VSS 0.096 um apart
+M7      straps, block pins  0.544 um   17.28 um       vertical, VDD and VSS 0.32 um apart
+======= =================== ========== ============== ====================================
+
+The pitch of a strap is that of one VDD and VSS pair. Vias join M1 to M2, M2 to M5, M5 to M6 and M6 to M7. The M6 to M7 cuts are spaced 80 nm apart, because the default arrays break the via spacing rule. Each macro's supply pins are on M4 and are joined by vias to every M5 strap that crosses the macro. The M5 pitch of 4.32 um puts at least one pair over even the 8.36 um coefficient store, and seven or eight pairs over each 33.25 um row store and delay line. The grid stage stops when a supply pin is left without a net, and checks that each net is one piece.
+
+The limit is a static drop of 3% per rail, 21 mV at the typical supply of 0.7 V. The macros' stated powers are 5 mW for each row store, 4 mW for each delay line and 1.5 mW for the coefficient store, 39.5 mW in all, or 56 mA at 0.7 V. The logic's power from the workload and the drop on each rail are still to be measured at sign-off, which feeds each rail at points about 50 um apart on its M7 straps.
+
+Constraints
+-----------
+
+The constraints are in ``constraints/celle_alf_func.sdc`` and ``constraints/celle_alf_shift.sdc``. Times are in ps and loads in fF.
+
+Clocks and margins
+~~~~~~~~~~~~~~~~~~
+
+========= ========= ================== ================
+Clock     Period    Setup uncertainty  Hold uncertainty
+========= ========= ================== ================
+clk       889 ps    27 ps              8 ps
+pclk      4,000 ps  120 ps             8 ps
+========= ========= ================== ================
+
+Cell and net delays are derated by 5%, early and late. The macros have a typical view only, so their delays are derated by 10% early and late, and their setup checks by 10% late.
+
+Ports
+~~~~~
+
+Every input is driven by BUFx4_ASAP7_75t_R. Every output drives 4 fF, except the gate and register port outputs, which drive 10 fF. Budgets are external delays counted from the mean clock arrival at the block's registers, and every minimum is 0. The time left inside the block is the period less the budget and the setup uncertainty, for the input buffer, the wire and the setup of the register next to the pin, or for the clock-to-output, the wire and the output buffer.
+
+========================================= ======= ========== ===========
+Ports                                     Clock   Budget     Left inside
+========================================= ======= ========== ===========
+west, ``in0_`` and ``in1_``               clk     355 ps     507 ps
+east, ``out0_`` and ``out1_``             clk     400 ps     462 ps
+north, ``gate_``                          clk     490 ps     372 ps
+north, ``csr_``                           pclk    1,600 ps   2,280 ps
+``scan_en``, chains 0 to 15, ``rst_n``    clk     444.5 ps   417.5 ps
+chain 16, ``prst_n``                      pclk    2,000 ps   1,880 ps
+every port in shift                       either  5,000 ps   4,880 ps or more
+========================================= ======= ========== ===========
+
+The ports that the requirements give no budget are held to half their clock's period. Before the clock trees exist the budgets count from the ideal clock edge, and the flow reads the constraints again once the trees are built, so that repair sees them from the mean arrival.
+
+Flow settings
+~~~~~~~~~~~~~
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing keeps a quarter of M2 and M3 free for pin access and a sixth of M4 to M7 for the detailed router. Global placement aims at 60% local density and is timing driven.
+
+Flow stages
+-----------
+
+Each stage reads the previous stage's database and writes its own under ``build/``, with a DEF beside it. The tools that run each stage are listed in ``tools/README.rst``.
+
+============== =========================== =========================================================
+Make target    Script                      Work
+============== =========================== =========================================================
+``synth``      synthesis script in tools/  netlist at the slow corner, registers kept under their RTL names
+``floorplan``  ``flow/floorplan.tcl``      outline, rows and keep-out
+               ``flow/macros.tcl``         macro placement
+               ``flow/pins.tcl``           pins from ``flow/pin_order.txt``
+               ``flow/taps.tcl``           well taps, rows cut 2 um clear of the macros
+               ``flow/grid.tcl``           power grid
+               ``flow/scan_swap.tcl``      scan flops in place of plain flops
+``place``      ``flow/global_place.tcl``   timing-driven global placement
+               ``flow/scan_stitch.tcl``    scan chains by location
+               ``flow/repair.tcl``         port buffers, slew and load repair, setup repair, detailed placement
+``clock_tree`` ``flow/clock_tree.tcl``     both clock trees, then setup and hold repair at SS and FF
+``route``      ``flow/global_route.tcl``   global routing with repair on the routed wires
+               ``flow/detail_route.tcl``   decaps and fill, detailed routing, extraction
+``eco``        ``flow/eco.tcl``            timing ECO on the extracted layout, final database, DEF and netlist
+``gds``        ``flow/gds.py``             GDS of the final layout
+============== =========================== =========================================================
+
+``make ci-flow`` runs the flow through scan stitching, checks both modes' constraints, the macros and the supplies, and holds the stitched layout to the floorplan and scan targets. ``make signoff`` rebuilds to GDS and runs the sign-off command and the project's own checks.
