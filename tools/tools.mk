@@ -6,5 +6,12 @@ SYNTH = gatesyn --run-record $(BUILD)/synth/run.json tools/synth.tcl
 # place and route: runs one Tcl stage and exits
 LAYOUT = laypnr -exit
 
+# Bound the skew of laypnr's tree builder, in ps, which otherwise spends skew on timing and moves
+# the port registers away from the mean arrival.
+export CTS_ARGS = -max_skew 30
+
 # pictures, from a DEF
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
+
+# equivalence: writes the reference, strips scan_out from a netlist copy and proves it
+EQCHECK = tools/eqcheck.sh
