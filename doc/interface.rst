@@ -40,7 +40,7 @@ in0_first         in  1     first transfer of a picture
 
 The CTU parameters (``sao_mode``, ``sao_band``, ``sao_offset``, ``alf_on``) belong to the CTU and component that contain the two samples. They must be the same on every transfer of one CTU and component. The design takes them from the transfer of the CTU's first column pair in the first row of the band.
 
-``in0_ready`` is low while the slot is idle, while the slot's scan is at a slot that needs no input, and in the cycle after a refused edge on ``out0_`` (see below). After a start, transfers are taken and dropped until one with ``in0_first`` high arrives. That transfer is the first sample pair of the picture. ``in0_first`` is not read on later transfers of the picture.
+``in0_ready`` is low while the slot is idle, after a start until the slot's first coefficient sets are loaded (a few cycles), while the slot's scan is at a slot that needs no input, and in the cycle after a refused edge on ``out0_`` (see below). After a start, transfers are taken and dropped until one with ``in0_first`` high arrives. That transfer is the first sample pair of the picture. ``in0_first`` is not read on later transfers of the picture.
 
 Results (east, ``clk``)
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -208,7 +208,7 @@ module csr_port (
       if (!rst_n) begin
         width_value <= '0;
       end else begin
-        width_value <= wdata_pin[11:0];
+        width_value <= {wdata_pin[11:3], 3'b000};
       end
     end
 
@@ -216,7 +216,7 @@ module csr_port (
       if (!rst_n) begin
         height_value <= '0;
       end else begin
-        height_value <= wdata_pin[12:0];
+        height_value <= {wdata_pin[12:1], 1'b0};
       end
     end
 

@@ -30,6 +30,8 @@ module slot_control (
 
   localparam int MIN_WIDTH = 16;
   localparam int MIN_HEIGHT = 8;
+  localparam int MAX_WIDTH = 2048;
+  localparam int MAX_HEIGHT = 4320;
 
   typedef enum logic [1:0] {
     WAIT_LOW,
@@ -101,7 +103,13 @@ module slot_control (
       region_y_copy <= request_region_y[s];
     end
 
-    assign usable = (int'(width_copy) >= MIN_WIDTH) & (int'(height_copy) >= MIN_HEIGHT);
+    // Accept only geometry inside the specified range
+    assign usable = (int'(width_copy) >= MIN_WIDTH)
+                  & (int'(width_copy) <= MAX_WIDTH)
+                  & (int'(height_copy) >= MIN_HEIGHT)
+                  & (int'(height_copy) <= MAX_HEIGHT)
+                  & (last_copy >= first_copy)
+                  & ({1'b0, last_copy} < width_copy[11:2]);
 
     // Acknowledge and start from the copy
     always_ff @(posedge clk) begin
