@@ -90,7 +90,7 @@ $(BUILD)/place/celle_alf.def: $(BUILD)/stamps/repair
 
 # clock trees, then global and detailed routing with fill
 corners = flow/corners.tcl $(constraints)
-clock_tree_inputs = flow/clock_tree.tcl $(corners) $(BUILD)/place/9_placed.odb
+clock_tree_inputs = flow/clock_tree.tcl $(corners) tools/tools.mk $(BUILD)/place/9_placed.odb
 global_route_inputs = flow/global_route.tcl $(corners) $(BUILD)/clock/10_clock_tree.odb
 detail_route_inputs = flow/detail_route.tcl $(corners) $(BUILD)/route/11_global_route.odb
 
@@ -130,7 +130,7 @@ $(BUILD)/final/celle_alf.gds: $(BUILD)/stamps/gds
 
 # small picture of the final layout for the README
 doc/layout.png: $(BUILD)/final/celle_alf.def flow/image.tcl
-	IMAGE_DEF=$< IMAGE=$@ IMAGE_WIDTH=640 $(VIEWER) flow/image.tcl
+	IMAGE_DEF=$< IMAGE=$@ IMAGE_WIDTH=1000 $(VIEWER) flow/image.tcl
 
 # picture of the placed layout
 image: $(BUILD)/place/celle_alf.png

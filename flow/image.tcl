@@ -10,9 +10,12 @@ foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
 }
 read_def $::env(IMAGE_DEF)
 
-# draw cells, macros, pins and the keep-out over the supply wires
-save_image -width 1200 \
-    -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+# Draw cells, macros, pins, the keep-out and the clock wires. Signal and supply wires would cover
+# the rest of a routed layout.
+set width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1200}]
+save_image -width $width \
+    -display_option {Nets/Signal false} -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {{Instances/Physical/Fill cell} false} \
     -display_option {Tracks/Pref false} -display_option {{Tracks/Non Pref} false} \
     $::env(IMAGE)
 puts "image: wrote $::env(IMAGE)"

@@ -15,6 +15,38 @@ sdc = ["constraints/celle_alf_func.sdc"]
 name = "shift"
 sdc = ["constraints/celle_alf_shift.sdc"]
 
+# Feed each rail where the chip's M8 straps, one pair every 50 um, would cross the block's M7 straps,
+# rather than over the whole length of every strap.
+[power]
+sources.VDD = [
+    ["M7", 7.344, 45.0], ["M7", 24.624, 45.0], ["M7", 41.904, 45.0], ["M7", 59.184, 45.0],
+    ["M7", 76.464, 45.0], ["M7", 93.744, 45.0], ["M7", 111.024, 45.0], ["M7", 128.304, 45.0],
+    ["M7", 145.584, 45.0], ["M7", 162.864, 45.0], ["M7", 180.144, 45.0], ["M7", 197.424, 45.0],
+    ["M7", 214.704, 45.0], ["M7", 231.984, 45.0], ["M7", 249.264, 45.0], ["M7", 266.544, 45.0],
+    ["M7", 7.344, 95.0], ["M7", 24.624, 95.0], ["M7", 41.904, 95.0], ["M7", 59.184, 95.0],
+    ["M7", 76.464, 95.0], ["M7", 93.744, 95.0], ["M7", 111.024, 95.0], ["M7", 128.304, 95.0],
+    ["M7", 145.584, 95.0], ["M7", 162.864, 95.0], ["M7", 180.144, 95.0], ["M7", 197.424, 95.0],
+    ["M7", 214.704, 95.0], ["M7", 231.984, 95.0], ["M7", 249.264, 95.0], ["M7", 266.544, 95.0],
+    ["M7", 7.344, 145.0], ["M7", 24.624, 145.0], ["M7", 41.904, 145.0], ["M7", 59.184, 145.0],
+    ["M7", 76.464, 145.0], ["M7", 93.744, 145.0], ["M7", 111.024, 145.0], ["M7", 128.304, 145.0],
+    ["M7", 145.584, 145.0], ["M7", 162.864, 145.0], ["M7", 180.144, 145.0], ["M7", 197.424, 145.0],
+    ["M7", 214.704, 145.0], ["M7", 231.984, 145.0], ["M7", 249.264, 145.0], ["M7", 266.544, 145.0],
+]
+sources.VSS = [
+    ["M7", 6.480, 45.0], ["M7", 23.760, 45.0], ["M7", 41.040, 45.0], ["M7", 58.320, 45.0],
+    ["M7", 75.600, 45.0], ["M7", 92.880, 45.0], ["M7", 110.160, 45.0], ["M7", 127.440, 45.0],
+    ["M7", 144.720, 45.0], ["M7", 162.000, 45.0], ["M7", 179.280, 45.0], ["M7", 196.560, 45.0],
+    ["M7", 213.840, 45.0], ["M7", 231.120, 45.0], ["M7", 248.400, 45.0], ["M7", 265.680, 45.0],
+    ["M7", 6.480, 95.0], ["M7", 23.760, 95.0], ["M7", 41.040, 95.0], ["M7", 58.320, 95.0],
+    ["M7", 75.600, 95.0], ["M7", 92.880, 95.0], ["M7", 110.160, 95.0], ["M7", 127.440, 95.0],
+    ["M7", 144.720, 95.0], ["M7", 162.000, 95.0], ["M7", 179.280, 95.0], ["M7", 196.560, 95.0],
+    ["M7", 213.840, 95.0], ["M7", 231.120, 95.0], ["M7", 248.400, 95.0], ["M7", 265.680, 95.0],
+    ["M7", 6.480, 145.0], ["M7", 23.760, 145.0], ["M7", 41.040, 145.0], ["M7", 58.320, 145.0],
+    ["M7", 75.600, 145.0], ["M7", 92.880, 145.0], ["M7", 110.160, 145.0], ["M7", 127.440, 145.0],
+    ["M7", 144.720, 145.0], ["M7", 162.000, 145.0], ["M7", 179.280, 145.0], ["M7", 196.560, 145.0],
+    ["M7", 213.840, 145.0], ["M7", 231.120, 145.0], ["M7", 248.400, 145.0], ["M7", 265.680, 145.0],
+]
+
 # own models, because the kit's write by OR or are missing
 [[macro]]
 name = "fakeram7_256x256"

@@ -1,0 +1,124 @@
+# Clock trees
+
+source flow/corners.tcl
+read_db $build/place/9_placed.odb
+source flow/constraints.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Estimate clock wires on M5, where the trees run, rather than with the platform's mean of all layers.
+set_wire_rc -clock -layer M5
+
+# Take the SRAM clock pins off their nets. The tree builder would put them on a tree of their own,
+# clocked well ahead of the registers, so they are hung on the register tree once it stands.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
+            lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "clock tree: [llength $macro_clocks] SRAM clock pins taken off"
+
+# Build both trees from BUFx12-class cells, clusters of at most 24 registers within 40 um. CTS_ARGS
+# adds the tree builder's own options, such as its skew bound, from the tool's make include.
+set buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set tool_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
+    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -repair_clock_nets {*}$tool_options
+
+# Walk each tree down from its port through buffers, and list the nets that reach registers with the
+# places of their drivers. Nets behind clock gates are not walked.
+set leaves {}
+foreach clock {clk pclk} {
+    set nets [list [[$block findBTerm $clock] getNet]]
+    while {[llength $nets]} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        set sinks 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            } elseif {[regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+                incr sinks
+            }
+        }
+        if {$sinks && [llength [$net getBTerms]] == 0} {
+            dict lappend leaves $clock [list $net {*}[$driver getLocation]]
+        }
+    }
+    puts "clock tree: $clock has [llength [dict get $leaves $clock]] leaf nets"
+}
+
+# Hang each SRAM clock pin on the nearest leaf net of its own clock, so that it is clocked with the
+# registers around it.
+foreach pair $macro_clocks {
+    lassign $pair iterm clock
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    foreach leaf [dict get $leaves $clock] {
+        lassign $leaf net leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts [format "clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# Read the constraints again, now with port budgets counted from the registers' mean arrival.
+set ::clock_tree_built 1
+source flow/constraints.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# report the trees before repair
+foreach corner {slow fast} {
+    puts "clock tree: $corner corner"
+    report_clock_skew -scenes $corner
+    report_clock_latency -scenes $corner
+}
+report_worst_slack -max
+report_worst_slack -min
+
+# Free the HB delay cells for hold repair. The platform's pattern for weak cells bars them too.
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Repair setup, then hold at both corners. The SRAM inputs ask about 50 ps of hold, so repair keeps
+# 20 ps in hand for the routed wires.
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 20
+detailed_placement
+optimize_mirroring
+check_placement
+
+# join the new cells' supply pins
+global_connect
+
+# report the trees and slack after repair
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    puts "clock tree: $corner corner"
+    report_clock_skew -scenes $corner
+    report_clock_latency -scenes $corner
+    report_checks -path_delay min_max -scenes $corner -format end -group_path_count 1
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns -max
+report_tns -min
+report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build/clock/10_clock_tree.odb
+write_def $build/clock/10_clock_tree.def
+puts "clock tree: done"

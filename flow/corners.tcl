@@ -1,0 +1,32 @@
+# Libraries at the slow and fast corners
+
+set platform $::env(FLOW_HOME)/platforms/asap7
+set build $::env(BUILD)
+set_thread_count 8
+
+# read technology, cells and macros
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach flavour {L R SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
+    read_lef $platform/lef/$macro.lef
+}
+
+# Read SS for setup and FF for hold. The macros have a typical view only, which serves both corners
+# under the constraints' wider macro derates.
+define_corners slow fast
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+foreach {corner process} {slow SS fast FF} {
+    foreach flavour {LVT RVT SLVT} {
+        dict for {group release} $releases {
+            read_liberty -corner $corner $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_$release
+        }
+    }
+    foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
+        read_liberty -corner $corner $platform/lib/NLDM/$macro.lib
+    }
+}
+
+# keep synthesis's cell choices
+set_dont_use {DFFHQx4_* *x1p*_ASAP7_75t_* *xp*_ASAP7_75t_*}

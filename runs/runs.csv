@@ -1,0 +1,8 @@
+run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cell_area_um2
+001,placement,detailed placement,estimate with ideal clocks,26.4,0,,,,
+002,clock_tree_and_route,routed; sign-off slack electrical clocks,sign-off,34.4,0,10.0,0,0,7504.9
+003,gap_congestion,routed and ECO,extraction,17.3,0,10.2,91,0,
+004,region_adjustment,routed and ECO,extraction,34.0,0,17.2,935,0,
+005,first_signoff,GDS; whole sign-off,sign-off,62.6,0,12.9,0,0,7616.3
+006,gap_overflow,routed and ECO,extraction,33.3,0,16.4,2,0,
+007,second_signoff,GDS; whole sign-off,sign-off,40.9,0,11.8,0,0,7543.6
