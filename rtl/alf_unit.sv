@@ -5,8 +5,8 @@ module alf_unit (
   input  logic [6:0][9:0]   column,
   input  logic [6:0][9:0]   row,
   input  logic [3:0][9:0]   diagonal,
-  input  logic [1:0]        dv,
-  input  logic [1:0]        dh,
+  input  logic [3:0][1:0]   dv,
+  input  logic [3:0][1:0]   dh,
   input  logic [1:0]        tag,
   input  logic [3:0][71:0]  coef_sets,
   input  logic [3:0]        alf_on_sets,
@@ -18,11 +18,11 @@ module alf_unit (
 
   // S3 tap selection
   logic [9:0]        center;
-  logic [1:0]        reach_v3;
-  logic [1:0]        reach_v2;
+  logic [1:0][1:0]   reach_v3;
+  logic [1:0][1:0]   reach_v2;
   logic              reach_v1;
-  logic [1:0]        reach_h3;
-  logic [1:0]        reach_h2;
+  logic [1:0][1:0]   reach_h3;
+  logic [1:0][1:0]   reach_h2;
   logic              reach_h1;
   logic [7:0][9:0]   tap_first;
   logic [7:0][9:0]   tap_second;
@@ -58,30 +58,38 @@ module alf_unit (
 
   assign center = column[3];
 
-  // Limit the tap reach to the boundary distances
-  assign reach_v3 = dv;
-  assign reach_v2 = dv == 2'd3 ? 2'd2 : dv;
-  assign reach_v1 = dv != 2'd0;
-  assign reach_h3 = dh;
-  assign reach_h2 = dh == 2'd3 ? 2'd2 : dh;
-  assign reach_h1 = dh != 2'd0;
+  // Limit the tap reach to the boundary distances.
+  // Each reach comes in four copies to keep every copy within 24 loads. Copies 0 and 1 pull in the outer
+  // taps above or left of the sample and below or right of it, copies 2 and 3 the middle taps in the
+  // same way, and copy 0 also decides the inner and diagonal taps.
+  always_comb begin
+    for (int side = 0; side < 2; side++) begin
+      reach_v3[side] = dv[side];
+      reach_v2[side] = dv[2 + side] == 2'd3 ? 2'd2 : dv[2 + side];
+      reach_h3[side] = dh[side];
+      reach_h2[side] = dh[2 + side] == 2'd3 ? 2'd2 : dh[2 + side];
+    end
+  end
+
+  assign reach_v1 = dv[0] != 2'd0;
+  assign reach_h1 = dh[0] != 2'd0;
 
   // Pull in the vertical taps
   always_comb begin
-    tap_first[0] = column[3 - reach_v3];
-    tap_second[0] = column[3 + reach_v3];
-    tap_first[1] = column[3 - reach_v2];
-    tap_second[1] = column[3 + reach_v2];
+    tap_first[0] = column[3 - reach_v3[0]];
+    tap_second[0] = column[3 + reach_v3[1]];
+    tap_first[1] = column[3 - reach_v2[0]];
+    tap_second[1] = column[3 + reach_v2[1]];
     tap_first[3] = reach_v1 ? column[2] : center;
     tap_second[3] = reach_v1 ? column[4] : center;
   end
 
   // Pull in the horizontal taps
   always_comb begin
-    tap_first[5] = row[3 - reach_h3];
-    tap_second[5] = row[3 + reach_h3];
-    tap_first[6] = row[3 - reach_h2];
-    tap_second[6] = row[3 + reach_h2];
+    tap_first[5] = row[3 - reach_h3[0]];
+    tap_second[5] = row[3 + reach_h3[1]];
+    tap_first[6] = row[3 - reach_h2[0]];
+    tap_second[6] = row[3 + reach_h2[1]];
     tap_first[7] = reach_h1 ? row[2] : center;
     tap_second[7] = reach_h1 ? row[4] : center;
   end

@@ -13,6 +13,8 @@ module band_scan (
   input  logic [8:0]             owned_last,
   output logic                   copy_geometry,
   output logic                   launch,
+  output logic                   launch_loader,
+  output logic                   launch_steps,
   output logic                   busy,
   input  logic                   picture_done,
   input  logic                   sets_ready,
@@ -100,9 +102,12 @@ module band_scan (
     logic                 release_sets;
   } slot_t;
 
-  localparam int PLACES = ($bits(slot_t) + 23) / 24;
+  localparam int PLACE_BITS = 16;
+  localparam int PLACES = ($bits(slot_t) + PLACE_BITS - 1) / PLACE_BITS;
 
   // Geometry copied at the start
+  logic        launch_next;
+  logic        launch_sizes;
   logic [11:0] width_copy;
   logic [12:0] height_copy;
   logic [8:0]  group_first;
@@ -119,8 +124,10 @@ module band_scan (
   logic        running;
   logic [6:0]  band;
   logic [1:0]  component;
+  logic [1:0]  component_ahead;
   logic [10:0] pair;
   logic [6:0]  slot;
+  logic [1:0]  slot_low;
   logic [1:0]  phase;
   logic [4:0]  ctu_pair;
   logic [1:0]  since_flip;
@@ -152,6 +159,7 @@ module band_scan (
   logic [6:0]  rows_final;
   logic [6:0]  rows_band;
   logic [6:0]  slot_count;
+  logic        luma_next;
   logic [6:0]  upcoming_band;
   logic [1:0]  upcoming_component;
   logic        upcoming_carried;
@@ -202,12 +210,20 @@ module band_scan (
 
   // Copy the geometry with the start, and begin on the next cycle if it is usable
   assign copy_geometry = start & ~busy & ~launch;
+  assign launch_next = copy_geometry & (width >= 12'd16) & (height >= 13'd8);
 
+  // Register the launch, with copies for the sizes below and for the loader's sizes and steps
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       launch <= 1'b0;
+      launch_sizes <= 1'b0;
+      launch_loader <= 1'b0;
+      launch_steps <= 1'b0;
     end else begin
-      launch <= copy_geometry & (width >= 12'd16) & (height >= 13'd8);
+      launch <= launch_next;
+      launch_sizes <= launch_next;
+      launch_loader <= launch_next;
+      launch_steps <= launch_next;
     end
   end
 
@@ -237,7 +253,7 @@ module band_scan (
   assign luma_rows_last = height_copy[5:0] == 6'd0 ? 7'd64 : {1'b0, height_copy[5:0]};
 
   always_ff @(posedge clk) begin
-    if (launch) begin
+    if (launch_sizes) begin
       band_last <= 7'((height_copy - 13'd1) >> 6);
       ctu_last <= 6'((width_copy - 12'd1) >> 6);
     end
@@ -259,15 +275,18 @@ module band_scan (
     slot_count = (next_carried ? 7'd4 : 7'd0) + (next_final ? rows_final + 7'd4 : rows_band);
   end
 
+  // Tell from the component's copy whether luma follows, for the wide constants below
+  assign luma_next = component_ahead == 2'd2;
+
   always_ff @(posedge clk) begin
     upcoming_band <= next_band;
     upcoming_component <= next_component;
     upcoming_carried <= next_carried;
     upcoming_final <= next_final;
     upcoming_slots <= slot_count;
-    upcoming_pairs <= next_component == 2'd0 ? luma_pairs : {1'b0, chroma_pairs};
-    upcoming_low <= (next_component == 2'd0 ? {1'b0, group_first, 1'b0} : {2'b00, group_first}) + 11'd2;
-    upcoming_high <= (next_component == 2'd0 ? {1'b0, group_last, 1'b1} : {2'b00, group_last}) + 11'd2;
+    upcoming_pairs <= luma_next ? luma_pairs : {1'b0, chroma_pairs};
+    upcoming_low <= (luma_next ? {1'b0, group_first, 1'b0} : {2'b00, group_first}) + 11'd2;
+    upcoming_high <= (luma_next ? {1'b0, group_last, 1'b1} : {2'b00, group_last}) + 11'd2;
   end
 
   // Advance the generator whenever its register can move on
@@ -301,16 +320,20 @@ module band_scan (
 
   // Step through slots, pairs, components and bands.
   // The start poses as the end of the last component of band -1, so the first constants are primed
-  // like any others.
+  // like any others. The component has a copy for the wide constants, and the slot's two low bits a
+  // copy for the row and delay-line fields of the slot.
   always_ff @(posedge clk) begin
     if (launch) begin
       band <= 7'h7f;
       component <= 2'd2;
+      component_ahead <= 2'd2;
     end else if (prepare || (advance && slot_final && pair_final)) begin
       band <= upcoming_band;
       component <= upcoming_component;
+      component_ahead <= upcoming_component;
       pair <= 11'd0;
       slot <= 7'd0;
+      slot_low <= 2'd0;
       phase <= 2'd0;
       ctu_pair <= 5'd0;
       since_flip <= 2'd0;
@@ -333,6 +356,7 @@ module band_scan (
       ctu_mask <= upcoming_component == 2'd0 ? 5'd31 : 5'd15;
     end else if (advance && slot_final) begin
       slot <= 7'd0;
+      slot_low <= 2'd0;
       pair <= pair + 11'd1;
       phase <= phase == 2'd2 ? 2'd0 : phase + 2'd1;
       ctu_pair <= ctu_wrap ? 5'd0 : ctu_pair + 5'd1;
@@ -345,6 +369,7 @@ module band_scan (
       end
     end else if (advance) begin
       slot <= slot + 7'd1;
+      slot_low <= slot_low + 2'd1;
     end
   end
 
@@ -380,11 +405,11 @@ module band_scan (
   always_comb begin
     generated.is_input = real_pair & (~band_carried | (slot >= 7'd4)) & (slot <= input_last);
     generated.carried = band_carried & (slot < 7'd4);
-    generated.carried_row = {5{slot[1:0]}};
+    generated.carried_row = {5{slot_low}};
     generated.carried_phase = {5{phase}};
     generated.pair_phase = phase;
     generated.stage = real_pair & ~band_final & (slot >= slot_kept);
-    generated.stage_row = slot[1:0] - slot_kept[1:0];
+    generated.stage_row = slot_low - slot_kept[1:0];
     generated.store_write = real_pair & ~band_final & slot_final & ((phase == 2'd2) | (pair == pairs_less));
     generated.store_read = (slot == 7'd3)
                          & ((real_pair & (phase == 2'd2) & (pair < pairs_less) & band_carried)
@@ -395,7 +420,7 @@ module band_scan (
     // Read the word of the slots after this one; an odd count keeps its last slot in a register
     generated.line_read = slot_final | (slot[0] & ~(slots_odd & (slot == slot_before)));
     generated.line_read_address = slot_final ? 6'd0 : 6'((slot + 7'd1) >> 1);
-    if (slot[0]) begin
+    if (slot_low[0]) begin
       generated.line_source = {4{SOURCE_ODD}};
       generated.line_write = WRITE_PAIR;
     end else if (slots_odd && slot_final) begin
@@ -466,7 +491,7 @@ module band_scan (
   end
 
   // Queue the slots so that the generator never waits on the take.
-  // The take moves only the read place, which has a copy for every 24 bits of the head.
+  // The take moves only the read place, which has a copy for every 16 bits of the head and its own turn.
   for (genvar k = 0; k < 3; k++) begin : queue
     gated_register #(.WIDTH($bits(slot_t))) u_entry (
       .clk(clk),
@@ -480,7 +505,7 @@ module band_scan (
   // Read the head through the one-hot read place
   always_comb begin
     for (int b = 0; b < $bits(slot_t); b++) begin
-      head[b] = |(read_place[b / 24] & {entries[2][b], entries[1][b], entries[0][b]});
+      head[b] = |(read_place[b / PLACE_BITS] & {entries[2][b], entries[1][b], entries[0][b]});
     end
   end
 
@@ -498,7 +523,9 @@ module band_scan (
         write_place <= {write_place[1:0], write_place[2]};
       end
       if (take) begin
-        read_place <= {PLACES{read_next}};
+        for (int c = 0; c < PLACES; c++) begin
+          read_place[c] <= {read_place[c][1:0], read_place[c][2]};
+        end
       end
     end
   end

@@ -10,6 +10,7 @@ module coef_loader #(
   // Start and geometry
   input  logic                 copy_geometry,
   input  logic                 launch,
+  input  logic                 launch_steps,
   input  logic [11:0]          width,
   input  logic [12:0]          height,
   input  logic [17:0]          region_x,
@@ -69,6 +70,7 @@ module coef_loader #(
   logic [6:0]            step_band;
   logic [1:0]            step_component;
   logic [5:0]            step_ctu;
+  logic [1:0]            step_ctu_odd;
   logic                  step_parity;
   logic                  steps_left;
   logic [6:0]            following_band;
@@ -99,7 +101,7 @@ module coef_loader #(
   logic [32:0]           upper_record;
   logic                  write_request;
   logic [7:0]            write_fields;
-  logic                  write_parity;
+  logic [3:0]            write_parity;
   logic                  write_odd;
   logic [1:0][31:0]      lane_next;
   logic [1:0][31:0]      lane_record;
@@ -155,20 +157,22 @@ module coef_loader #(
     end
   end
 
-  // Walk through the steps
+  // Walk through the steps, with two copies of the CTU's low bit
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       steps_left <= 1'b0;
-    end else if (launch) begin
+    end else if (launch_steps) begin
       step_band <= 7'd0;
       step_component <= 2'd0;
       step_ctu <= 6'd0;
+      step_ctu_odd <= 2'b00;
       step_parity <= 1'b0;
       steps_left <= 1'b1;
     end else if (fetching && coef_valid && returns == 2'd3) begin
       step_band <= following_band;
       step_component <= following_component;
       step_ctu <= following_ctu;
+      step_ctu_odd <= {2{following_ctu[0]}};
       step_parity <= ~step_parity;
       steps_left <= following_exists;
     end
@@ -283,7 +287,13 @@ module coef_loader #(
 
   // Fill the CTU records: the own row from the input, the upper row from the hold
   assign captured = {in_alf_on, in_sao_offset, in_sao_band, in_sao_mode};
-  assign upper_record = step_ctu[0] ? hold[65:33] : hold[32:0];
+
+  // Pick the upper record from the hold, with one copy of the CTU's low bit for every 17 bits
+  always_comb begin
+    for (int k = 0; k < 33; k++) begin
+      upper_record[k] = step_ctu_odd[k / 17] ? hold[33 + k] : hold[k];
+    end
+  end
 
   for (genvar e = 0; e < 4; e++) begin : entries
     localparam logic PARITY = 1'(e / 2);
@@ -322,12 +332,19 @@ module coef_loader #(
   always_ff @(posedge clk) begin
     write_fields <= {param_index, parity, param_odd};
     if (write_request) begin
-      {record_write_address, write_parity, write_odd} <= write_fields;
+      record_write_address <= write_fields[7:2];
+      write_parity <= {4{write_fields[1]}};
+      write_odd <= write_fields[0];
     end
   end
 
-  assign record_write_data[65:33] = records[{write_parity, 1'b1}];
-  assign record_write_data[32:0] = write_odd ? records[{~write_parity, 1'b1}] : records[{write_parity, 1'b1}];
+  // Pick the word's two records, with one copy of the parity for every 17 bits
+  always_comb begin
+    for (int k = 0; k < 33; k++) begin
+      record_write_data[33 + k] = records[{write_parity[(33 + k) / 17], 1'b1}][k];
+      record_write_data[k] = records[{write_parity[k / 17] ^ write_odd, 1'b1}][k];
+    end
+  end
 
   // Select each lane's SAO parameters for S1, in two copies of the select
   always_comb begin

@@ -48,6 +48,8 @@ module picture #(
   // Scan head
   logic                   copy_geometry;
   logic                   launch;
+  logic                   launch_loader;
+  logic                   launch_steps;
   logic                   sets_ready;
   logic                   take;
   logic                   carried;
@@ -127,10 +129,11 @@ module picture #(
   logic [1:0]             kind_s0;
   logic [5:0]             address_s0;
   logic [LAST_STAGE:1][2:0] flags;
-  logic [1:0][15:0]       slot_s12;
-  logic [1:0]             dv_s2;
-  logic [1:0][1:0]        dh_s2;
-  logic [1:0]             tag_s2;
+  logic [15:0]            slot_s1;
+  logic [1:0]             dv_s1;
+  logic [1:0][1:0]        dh_s1;
+  logic [1:0]             tag_s1;
+  logic [7:0]             slot_s2;
   logic [1:0]             kind_s2;
   logic [5:0]             address_s2;
 
@@ -150,6 +153,8 @@ module picture #(
     .owned_last(owned_last),
     .copy_geometry(copy_geometry),
     .launch(launch),
+    .launch_loader(launch_loader),
+    .launch_steps(launch_steps),
     .busy(busy),
     .picture_done(picture_done),
     .sets_ready(sets_ready),
@@ -196,7 +201,8 @@ module picture #(
     .rst_n(rst_n),
     .scan_en(scan_en),
     .copy_geometry(copy_geometry),
-    .launch(launch),
+    .launch(launch_loader),
+    .launch_steps(launch_steps),
     .width(width),
     .height(height),
     .region_x(region_x),
@@ -308,13 +314,13 @@ module picture #(
       .sao_offsets(sao_offsets[l]),
       .sao_out_valid(sao_out_valid[l]),
       .sao_result(sao_result[l]),
+      .alf_dv(dv_s1),
+      .alf_dh(dh_s1[l]),
+      .alf_tag(tag_s1),
       .alf_valid(valid[2]),
       .alf_column(alf_column[l]),
       .alf_row(alf_row[l]),
       .alf_diagonal(alf_diagonal[l]),
-      .alf_dv(dv_s2),
-      .alf_dh(dh_s2[l]),
-      .alf_tag(tag_s2),
       .coef_sets(coef_sets),
       .alf_on_sets(alf_on_sets),
       .alf_out_valid(alf_out_valid[l]),
@@ -342,12 +348,15 @@ module picture #(
     end
   end
 
+  // Hand the reach and tag to the lanes after S1, because each lane keeps its own copies at S2
   always_ff @(posedge clk) begin
     flags <= {flags[LAST_STAGE-1:1], slot_s0[2:0]};
-    slot_s12 <= {slot_s12[0], {dv_s0, dh_s0, tag_s0, kind_s0, address_s0}};
+    slot_s1 <= {dv_s0, dh_s0, tag_s0, kind_s0, address_s0};
+    slot_s2 <= slot_s1[7:0];
   end
 
-  assign {dv_s2, dh_s2, tag_s2, kind_s2, address_s2} = slot_s12[1];
+  assign {dv_s1, dh_s1, tag_s1} = slot_s1[15:8];
+  assign {kind_s2, address_s2} = slot_s2;
 
   // Queue the two results of a row
   out_queue u_queue (
