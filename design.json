@@ -26,18 +26,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "pclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "pclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "prst_n", "active": "low", "sync": false}
+    {
+      "port": "prst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "celle_alf_tb",
-    "files": ["tb/celle_alf_reference.sv", "tb/celle_alf_tb.sv"],
+    "files": [
+      "tb/celle_alf_reference.sv",
+      "tb/celle_alf_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -50,17 +71,31 @@
       "+test=csr",
       "+test=gate",
       "+test=core_reset",
-      "+test=port_reset"
+      "+test=port_reset",
+      "+test=model_case"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/celle_alf_model.py",
-  "macros": ["fakeram7_256x256", "fakeram7_64x256", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_256x256",
+    "fakeram7_64x256",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "Makefile",
-    "sdc": ["constraints/celle_alf_func.sdc", "constraints/celle_alf_shift.sdc"]
+    "sdc": [
+      "constraints/celle_alf_func.sdc",
+      "constraints/celle_alf_shift.sdc"
+    ]
   },
-  "goal": {"figure": "bench_samples_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "goal": {
+    "figure": "bench_samples_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -120,7 +120,7 @@ The latency is 11 cycles for every result, within the limit of 15: the input reg
 Dependency gate
 ---------------
 
-Each slot has a final-row counter, shown on ``gate_final0`` and ``gate_final1``. It is 0 after a core reset and after its slot starts a picture. When the last result of band ``n`` is transferred east, the counter becomes ``64n + 56``, or ``H`` for the last band. At that point luma rows up to ``64n+59`` and chroma rows up to ``32n+27`` (luma ``64n+55``) have been accepted.
+Each slot has a final-row counter, shown on ``gate_final0`` and ``gate_final1``. It is 0 after a core reset and after its slot starts a picture. From the edge after the transfer of the last result of band ``n``, the counter is ``64n + 56``, or ``H`` for the last band. The gate's decision in the cycle after that transfer already uses the new value. At that point luma rows up to ``64n+59`` and chroma rows up to ``32n+27`` (luma ``64n+55``) have been accepted.
 
 The slot started last holds the later picture. Motion fetch raises ``gate_req`` with ``gate_slot`` (``s``), ``gate_parity`` and ``gate_row``, and holds them until ``gate_grant``. The request is registered at the pin. In the cycle after it is registered, the gate grants when slot ``s`` has started a picture since the core's reset, that start carried ``gate_parity``, and one of these holds for the other slot ``o``:
 

@@ -1,0 +1,67 @@
+Verification
+============
+
+Testbench
+---------
+
+The top-level testbench ``celle_alf_tb`` (``tb/celle_alf_tb.sv``) drives every port of ``celle_alf`` and checks every transfer against its own reference model (``tb/celle_alf_reference.sv``). The model is written from :doc:`specification`. It filters each picture within its units, with the taps pulled in at virtual boundaries and picture edges, takes every sample's parameters and coefficient set from its own CTU, and lists the input transfers, the scan slots and the expected output transfers in order, with ``band_end`` and ``picture_end``.
+
+Each run resets both domains, loads coefficient sets and geometry through the register port, starts pictures and offers their input on both slots. The bench checks the following in every run:
+
+- Every output transfer equals the model, with nothing lost, duplicated or reordered.
+- The latency of every result, counted as in :doc:`specification` "Latency", is 11 cycles (``FIGURE latency_cycles``).
+- ``in_ready`` is low while a slot is idle and in the cycle after a refused edge, and no input is taken while the scan is at a slot that needs no input.
+- ``gate_final0`` and ``gate_final1`` step from 0 to ``64n + 56`` after each band and to ``H`` at the end of the picture.
+- ``gate_grant`` is high exactly when the rule of the dependency gate held for a registered request in the previous cycle.
+- No control output is unknown after reset, and the outputs are idle while ``rst_n`` is low.
+
+The edge at which the core acts on a start is not visible at the pins. The bench therefore treats a start as taking effect somewhere between the START write and the first edge with ``in_ready`` high, and accepts either decision of the gate while the outcome depends on it. The final-row counter pins may show a new value one edge after the transfer that sets it.
+
+Runs
+----
+
+Select a run with ``+test=NAME`` and a seed with ``+seed=N`` (default 1). The core clock period comes from ``+period_ns`` (default 0.889). When a run fails, ``+trace_from=EDGE +trace_edges=N`` prints the pins edge by edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 58 14
+
+   * - Run
+     - What it checks
+     - Review finding
+   * - workload
+     - Two 256 x 136 pictures, one in each slot, with input offered without gaps and the writeback always ready. It prints ``FIGURE samples_per_cycle`` for the slower picture and gives the activity for power.
+     - R9
+   * - gaps
+     - Random input gaps of one to 40 cycles, one-cycle gaps after every even and after every odd slot, junk transfers before ``in_first`` and ``in_first`` set on later transfers.
+     - R3, S2
+   * - backpressure
+     - The writeback held off at band ends, at the bottom of the picture and at random, then ready again for a second picture.
+     - R4, S5
+   * - edges
+     - Heights of 8, 66, 72, 74 and 130, widths of 16, 24 and 40, and owned groups inside the width, at its left end and at its right end.
+     - S4, R10
+   * - sao
+     - Every SAO class, modes 6 and 7 included, with offsets at -32 and 31 over extreme and checkered content, mostly with ALF off so that SAO results are sent.
+     - R2
+   * - coef
+     - A flat area at 600 with c0 to c7 at 2 and c8 at 32, sets of 127 and of -128, and clipping at 0 and 1023.
+     - R1
+   * - ctu
+     - A different region, set and SAO class in every CTU and in vertically adjacent CTUs, luma and chroma.
+     - R2
+   * - csr
+     - Reset values, unmapped addresses, spare bits, COEF, geometry and START writes to a busy slot, the error bits and their clearing, and starts with WIDTH below 16 or HEIGHT below 8.
+     - R7
+   * - gate
+     - Requests before any start, before their slot's start with the next parity, at a counter equal to the row, in the same cycle as a completion and one cycle before it, in both slot orders, and held high after the grant.
+     - R5, S1
+   * - core_reset
+     - ``rst_n`` alone in mid-picture on both slots, then transfers marked first and a START in the first cycle after it. The START is refused, CORE_RESET is set, no picture starts, and new pictures run from the registers and sets that the port kept.
+     - R6
+   * - port_reset
+     - ``prst_n`` alone in mid-picture, then a COEF write and a START in the first cycles after it. Both are refused, the geometry reads 0, the running picture finishes unchanged and the other slot is loaded and started.
+     - R6, R7
+   * - model_case
+     - The cases ``bands``, ``owned`` and ``extreme`` from ``tests/cases``. The bench rebuilds each picture from its register writes and input transfers, compares its own model with the stored results, then runs the design on it.
+     - model agreement
