@@ -15,6 +15,8 @@ Each run resets both domains, loads coefficient sets and geometry through the re
 - ``gate_grant`` is high exactly when the rule of the dependency gate held for a registered request in the previous cycle.
 - No control output is unknown after reset, and the outputs are idle while ``rst_n`` is low.
 
+The ctu run also checks that its tests reach what they aim at. Moving any region bound of the tall pictures to 0 or to its largest value must change the expected results, both tall pictures must take every scan slot at the same edge, and every refused burst must move the row read of slot 3 in the released pair onto the edge at which the loader's record read for the next component reaches the row store. That edge comes nine edges after the release, so the burst is six edges long.
+
 The edge at which the core acts on a start is not visible at the pins. The bench therefore treats a start as taking effect somewhere between the START write and the first edge with ``in_ready`` high, and accepts either decision of the gate while the outcome depends on it. The final-row counter pins may show a new value one edge after the transfer that sets it.
 
 Runs
@@ -39,7 +41,7 @@ Select a run with ``+test=NAME`` and a seed with ``+seed=N`` (default 1). The co
      - The writeback held off at band ends, at the bottom of the picture and at random, then ready again for a second picture.
      - R4, S5
    * - edges
-     - Heights of 8, 66, 72, 74 and 130, widths of 16, 24 and 40, and owned groups inside the width, at its left end and at its right end.
+     - Pictures of 2040 x 66 and 2048 x 66 at once, whose carried rows fill all three row store macros, and one of 1544 x 8, so that bit 8 of the pair counts is set in both slots. Then heights of 8, 66, 72, 74 and 130, widths of 16, 24 and 40, and owned groups inside the width, at its left end and at its right end.
      - S4, R10
    * - sao
      - Every SAO class, modes 6 and 7 included, with offsets at -32 and 31 over extreme and checkered content, mostly with ALF off so that SAO results are sent.
@@ -48,7 +50,7 @@ Select a run with ``+test=NAME`` and a seed with ``+seed=N`` (default 1). The co
      - A flat area at 600 with c0 to c7 at 2 and c8 at 32, sets of 127 and of -128, and clipping at 0 and 1023.
      - R1
    * - ctu
-     - A different region, set and SAO class in every CTU and in vertically adjacent CTUs, luma and chroma.
+     - A different region, set and SAO class in every CTU and in vertically adjacent CTUs, luma and chroma. Then two 72 x 264 pictures with REGION_X bounds 1, 1, 1 and REGION_Y bounds 1, 2, 3, which reach all four region rows, started in step so that both loaders ask the coefficient store in the same cycles. Last, two 320 x 136 pictures in which every CTU's record differs from the record above it, with six refused edges after each slot that releases the sets of CTU 3 in bands 1 and 2 (see below).
      - R2
    * - csr
      - Reset values, unmapped addresses, spare bits, COEF, geometry and START writes to a busy slot, the error bits and their clearing, and starts with WIDTH below 16 or HEIGHT below 8.

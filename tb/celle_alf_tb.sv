@@ -7,6 +7,9 @@ module celle_alf_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int NEVER = 32'h7fff_ffff;
 
+  // Six refused edges after a set release push the row read of slot 3 onto the record read, nine edges after the release
+  localparam int REFUSAL_BURST = 6;
+
   localparam int STATUS_ADDRESS = 'h110;
   localparam int GEOMETRY_BASE = 'h100;
   localparam int START_OFFSET = 5;
@@ -134,6 +137,7 @@ module celle_alf_tb;
   // Core domain state
   slot_tracker tracker[2];
   int edge_count = 0;
+  int watchdog_edges = WATCHDOG_EDGES;
   int reset_edges = 0;
   int release_edges = 0;
 
@@ -183,6 +187,10 @@ module celle_alf_tb;
   bit bottom_held[2] = '{0, 0};
   int refused_total[2] = '{0, 0};
   bit input_taken[2] = '{0, 0};
+  bit input_hold[2] = '{0, 0};
+  int refusal_slot[2][$];
+  int refuse_first[2] = '{NEVER, NEVER};
+  int refuse_last[2] = '{0, 0};
 
   // Gate request command
   bit gate_command = 0;
@@ -216,8 +224,8 @@ module celle_alf_tb;
                edge_count, in_valid, in_ready, in_first, out_valid, out_ready, out_band_end, out_picture_end,
                gate_req, gate_slot, gate_parity, gate_row, gate_grant, gate_final0, gate_final1);
     observe_edge(edge_count);
-    if (edge_count > WATCHDOG_EDGES) begin
-      fail($sformatf("watchdog: run %s passed %0d edges", test_name, WATCHDOG_EDGES));
+    if (edge_count > watchdog_edges) begin
+      fail($sformatf("watchdog: run %s passed %0d edges", test_name, watchdog_edges));
       finish_run();
     end
     if (error_count >= ERROR_LIMIT) begin
@@ -517,6 +525,9 @@ module celle_alf_tb;
         in_alf_on[s] = 1'(drive_source[s].next());
         if (idle_offer[s] && rst_n)
           offered_kind[s] = 1;
+      end else if (input_hold[s]) begin
+        in_valid[s] = 1'b0;
+        in_data[s] = 'x;
       end else if (gap_left[s] > 0) begin
         gap_left[s]--;
         in_valid[s] = 1'b0;
@@ -568,6 +579,15 @@ module celle_alf_tb;
         if (ready_random_percent[s] > 0 && drive_source[s].chance(ready_random_percent[s]))
           ready = 1'b0;
         if (ready_picture_end_hold[s] && out_valid[s] && out_picture_end[s])
+          ready = 1'b0;
+
+        // Refuse a burst of edges after each listed scan slot is taken
+        if (refusal_slot[s].size() > 0 && t.next_slot > refusal_slot[s][0]) begin
+          refuse_first[s] = t.slot_edge[refusal_slot[s][0]] + 1;
+          refuse_last[s] = t.slot_edge[refusal_slot[s][0]] + REFUSAL_BURST;
+          void'(refusal_slot[s].pop_front());
+        end
+        if (edge_count + 1 >= refuse_first[s] && edge_count + 1 <= refuse_last[s])
           ready = 1'b0;
       end
       out_ready[s] = ready;
@@ -806,6 +826,7 @@ module celle_alf_tb;
     s = p.slot;
     core_sync();
     tracker[s].assign_picture(p, junk);
+    tracker[s].last_activity_edge = edge_count;
     drive_enable[s] = 1;
     start_parity[s] = p.parity;
     start_low[s] = edge_count;
@@ -1029,9 +1050,23 @@ module celle_alf_tb;
     wait_picture(1);
   endtask
 
-  // Cover heights that are not multiples of 64, narrow pictures and owned groups inside the width
+  // Cover the widest pictures, heights that are not multiples of 64, narrow pictures and owned groups inside the width
   task automatic test_edges();
     picture_reference p;
+    picture_reference wide[2];
+
+    // Fill all three row store macros in both slots, with bit 8 of the pair counts set in slot 0
+    watchdog_edges = 2 * WATCHDOG_EDGES;
+    wide[0] = make_picture(0, 2040, 66, "wide_2040", 0);
+    wide[1] = make_picture(1, 2048, 66, "full_width", 1);
+    program_picture(wide[0], 18'h3ffff);
+    program_picture(wide[1], 18'h3ffff);
+    start_picture(wide[0], 0);
+    start_picture(wide[1], 0);
+    wait_picture(0);
+    wait_picture(1);
+    wait_port_idle(0);
+    wait_port_idle(1);
     fork
       begin
         p = make_picture(0, 16, 66, "narrow_66", 0);
@@ -1052,6 +1087,12 @@ module celle_alf_tb;
       end
       begin
         picture_reference q;
+
+        // Set bit 8 of the pair counts in slot 1 with a short picture
+        q = make_picture(1, 1544, 8, "wide_1544", 0);
+        run_picture(q, 0);
+        wait_picture(1);
+        wait_port_idle(1);
         q = make_picture(1, 64, 130, "owned_3_12", 1);
         q.owned_first = 3;
         q.owned_last = 12;
@@ -1183,9 +1224,75 @@ module celle_alf_tb;
     wait_picture(1);
   endtask
 
+  // Check that moving any region bound to either end changes the expected results
+  function automatic void check_region_reach(picture_reference p);
+    result_t expected[$];
+    expected = p.results;
+    for (int axis = 0; axis < 2; axis++)
+      for (int i = 0; i < 3; i++)
+        for (int end_value = 0; end_value < 2; end_value++) begin
+          int kept;
+          int changed;
+          kept = axis == 0 ? p.bound_x[i] : p.bound_y[i];
+          if (axis == 0)
+            p.bound_x[i] = end_value == 0 ? 0 : 63;
+          else
+            p.bound_y[i] = end_value == 0 ? 0 : 127;
+          p.build();
+          changed = 0;
+          foreach (expected[j])
+            changed += expected[j].data !== p.results[j].data;
+          if (changed == 0)
+            fail($sformatf("bench: %s does not show %s bound %0d moved to %0d", p.name, axis == 0 ? "REGION_X" : "REGION_Y", i,
+                           axis == 0 ? p.bound_x[i] : p.bound_y[i]));
+          if (axis == 0)
+            p.bound_x[i] = kept;
+          else
+            p.bound_y[i] = kept;
+        end
+    p.build();
+  endfunction
+
+  // Start two programmed pictures of one geometry and offer their first transfers at the same edge
+  task automatic start_in_step(input picture_reference p[2]);
+    input_hold[0] = 1;
+    input_hold[1] = 1;
+    start_picture(p[0], 0);
+    start_picture(p[1], 0);
+    while (start_state[0] != 2 || start_state[1] != 2)
+      @(posedge clk);
+    core_sync();
+    input_hold[0] = 0;
+    input_hold[1] = 0;
+    $display("[edge %0d] both slots started, offering input together", edge_count);
+  endtask
+
+  // Give every CTU a class and ALF switch unlike the CTU above
+  function automatic void stacked_records(picture_reference p);
+    for (int c = 0; c < 3; c++)
+      for (int r = 0; r < p.band_count; r++)
+        for (int q = 0; q < p.ctu_columns; q++) begin
+          int offsets[4];
+          for (int k = 0; k < 4; k++)
+            offsets[k] = source.range(-32, 31);
+          p.set_ctu(c, r, q, 1 + (r + q + c) % 5, source.range(0, 31), offsets, (r + q + c) % 2);
+        end
+  endfunction
+
+  // Find the scan slot that releases the sets of CTU 3, which is slot 0 of the CTU's third pair
+  localparam int RELEASE_PLACES[4][2] = '{'{1, 0}, '{1, 1}, '{1, 2}, '{2, 0}};
+
+  function automatic int release_slot(picture_reference p, int band, int component);
+    int pair;
+    pair = component == 0 ? 3 * 32 + 2 : 3 * 16 + 2;
+    return p.band_slot_base[3 * band + component] + pair * p.slots_per_pair(component, band);
+  endfunction
+
   // Give every CTU a different set, region and class, luma and chroma
   task automatic test_ctu();
     picture_reference p[2];
+    int kinds[$];
+    int met;
     p[0] = make_picture(0, 128, 136, "regions_2x3", 0);
     p[0].bound_x = '{1, 63, 63};
     p[0].bound_y = '{1, 2, 127};
@@ -1209,6 +1316,56 @@ module celle_alf_tb;
     start_picture(p[1], 0);
     wait_picture(0);
     wait_picture(1);
+    wait_port_idle(0);
+    wait_port_idle(1);
+
+    // Reach every region bound in tall pictures that run in step, so that both loaders ask the store together
+    kinds = '{0, 2, 4, 6};
+    for (int s = 0; s < 2; s++) begin
+      p[s] = new(s, 72, 264, $sformatf("tall_regions%0d", s));
+      p[s].parity = s;
+      p[s].bound_x = '{1, 1, 1};
+      p[s].bound_y = '{1, 2, 3};
+      p[s].fill_ctu_regions(source, kinds);
+      p[s].fill_ctu_params(source, 100, 20);
+      p[s].fill_coefficients(source, 0);
+      program_picture(p[s], 18'h3ffff);
+      check_region_reach(p[s]);
+    end
+    start_in_step(p);
+    wait_picture(0);
+    wait_picture(1);
+    foreach (tracker[0].slot_edge[i])
+      if (tracker[0].slot_edge[i] != tracker[1].slot_edge[i]) begin
+        fail($sformatf("bench: the tall pictures left step at scan slot %0d (edges %0d and %0d)", i,
+                       tracker[0].slot_edge[i], tracker[1].slot_edge[i]));
+        break;
+      end
+    wait_port_idle(0);
+    wait_port_idle(1);
+
+    // Delay the row read after the release of CTU 3 onto the record read of the CTU after the last
+    for (int s = 0; s < 2; s++) begin
+      p[s] = make_picture(s, 320, 136, $sformatf("record_reads%0d", s), s);
+      stacked_records(p[s]);
+      program_picture(p[s], 18'h3ffff);
+      refusal_slot[s].delete();
+      foreach (RELEASE_PLACES[i])
+        refusal_slot[s].push_back(release_slot(p[s], RELEASE_PLACES[i][0], RELEASE_PLACES[i][1]));
+      start_picture(p[s], 0);
+    end
+    wait_picture(0);
+    wait_picture(1);
+    met = 0;
+    for (int s = 0; s < 2; s++)
+      foreach (RELEASE_PLACES[i]) begin
+        int slot;
+        slot = release_slot(p[s], RELEASE_PLACES[i][0], RELEASE_PLACES[i][1]);
+        met += tracker[s].slot_edge[slot + 3] - tracker[s].slot_edge[slot] == 9;
+      end
+    $display("record reads met by a row read at %0d of %0d places", met, 2 * $size(RELEASE_PLACES));
+    if (met != 2 * $size(RELEASE_PLACES))
+      fail("bench: the refusals did not move every row read onto its record read");
   endtask
 
   // Check the register map, refusals and error bits
