@@ -12,7 +12,7 @@ export BUILD NETLIST
 include tools/tools.mk
 
 .PHONY: all synth floorplan place image check test ci-flow signoff signoff-early clean FORCE \
-	clock_tree route eco gds \
+	clock_tree route eco gds views \
 	test-model test-units bench eqcheck check-fanout check-slvt check-four-state check-gate-latency \
 	check-scan check-bad-inputs own-checks ci
 
@@ -128,6 +128,41 @@ $(BUILD)/stamps/gds: $(BUILD)/final/celle_alf.def
 $(BUILD)/final/celle_alf.gds: $(BUILD)/stamps/gds
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/celle_alf.def $@ 2>&1 | tee $(BUILD)/logs/14_gds.log
 
+# Hand-off views of the final layout: abstract, netlist, GDS, constraints, and a timing view and
+# parasitics for each corner. Each corner's view is written in a session of its own.
+view_corners = slow typical fast
+view_files = celle_alf.lef celle_alf.v celle_alf.gds celle_alf_func.sdc celle_alf_shift.sdc \
+	$(foreach corner,$(view_corners),celle_alf_$(corner).lib celle_alf_$(corner).spef)
+views: $(addprefix $(BUILD)/views/,$(view_files))
+
+$(BUILD)/views/celle_alf.lef: $(BUILD)/final/celle_alf.def flow/abstract.tcl flow/libraries.tcl
+	mkdir -p $(@D)
+	$(LAYOUT) flow/abstract.tcl 2>&1 | tee $(BUILD)/logs/15_abstract.log
+
+$(BUILD)/views/celle_alf.v: $(BUILD)/final/celle_alf.def
+	mkdir -p $(@D)
+	cp $(BUILD)/final/celle_alf.v $@
+
+$(BUILD)/views/celle_alf.gds: $(BUILD)/final/celle_alf.gds
+	mkdir -p $(@D)
+	cp $< $@
+
+$(BUILD)/views/celle_alf_%.sdc: constraints/celle_alf_%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+# The timing views are written without the input driving cells, whose delay the model would count
+# into every arc from a port.
+$(BUILD)/views/model.sdc: constraints/celle_alf_func.sdc
+	mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(BUILD)/views/celle_alf_%.spef: $(BUILD)/views/celle_alf_%.lib
+	@test -f $@
+
+$(BUILD)/views/celle_alf_%.lib: $(BUILD)/final/celle_alf.def $(BUILD)/views/model.sdc flow/timing_view.tcl
+	CORNER=$* $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(BUILD)/logs/16_timing_view_$*.log
+
 # small picture of the final layout for the README
 doc/layout.png: $(BUILD)/final/celle_alf.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE=$@ IMAGE_WIDTH=1000 $(VIEWER) flow/image.tcl
@@ -154,14 +189,16 @@ ci-flow: $(BUILD)/place/8_stitched.odb
 # sign-off, early on a placed layout (CI gives the stitched one), and whole
 EARLY_DEF ?= $(BUILD)/place/celle_alf.def
 signoff-early: $(EARLY_DEF)
-	signoff run signoff/celle_alf.toml --early $(EARLY_DEF) --out $(BUILD)/signoff/early
+	signoff run signoff/celle_alf.toml -D build=$(BUILD) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
 
-# Rebuild to GDS, run the whole sign-off and then the project's own checks on the final views. Both
-# run even when the first fails.
-signoff: $(BUILD)/final/celle_alf.gds
-	signoff run signoff/celle_alf.toml --out $(BUILD)/signoff/full; \
+# Rebuild to GDS and the hand-off views, run the whole sign-off and then every one of the project's
+# own checks on the final views. All run even when one fails. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
+SIGNOFF_ARGS ?=
+signoff: $(BUILD)/final/celle_alf.gds views
+	signoff run signoff/celle_alf.toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	result=$$?; \
-	$(MAKE) own-checks CHECK_NETLIST=$(BUILD)/final/celle_alf.v CHECK_DEF=$(BUILD)/final/celle_alf.def || result=1; \
+	$(MAKE) -k own-checks CHECK_NETLIST=$(BUILD)/final/celle_alf.v CHECK_DEF=$(BUILD)/final/celle_alf.def || result=1; \
 	exit $$result
 
 # function: reference model, unit benches and the sign-off bench group
@@ -173,7 +210,7 @@ test-units:
 
 BENCH_CHECKS ?= lock,design,bench
 bench:
-	signoff run signoff/celle_alf.toml --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+	signoff run signoff/celle_alf.toml -D build=$(BUILD) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 # equivalence of the stitched netlist with the RTL
 EQ_NETLIST ?= $(BUILD)/place/celle_alf_stitched.v
@@ -208,6 +245,7 @@ ci: test-model test-units bench ci-flow eqcheck
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/route $(BUILD)/final $(BUILD)/stamps $(BUILD)/logs
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/route $(BUILD)/final $(BUILD)/views \
+		$(BUILD)/stamps $(BUILD)/logs
 
 FORCE:

@@ -63,6 +63,9 @@ proc simulate {command top sources cells log seconds args} {
 
 # Keep scratch files under the build folder, or where CHECKS_WORK points.
 set work_base [file join [file dirname [file dirname [file normalize [info script]]]] build checks]
+if {[info exists ::env(BUILD)]} {
+    set work_base [file join [file normalize $::env(BUILD)] checks]
+}
 if {[info exists ::env(CHECKS_WORK)]} {
     set work_base [file normalize $::env(CHECKS_WORK)]
 }

@@ -207,12 +207,34 @@ Layer   Use                 Width      Pitch          Direction
 M1, M2  rails               0.018 um   every row edge along the rows, VDD and VSS alternating
 M5      straps              0.12 um    4.32 um        vertical, VDD and VSS 0.072 um apart
 M6      straps              0.288 um   8.64 um        horizontal, VDD and VSS 0.096 um apart
-M7      straps, block pins  0.544 um   17.28 um       vertical, VDD and VSS 0.32 um apart
+M7      straps, block pins  0.544 um   8.64 um        vertical, VDD and VSS 0.32 um apart
 ======= =================== ========== ============== ====================================
 
-The pitch of a strap is that of one VDD and VSS pair. Vias join M1 to M2, M2 to M5, M5 to M6 and M6 to M7. The M6 to M7 cuts are spaced 80 nm apart, because the default arrays break the via spacing rule. Each macro's supply pins are on M4 and are joined by vias to every M5 strap that crosses the macro. The M5 pitch of 4.32 um puts at least one pair over even the 8.36 um coefficient store, and seven or eight pairs over each 33.25 um row store and delay line. The grid stage stops when a supply pin is left without a net, and checks that each net is one piece.
+The pitch of a strap is that of one VDD and VSS pair. Vias join M1 to M2, M2 to M5, M5 to M6 and M6 to M7. The M6 to M7 cuts are spaced 80 nm apart, because the default arrays break the via spacing rule. Each macro's supply pins are horizontal M4 bars, one every 0.768 um, and are joined by vias to every M5 strap that crosses the macro. The row stores use the core's M5 straps, seven or eight pairs over each 33.25 um macro. The delay lines and the coefficient store have M5 straps of their own, which replace the core's over them:
 
-The limit is a static drop of 3% per rail, 21 mV at the typical supply of 0.7 V. The macros' stated powers are 5 mW for each row store, 4 mW for each delay line and 1.5 mW for the coefficient store, 39.5 mW in all, or 56 mA at 0.7 V. The logic's power from the workload and the drop on each rail are still to be measured at sign-off, which feeds each rail at points about 50 um apart on its M7 straps.
+================== ============ ========== ================ =============
+Macro              M5 pitch     Pairs      Power (run 008)  Power per um2
+================== ============ ========== ================ =============
+fakeram7_256x256   4.32 um      7 or 8     8.2 mW           2.9 uW
+fakeram7_64x256    2.16 um      15         7.2 mW           4.6 uW
+fakeregfile_128x64 1.08 um      8          5.3 mW           19 uW
+================== ============ ========== ================ =============
+
+A macro's power is its Liberty power at the workload plus the figure that the requirements state for it (5, 4 and 1.5 mW). The coefficient store draws ten times the logic's power per area, and with the core's straps alone only one pair crossed it, so it was the worst place on the die. The macro grids keep 1 um from the rows above and below a macro, so that the core's straps still reach the rail 2 um beside it. The grid stage stops when a supply pin is left without a net, and checks that each net is one piece.
+
+The limit is a static drop of 3% per rail, 21 mV at the typical supply of 0.7 V. Sign-off feeds each rail where the chip's M8 straps, a pair every 50 um, cross the block's M7 straps, so current runs up to 25 um along a strap from its feed. The block draws 94.3 mW over 48,640 um2 (run 008), or 2.8 uA/um2 on each rail at 0.7 V. An M7 strap of 0.544 um at 0.401 ohm a square has 0.74 ohm/um, so a strap that serves a band ``P`` um wide drops ``2.8 uA/um2 x P x 0.74 ohm/um x (25 um)^2 / 2`` over its half-length, or 0.64 mV for each um of ``P``. At a pitch of 17.28 um that is 11 mV, half the limit, on M7 alone. At 8.64 um it is 5.5 mV, which leaves room for the rails, the vias and the macros' own connections. The M7 straps then take 12.6% of the layer's tracks, where signals use under 8%. M8 and M9 are left to the chip.
+
+======================== ===================== =====================
+Figure                   17.28 um M7 (run 007) 8.64 um M7 (run 008)
+======================== ===================== =====================
+Feed points a rail       48                    96
+VDD drop                 2.84% (19.9 mV)       1.48% (10.4 mV)
+VSS drop                 2.84% (19.9 mV)       1.48% (10.4 mV)
+Coefficient store        19.9 mV               9.2 mV
+Worst place              coefficient store     cells 6.7 um above the south edge, between row stores 0 and 1
+======================== ===================== =====================
+
+The drop rests on the macros' typical views, so it is an estimate.
 
 Constraints
 -----------
@@ -253,7 +275,7 @@ The ports that the requirements give no budget are held to half their clock's pe
 Flow settings
 ~~~~~~~~~~~~~
 
-Signals are routed on M2 to M7 and clocks on M4 to M7. Global routing keeps a quarter of M2 and M3 free for pin access and a sixth of M4 to M7 for the detailed router. Global placement aims at 60% local density and is timing driven.
+Signals are routed on M2 to M7 and clocks on M4 to M7. Global placement aims at 60% local density and is timing driven. It holds the gap between the two row-store groups, and the last 10.8 um of each channel between row stores 0 and 1, to 30% density, because left free it filled the gap with loader and scan logic and overflowed at the channels' mouths (run 009). Global routing keeps 15% of M2 and M3 free for pin access and 10% of M4 to M7 for the detailed router. Each port's buffer and its wire to the pin are marked as not to be touched once the ports are buffered, because setup repair took the buffer of ``in1_first`` out in run 010, and sign-off wants a buffer at every port.
 
 Flow stages
 -----------
@@ -276,8 +298,10 @@ Make target    Script                      Work
 ``clock_tree`` ``flow/clock_tree.tcl``     both clock trees, then setup and hold repair at SS and FF
 ``route``      ``flow/global_route.tcl``   global routing with repair on the routed wires
                ``flow/detail_route.tcl``   decaps and fill, detailed routing, extraction
-``eco``        ``flow/eco.tcl``            timing ECO on the extracted layout, final database, DEF and netlist
+``eco``        ``flow/eco.tcl``            timing ECO on the extracted layout, final database, DEF and netlist; every step runs even when nothing needs repair
 ``gds``        ``flow/gds.py``             GDS of the final layout
+``views``      ``flow/abstract.tcl``       abstract LEF without the keep-out's obstructions
+               ``flow/timing_view.tcl``    timing view and parasitics of one corner, in a session of its own
 ============== =========================== =========================================================
 
-``make ci-flow`` runs the flow through scan stitching, checks both modes' constraints, the macros and the supplies, and holds the stitched layout to the floorplan and scan targets. ``make signoff`` rebuilds to GDS and runs the sign-off command and the project's own checks.
+``make ci-flow`` runs the flow through scan stitching, checks both modes' constraints, the macros and the supplies, and holds the stitched layout to the floorplan and scan targets. ``make signoff`` rebuilds to GDS and the hand-off views, and runs the sign-off command and the project's own checks. Every target takes the build folder from ``BUILD`` on make's command line (``build/`` by default), and ``signoff run -D build=FOLDER`` points sign-off at the same folder.

@@ -6,18 +6,23 @@ Celle-ALF is a flat block of 278.154 x 186.84 um with its pins on all four sides
 Views
 -----
 
-============ ======================================== ==================
-View         File                                     Make target
-============ ======================================== ==================
-GDS          ``build/final/celle_alf.gds``            ``make gds``
-netlist      ``build/final/celle_alf.v``              ``make eco``
-DEF          ``build/final/celle_alf.def``            ``make eco``
-SPEF         ``build/final/celle_alf.spef``           ``make eco``
-SDC          ``constraints/celle_alf_func.sdc`` and   kept in the repository
-             ``constraints/celle_alf_shift.sdc``
-============ ======================================== ==================
+``make views`` writes the hand-off views of the final layout under ``build/views/``. ``make signoff`` builds them too.
 
-The Makefile does not build the LEF abstract and the Liberty timing views yet. The SRAMs in the GDS are black boxes, so you must merge the macros' own layouts at the chip. The SDC sources the sign-off command's procedures for port budgets (``/opt/signoff/sdc.tcl``), so you need that file to read it.
+================================= =========================================================================
+File                              View
+================================= =========================================================================
+``celle_alf.gds``                 layout, with the SRAMs as black boxes
+``celle_alf.lef``                 abstract: pins, supply straps and obstructions, none in the keep-out
+``celle_alf.v``                   final netlist
+``celle_alf_slow.lib``            timing view at SS, 0.63 V, 100 C
+``celle_alf_typical.lib``         timing view at TT
+``celle_alf_fast.lib``            timing view at FF
+``celle_alf_CORNER.spef``         parasitics of the routed wires, one file for each of the three corners
+``celle_alf_func.sdc``            functional constraints
+``celle_alf_shift.sdc``           scan shift constraints
+================================= =========================================================================
+
+The SRAMs in the GDS are black boxes, so you must merge the macros' own layouts at the chip. Each timing view is written in a session that holds its corner alone, from the functional constraints without their input driving cells, so that an arc from a port carries no delay of a driver that the chip replaces with its own. The views leave out the crossing bounds between ``clk`` and ``pclk``, which the model can't carry, and they rest on the SRAMs' typical views, so their figures are estimates. The kit's extraction rules hold a single corner, so the three SPEF files hold the same parasitics. The constraints source the sign-off command's procedures for port budgets (``/opt/signoff/sdc.tcl``), so you need that file to read them.
 
 Port budgets
 ------------
@@ -46,11 +51,11 @@ The slot stays busy until its last result leaves with ``out0_picture_end`` or ``
 Keep-out
 --------
 
-The keep-out is the die's south-east corner from x = 239.49 um to the east edge and from the south edge to y = 38.88 um. It holds the chip's process and thermal monitor. The block has nothing in it on any layer: no cells, signal wires, supply straps or pins. You may place the monitor there and route its signals and supplies in it on any layer, entering across the south or east edge. The block's own database marks the area as an obstruction on every layer for its router, so the abstract written for the chip must leave that obstruction out. The nearest pins are ``out1_`` on the east edge, from 17.8 um above the keep-out, and the block's row store 2 of picture 1, 15 um to its west.
+The keep-out is the die's south-east corner from x = 239.49 um to the east edge and from the south edge to y = 38.88 um. It holds the chip's process and thermal monitor. The block has nothing in it on any layer: no cells, signal wires, supply straps or pins. You may place the monitor there and route its signals and supplies in it on any layer, entering across the south or east edge. The block's own database marks the area as an obstruction on every layer for its router. The abstract leaves that obstruction out, so it shows no shape in the keep-out. The nearest pins are ``out1_`` on the east edge, from 17.8 um above the keep-out, and the block's row store 2 of picture 1, 15 um to its west.
 
 Supplies
 --------
 
-The block has one supply, VDD, and its ground, VSS. Its pins are the vertical M7 straps, 0.544 um wide, in VDD and VSS pairs every 17.28 um across the core. Over the keep-out the straps stop at its north edge. The block's drop analysis feeds each rail at an array of points about 50 um apart on its M7 straps, so connect the chip's grid to the straps with vias from M8 at least that densely. The block uses no layer above M7, so M8 and M9 over it are free for the chip's supply.
+The block has one supply, VDD, and its ground, VSS. Its pins are the vertical M7 straps, 0.544 um wide, in VDD and VSS pairs every 8.64 um across the core. Over the keep-out the straps stop at its north edge. The block's drop analysis feeds each rail where an M8 pair every 50 um crosses its M7 straps, at every strap (96 points a rail), so your M8 straps must be at most 50 um apart and joined to every M7 strap that they cross. The block uses no layer above M7, so M8 and M9 over it are free for the chip's supply.
 
-The block's limit for static drop is 3% of the supply, 21 mV at 0.7 V, from its M7 pins to the rails. The drop in the chip's grid down to those pins adds to it, so it must come out of the chip's own share.
+The block's limit for static drop is 3% of the supply, 21 mV at 0.7 V, from its M7 pins to the rails, and its drop at the workload is 1.48% (an estimate, since it rests on the SRAMs' typical views). The drop in the chip's grid down to those pins adds to it, so it must come out of the chip's own share.

@@ -27,70 +27,69 @@ set slews [sta::max_slew_violation_count]
 set loads [sta::max_capacitance_violation_count]
 puts [format "eco: routed setup %.1f ps, hold %.1f ps, %d slew and %d load violations" $setup $hold $slews $loads]
 
-if {$setup < $setup_margin || $hold < $hold_margin || $slews || $loads} {
-    # note every cell's master and place before the edits
-    set before {}
-    foreach inst [$block getInsts] {
-        dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    }
+# Run every step of the repair even when the routed layout needs none, so that the stage always takes
+# the path of a real ECO. The repairs then change nothing and no net is routed again.
 
-    # Repair on the extracted wires, with the fillers out of the way.
-    remove_fillers
-    global_route -start_incremental
-    repair_design
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
-
-    # Lock the cells that kept their master and place, so that legalizing moves only new and
-    # resized cells.
-    set locked {}
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] \
-                && [$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
-        }
-    }
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-
-    # Remove the wires of every net whose pins changed or moved, so that they are routed anew.
-    set changed {}
-    set added 0
-    foreach inst [$block getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name]} {
-            incr added
-        } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-            continue
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set changed [$net getName] $net
-            }
-        }
-    }
-    dict for {name net} $changed {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-    }
-    puts "eco: $added cells added, [dict size $changed] nets to route again"
-    global_route -end_incremental
-
-    # fill the rows again and route the changed nets
-    filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* \
-        FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
-    global_connect
-    check_placement
-    detailed_route -output_drc $build/final/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-} else {
-    puts "eco: nothing to repair"
+# note every cell's master and place before the edits
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+
+# Repair on the extracted wires, with the fillers out of the way.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+
+# Lock the cells that kept their master and place, so that legalizing moves only new and
+# resized cells.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]] \
+            && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+# Remove the wires of every net whose pins changed or moved, so that they are routed anew.
+set changed {}
+set added 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set changed [$net getName] $net
+        }
+    }
+}
+dict for {name net} $changed {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+    }
+}
+puts "eco: $added cells added, [dict size $changed] nets to route again"
+global_route -end_incremental
+
+# fill the rows again and route the changed nets
+filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* DECAPx2_ASAP7_75t_* DECAPx1_ASAP7_75t_* \
+    FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+detailed_route -output_drc $build/final/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # Write the final database, DEF and netlist ahead of extraction, which drops the router's patches.
 write_db $build/final/celle_alf.odb

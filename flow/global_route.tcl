@@ -5,12 +5,10 @@ read_db $build/clock/10_clock_tree.odb
 set ::clock_tree_built 1
 source flow/constraints.tcl
 
-# Keep 10% of M2, 15% of M3 and 10% above free for pin access and the detailed router. M1 holds the
-# rails and cell pins, and nothing is routed above M7. A quarter on M2 and M3 overflowed at the mouth
-# of the channels into the gap between the row stores, where the staging logic sits and M2 and M4
-# are the only way east.
-set_global_routing_layer_adjustment M2 0.10
-set_global_routing_layer_adjustment M3 0.15
+# Keep 15% of M2 and M3 and 10% above free for pin access and the detailed router. M1 holds the
+# rails and cell pins, and nothing is routed above M7. A quarter on M2 and M3 and 15% above overflowed
+# where the output buses cross the row stores on M6 and at row store 0's pin edge.
+set_global_routing_layer_adjustment M2-M3 0.15
 set_global_routing_layer_adjustment M4-M7 0.10
 
 # route and report overflow by layer

@@ -9,14 +9,15 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Rails on M1 and M2, straps on M5 and M6, and the block's supply pins on the M7 straps. The M5
-# pitch of 4.32 um puts a pair over even the 8.36 um coefficient store.
+# Rails on M1 and M2, straps on M5 and M6, and the block's supply pins on the M7 straps. The M7 pairs
+# stand every 8.64 um, so that the chip's M8 straps feed each rail through a via stack every 8.64 um
+# where they cross.
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 17.28 -offset 4.32
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 8.64 -offset 4.32
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -24,10 +25,21 @@ add_pdn_connect -grid core -layers {M5 M6}
 # Space the V6 cuts 80 nm apart, since the default arrays break the via spacing rule.
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 
-# join the macros' M4 supply pins to the M5 straps that cross them
-define_pdn_grid -name macros -macro -cells {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} \
-    -voltage_domains CORE -halo {2 2 2 2}
-add_pdn_connect -grid macros -layers {M4 M5}
+# join the row stores' M4 supply pins to the core's M5 straps that cross them
+define_pdn_grid -name row_stores -macro -cells fakeram7_256x256 -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_connect -grid row_stores -layers {M4 M5}
+
+# Give the delay lines and the coefficient store M5 straps of their own, two and four times as dense
+# as the core's, because they draw the most current for their width.
+define_pdn_grid -name delay_lines -macro -cells fakeram7_64x256 -voltage_domains CORE -halo {2 1}
+add_pdn_stripe -grid delay_lines -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.54
+add_pdn_connect -grid delay_lines -layers {M4 M5}
+add_pdn_connect -grid delay_lines -layers {M5 M6}
+
+define_pdn_grid -name coefficient_store -macro -cells fakeregfile_128x64 -voltage_domains CORE -halo {2 1}
+add_pdn_stripe -grid coefficient_store -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.54
+add_pdn_connect -grid coefficient_store -layers {M4 M5}
+add_pdn_connect -grid coefficient_store -layers {M5 M6}
 
 pdngen
 

@@ -4,9 +4,26 @@ source flow/libraries.tcl
 read_db $build/place/8_stitched.odb
 source flow/constraints.tcl
 
-# buffer the ports, then repair slew, load and fanout, which gives scan_en its buffer tree
+# buffer the ports
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
+# Keep each port's buffer and its wire to the port. Setup repair otherwise takes a port's buffer out
+# or swaps it for a delay cell where it rebuilds the logic behind it.
+set kept 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] != 1} continue
+    set buffer [[lindex [$net getITerms] 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+        $net setDoNotTouch 1
+        $buffer setDoNotTouch 1
+        incr kept
+    }
+}
+puts "repair: $kept port buffers kept"
+
+# repair slew, load and fanout, which gives scan_en its buffer tree
 repair_design
 
 # legalize, then repair setup and legalize again

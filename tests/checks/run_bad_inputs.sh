@@ -4,7 +4,7 @@ set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cd "$root"
-export CHECKS_WORK="$root/build/checks/bad_inputs"
+export CHECKS_WORK="$(realpath -m "${BUILD:-build}")/checks/bad_inputs"
 mkdir -p "$CHECKS_WORK"
 passed=0
 failed=0
