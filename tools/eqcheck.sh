@@ -6,7 +6,7 @@
 set -euo pipefail
 netlist=$(realpath "$1")
 work=$(realpath -m "$2")
-stages=$(realpath build/synth/stages)
+stages=$(realpath "${BUILD:-build}/synth/stages")
 platform=$FLOW_HOME/platforms/asap7/lib/NLDM
 
 # collect the slow-corner libraries, macros last
