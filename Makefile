@@ -208,7 +208,7 @@ test-model:
 test-units:
 	tests/unit/run_units.sh
 
-BENCH_CHECKS ?= lock,design,bench
+BENCH_CHECKS ?= lock,design,bench,mutants
 bench:
 	signoff run signoff/celle_alf.toml -D build=$(BUILD) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 

@@ -23,12 +23,12 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [llength $macro_clocks] SRAM clock pins taken off"
 
-# Build both trees from BUFx12-class cells, clusters of at most 24 registers within 40 um. CTS_ARGS
+# Build both trees from BUFx12-class cells, clusters of at most 20 registers within 30 um. CTS_ARGS
 # adds the tree builder's own options, such as its skew bound, from the tool's make include.
 set buffers {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set tool_options [expr {[info exists ::env(CTS_ARGS)] ? $::env(CTS_ARGS) : {}}]
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $buffers -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
-    -sink_clustering_size 24 -sink_clustering_max_diameter 40 -repair_clock_nets {*}$tool_options
+    -sink_clustering_size 20 -sink_clustering_max_diameter 30 -repair_clock_nets {*}$tool_options
 
 # Walk each tree down from its port through buffers, and list the nets that reach registers with the
 # places of their drivers. Nets behind clock gates are not walked.
@@ -56,13 +56,16 @@ foreach clock {clk pclk} {
 }
 
 # Hang each SRAM clock pin on the nearest leaf net of its own clock, so that it is clocked with the
-# registers around it.
+# registers around it. Each leaf takes one SRAM at most, because two on one leaf broke the clock slew
+# limit at TT (61.7 ps against 60).
+set taken {}
 foreach pair $macro_clocks {
     lassign $pair iterm clock
     lassign [$iterm getAvgXY] found x y
     set best ""
     foreach leaf [dict get $leaves $clock] {
         lassign $leaf net leaf_x leaf_y
+        if {$net in $taken} continue
         set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$best eq "" || $distance < $best_distance} {
             set best $net
@@ -70,6 +73,7 @@ foreach pair $macro_clocks {
         }
     }
     $iterm connect $best
+    lappend taken $best
     puts [format "clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
