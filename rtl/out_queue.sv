@@ -104,14 +104,15 @@ module out_queue #(
     end
   end
 
-  // Hold the east flags with the offer
+  // Hold the east flags with the offer. A gap entry or an empty queue gives no flag, so the flags
+  // never take the unknown flags of a gap after reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_band_end <= 1'b0;
       out_picture_end <= 1'b0;
     end else if (advance) begin
-      out_band_end <= head[21];
-      out_picture_end <= head[20];
+      out_band_end <= head[21] & head[WIDTH-1] & ~empty;
+      out_picture_end <= head[20] & head[WIDTH-1] & ~empty;
     end
   end
 
