@@ -15,8 +15,6 @@ Each run resets both domains, loads coefficient sets and geometry through the re
 - ``gate_grant`` is high exactly when the rule of the dependency gate held for a registered request in the previous cycle.
 - No control output is unknown after reset, and the outputs are idle while ``rst_n`` is low.
 
-The ctu run also checks that its tests reach what they aim at. Moving any region bound of the tall pictures to 0 or to its largest value must change the expected results, both tall pictures must take every scan slot at the same edge, and every refused burst must move the row read of slot 3 in the released pair onto the edge at which the loader's record read for the next component reaches the row store. That edge comes nine edges after the release, so the burst is six edges long.
-
 The edge at which the core acts on a start is not visible at the pins. The bench therefore treats a start as taking effect somewhere between the START write and the first edge with ``in_ready`` high, and accepts either decision of the gate while the outcome depends on it. The final-row counter pins may show a new value one edge after the transfer that sets it.
 
 Runs
@@ -50,7 +48,7 @@ Select a run with ``+test=NAME`` and a seed with ``+seed=N`` (default 1). The co
      - A flat area at 600 with c0 to c7 at 2 and c8 at 32, sets of 127 and of -128, and clipping at 0 and 1023.
      - R1
    * - ctu
-     - A different region, set and SAO class in every CTU and in vertically adjacent CTUs, luma and chroma. Then two 72 x 264 pictures with REGION_X bounds 1, 1, 1 and REGION_Y bounds 1, 2, 3, which reach all four region rows, started in step so that both loaders ask the coefficient store in the same cycles. Last, two 320 x 136 pictures in which every CTU's record differs from the record above it, with six refused edges after each slot that releases the sets of CTU 3 in bands 1 and 2 (see below).
+     - A different region, set and SAO class in every CTU and in vertically adjacent CTUs, luma and chroma. Then two 72 x 264 pictures with REGION_X bounds 1, 1, 1 and REGION_Y bounds 1, 2, 3, which reach all four region rows, started in step so that both loaders ask the coefficient store in the same cycles. Last, two 320 x 136 pictures in which every CTU's record differs from the record above it, with six refused edges after each slot that releases the sets of CTU 3 in bands 1 and 2.
      - R2
    * - csr
      - Reset values, unmapped addresses, spare bits, COEF, geometry and START writes to a busy slot, the error bits and their clearing, and starts with WIDTH below 16 or HEIGHT below 8.
@@ -67,3 +65,12 @@ Select a run with ``+test=NAME`` and a seed with ``+seed=N`` (default 1). The co
    * - model_case
      - The cases ``bands``, ``owned`` and ``extreme`` from ``tests/cases``. The bench rebuilds each picture from its register writes and input transfers, compares its own model with the stored results, then runs the design on it.
      - model agreement
+
+The ctu run also checks that its own tests reach what they aim at. Moving any region bound of the tall pictures to 0 or to its largest value must change the expected results, and both tall pictures must take every scan slot at the same edge. Each refused burst must move the row read of slot 3 in the released pair onto the edge at which the loader's record read for the next component reaches the row store. That edge comes nine edges after the release, so the burst is six edges long. In the last band the burst works in luma only, because a chroma pair there has no result to refuse in the edges just after its release.
+
+The edges run may take up to 300,000 core edges before its watchdog stops it, and every other run 150,000.
+
+Mutants
+-------
+
+The mutants check draws its mutants from the RTL text and runs every run on each. One survivor is known that no test can reach. It makes ``coef_loader`` reload the record write's address, parity and odd flag in every cycle rather than only with the write request. These fields are read within a few cycles of the request, because the row store serves every other access in one cycle. The head of the scan is still in the same column pair then, since a band that writes records has 64 or more slots in each pair, so the reloaded fields equal the held ones.

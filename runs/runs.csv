@@ -6,3 +6,6 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 005,first_signoff,GDS; whole sign-off,sign-off,62.6,0,12.9,0,0,7616.3
 006,gap_overflow,routed and ECO,extraction,33.3,0,16.4,2,0,
 007,second_signoff,GDS; whole sign-off,sign-off,40.9,0,11.8,0,0,7543.6
+008,grid_margin,GDS; sign-off power and ir,extraction,29.5,0,13.8,0,0,
+009,gap_density,global route,estimate on global routes,21.4,0,,0,,
+010,clean_rebuild,GDS and views; whole sign-off,sign-off,21.1,0,14.8,1,0,7657.9
