@@ -143,7 +143,18 @@ core           clk     889 ps       10 ns         10,691, of which 10,689 are in
 register port  pclk    4 ns         10 ns         266, of which 264 are in a chain
 ============== ======= ============ ============= ======================================
 
-The clocks are asynchronous in both modes. Each tree is built after placement from BUFx8, BUFx12f and BUFx16f cells, with a BUFx16f at the root and clusters of at most 24 registers within 40 um. The SRAM clock pins are taken off the tree while it is built and are then joined to the nearest leaf net of their own clock that carries no other SRAM, so that each macro is clocked with the registers around it. Clock skew and insertion delay are still to be measured on the built trees.
+The clocks are asynchronous in both modes. Each tree is built after placement from BUFx8, BUFx12f and BUFx16f cells, with a BUFx16f at the root and clusters of at most 20 registers within 30 um. The SRAM clock pins are taken off the tree while it is built and are then joined to the nearest leaf net of their own clock that carries no other SRAM, so that each macro is clocked with the registers around it. On the routed layout of run 011, sign-off measured these figures on the trees:
+
+=============================== ============================================
+Figure                          Run 011
+=============================== ============================================
+Clock skew, ``clk``             35.5 ps
+Insertion delay, ``clk``, SS    255 ps (mean arrival at the registers)
+Insertion delay, ``pclk``, SS   109 ps
+Port register skew, ``clk``     18.9 ps at SS, against at most 44.45 ps
+Port register skew, ``pclk``    13.2 ps at SS, against at most 200 ps
+Clock slew, TT                  45.3 ps at worst, against at most 60 ps
+=============================== ============================================
 
 Crossings
 ~~~~~~~~~
