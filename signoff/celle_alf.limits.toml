@@ -99,3 +99,8 @@ max = 15
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# outline fixed at RTL freeze: the 3:2 die that 54% utilization gave
+[[goal]]
+figure = "die_area_um2"
+max = 51971
