@@ -14,4 +14,4 @@ export CTS_ARGS = -max_skew 30
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # equivalence: writes the reference, strips scan_out from a netlist copy and proves it
-EQCHECK = tools/eqcheck.sh
+EQUIVALENCE = tools/equivalence.sh

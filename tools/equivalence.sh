@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Equivalence of a netlist with the RTL
 
-# Usage: tools/eqcheck.sh NETLIST WORK_DIR
+# Usage: tools/equivalence.sh NETLIST WORK_DIR
 # Scan is compared in functional mode: scan_en is held at 0 and scan_out is taken off both designs.
 set -euo pipefail
 netlist=$(realpath "$1")
