@@ -13,7 +13,7 @@ include tools/tools.mk
 
 .PHONY: all synth floorplan place image check test ci-flow signoff signoff-early clean FORCE \
 	clock_tree route eco gds views \
-	test-model test-units bench eqcheck check-fanout check-slvt check-four-state check-gate-latency \
+	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
 	check-scan check-bad-inputs own-checks ci
 
 all: place image
@@ -208,14 +208,14 @@ test-model:
 test-units:
 	tests/unit/run_units.sh
 
-BENCH_CHECKS ?= lock,design,bench,mutants
+BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
 	signoff run signoff/celle_alf.toml -D build=$(BUILD) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 # equivalence of the stitched netlist with the RTL
 EQ_NETLIST ?= $(BUILD)/place/celle_alf_stitched.v
-eqcheck: $(EQ_NETLIST)
-	$(EQCHECK) $(EQ_NETLIST) $(BUILD)/eqcheck
+equivalence: $(EQ_NETLIST)
+	$(EQUIVALENCE) $(EQ_NETLIST) $(BUILD)/equivalence
 
 # own checks of the targets that sign-off does not measure
 CHECK_NETLIST ?= $(NETLIST)
@@ -241,7 +241,7 @@ check-bad-inputs:
 own-checks: check-fanout check-slvt check-four-state check-gate-latency check-scan check-bad-inputs
 
 # landing checks
-ci: test-model test-units bench ci-flow eqcheck
+ci: test-model test-units bench ci-flow equivalence
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 
 clean:
