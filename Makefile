@@ -129,11 +129,15 @@ $(BUILD)/final/celle_alf.gds: $(BUILD)/stamps/gds
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/celle_alf.def $@ 2>&1 | tee $(BUILD)/logs/14_gds.log
 
 # Hand-off views of the final layout: abstract, netlist, GDS, constraints, and a timing view and
-# parasitics for each corner. Each corner's view is written in a session of its own.
+# parasitics for each corner. Each corner is timed in a session of its own.
 view_corners = slow typical fast
 view_files = celle_alf.lef celle_alf.v celle_alf.gds celle_alf_func.sdc celle_alf_shift.sdc \
 	$(foreach corner,$(view_corners),celle_alf_$(corner).lib celle_alf_$(corner).spef)
+view_libraries = $(foreach corner,$(view_corners),$(BUILD)/views/celle_alf_$(corner).lib)
 views: $(addprefix $(BUILD)/views/,$(view_files))
+
+# keep the figures of each session, so that a later make does not repeat it
+.SECONDARY: $(foreach mode,func shift,$(foreach corner,$(view_corners),$(BUILD)/views/arrival/$(mode)_$(corner).txt))
 
 $(BUILD)/views/celle_alf.lef: $(BUILD)/final/celle_alf.def flow/abstract.tcl flow/libraries.tcl
 	mkdir -p $(@D)
@@ -147,9 +151,16 @@ $(BUILD)/views/celle_alf.gds: $(BUILD)/final/celle_alf.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-$(BUILD)/views/celle_alf_%.sdc: constraints/celle_alf_%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# The constraints for the chip give every port delay as a number, from the mean clock arrival of
+# each mode and corner, measured on the final layout as sign-off measures it.
+$(BUILD)/views/arrival/%.txt: $(view_libraries) constraints/celle_alf_func.sdc constraints/celle_alf_shift.sdc \
+		flow/clock_arrival.tcl flow/view_libraries.tcl
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(LAYOUT) flow/clock_arrival.tcl \
+		2>&1 | tee $(BUILD)/logs/17_arrival_$*.log
+
+$(BUILD)/views/celle_alf_%.sdc: constraints/celle_alf_%.sdc flow/view_sdc.tcl \
+		$(foreach corner,$(view_corners),$(BUILD)/views/arrival/%_$(corner).txt)
+	MODE=$* $(LAYOUT) flow/view_sdc.tcl 2>&1 | tee $(BUILD)/logs/18_view_sdc_$*.log
 
 # The timing views are written without the input driving cells, whose delay the model would count
 # into every arc from a port.
@@ -160,7 +171,8 @@ $(BUILD)/views/model.sdc: constraints/celle_alf_func.sdc
 $(BUILD)/views/celle_alf_%.spef: $(BUILD)/views/celle_alf_%.lib
 	@test -f $@
 
-$(BUILD)/views/celle_alf_%.lib: $(BUILD)/final/celle_alf.def $(BUILD)/views/model.sdc flow/timing_view.tcl
+$(BUILD)/views/celle_alf_%.lib: $(BUILD)/final/celle_alf.def $(BUILD)/views/model.sdc flow/timing_view.tcl \
+		flow/view_libraries.tcl
 	CORNER=$* $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(BUILD)/logs/16_timing_view_$*.log
 
 # small picture of the final layout for the README

@@ -1,31 +1,6 @@
 # Timing view and parasitics of one corner
 
-set platform $::env(FLOW_HOME)/platforms/asap7
-set build $::env(BUILD)
-set corner $::env(CORNER)
-set_thread_count 8
-
-# read technology, cells and macros
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach flavour {L R SL} {
-    read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
-    read_lef $platform/lef/$macro.lef
-}
-
-# Read this corner alone. With several corners loaded, every view gets the slow corner's clock to
-# output, which hides hold misses at the chip. The macros have a typical view only.
-set process [dict get {slow SS typical TT fast FF} $corner]
-set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
-foreach flavour {LVT RVT SLVT} {
-    dict for {group release} $releases {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_$release
-    }
-}
-foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
-    read_liberty $platform/lib/NLDM/$macro.lib
-}
+source flow/view_libraries.tcl
 read_db $build/final/celle_alf.odb
 
 # time the functional mode as the chip sees it, with the clock trees built

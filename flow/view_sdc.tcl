@@ -1,0 +1,101 @@
+# Hand-off constraints of one mode
+
+set build $::env(BUILD)
+set mode $::env(MODE)
+set source constraints/celle_alf_$mode.sdc
+set target $build/views/celle_alf_$mode.sdc
+
+# read the mean arrivals of the three corners
+set corners {slow typical fast}
+foreach corner $corners {
+    set file [open $build/views/arrival/${mode}_$corner.txt]
+    foreach {clock mean} [read $file] {
+        set arrival($clock,$corner) $mean
+    }
+    close $file
+}
+
+# Setup binds at the slow corner and hold at the fast one, so each side of a budget takes the
+# arrival of its own corner.
+set side_corner {max slow min fast}
+
+set file [open $source]
+set lines [split [string trimright [read $file] \n] \n]
+close $file
+
+# Map each budget variable of the source to its clock, and drop the lines that measure the
+# arrival when the constraints are read, with the label above them.
+set clock_of {}
+set kept {}
+foreach line $lines {
+    if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
+        dict set clock_of $name $clock
+        continue
+    }
+    if {$line eq "source /opt/signoff/sdc.tcl"} {
+        if {[string match "#*" [lindex $kept end]]} {
+            set kept [lrange $kept 0 end-1]
+        }
+        lappend kept @arrival
+        continue
+    }
+    lappend kept $line
+}
+if {![dict size $clock_of]} {
+    error "view sdc: $source measures no clock arrival"
+}
+
+# the block that replaces the measurement
+set note {}
+lappend note "# Port budgets count from the mean clock arrival at the block's registers on the final"
+lappend note "# layout. Each input delay is its budget plus that arrival and each output delay its budget"
+lappend note "# less it, so the clocks must be propagated. Every -max value takes the slow corner's arrival"
+lappend note "# and every -min value the fast corner's. Timed at another corner, a budget is off by the"
+lappend note "# difference of the two arrivals (doc/integration.rst, Port budgets)."
+lappend note [format "# %-6s %8s %8s %8s   (mean arrival, ps)" "" {*}$corners]
+foreach clock [lsort -unique [dict values $clock_of]] {
+    lappend note [format "# %-6s %8.1f %8.1f %8.1f" $clock {*}[lmap corner $corners { set arrival($clock,$corner) }]]
+}
+lappend note "set_propagated_clock \[all_clocks\]"
+
+# Resolve every port delay to a number.
+set written {}
+set resolved 0
+foreach line $kept {
+    if {$line eq "@arrival"} {
+        lappend written {*}$note
+        continue
+    }
+    if {[regexp {^(\s*)set_(input|output)_delay \{\*\}\$(\w+) -(max|min) (\S+) (.+)$} $line -> indent direction name side budget ports]} {
+        if {![dict exists $clock_of $name]} {
+            error "view sdc: \$$name in '$line' names no measured clock"
+        }
+        if {![string is double -strict $budget]} {
+            error "view sdc: the budget in '$line' is not a number"
+        }
+        set clock [dict get $clock_of $name]
+        set mean $arrival($clock,[dict get $side_corner $side])
+        set delay [expr {$direction eq "input" ? $budget + $mean : $budget - $mean}]
+        set line [format "%sset_%s_delay -clock %s -%s %.1f %s" $indent $direction $clock $side $delay $ports]
+        incr resolved
+    }
+    lappend written $line
+}
+
+# retitle the file and say where it comes from
+set written [linsert $written 1 "" \
+    "# Written by flow/view_sdc.tcl from $source and the final layout's clock" \
+    "# arrivals. Change the source and run make views again, rather than edit this file."]
+lset written 0 "[lindex $written 0], hand-off view"
+
+# Stop if anything still needs sign-off's procedures.
+foreach line $written {
+    if {[regexp {at_mean_arrival|mean_clock_arrival|/opt/signoff|\{\*\}\$} $line]} {
+        error "view sdc: '$line' is left unresolved"
+    }
+}
+
+set file [open $target w]
+puts $file [join $written \n]
+close $file
+puts "view sdc: resolved $resolved port delays of the $mode mode into $target"
