@@ -129,15 +129,17 @@ $(BUILD)/final/celle_alf.gds: $(BUILD)/stamps/gds
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/final/celle_alf.def $@ 2>&1 | tee $(BUILD)/logs/14_gds.log
 
 # Hand-off views of the final layout: abstract, netlist, GDS, constraints, and a timing view and
-# parasitics for each corner. Each corner is timed in a session of its own.
+# parasitics for each corner, with the clock figures of the integration notes. Each corner is
+# timed in a session of its own.
 view_corners = slow typical fast
-view_files = celle_alf.lef celle_alf.v celle_alf.gds celle_alf_func.sdc celle_alf_shift.sdc \
+view_files = celle_alf.lef celle_alf.v celle_alf.gds celle_alf_func.sdc celle_alf_shift.sdc clock_figures.txt \
 	$(foreach corner,$(view_corners),celle_alf_$(corner).lib celle_alf_$(corner).spef)
 view_libraries = $(foreach corner,$(view_corners),$(BUILD)/views/celle_alf_$(corner).lib)
 views: $(addprefix $(BUILD)/views/,$(view_files))
 
 # keep the figures of each session, so that a later make does not repeat it
-.SECONDARY: $(foreach mode,func shift,$(foreach corner,$(view_corners),$(BUILD)/views/arrival/$(mode)_$(corner).txt))
+.SECONDARY: $(foreach mode,func shift,$(foreach corner,$(view_corners),$(BUILD)/views/arrival/$(mode)_$(corner).txt)) \
+	$(BUILD)/views/clock/slow.txt $(BUILD)/views/clock/fast.txt
 
 $(BUILD)/views/celle_alf.lef: $(BUILD)/final/celle_alf.def flow/abstract.tcl flow/libraries.tcl
 	mkdir -p $(@D)
@@ -161,6 +163,14 @@ $(BUILD)/views/arrival/%.txt: $(view_libraries) constraints/celle_alf_func.sdc c
 $(BUILD)/views/celle_alf_%.sdc: constraints/celle_alf_%.sdc flow/view_sdc.tcl \
 		$(foreach corner,$(view_corners),$(BUILD)/views/arrival/%_$(corner).txt)
 	MODE=$* $(LAYOUT) flow/view_sdc.tcl 2>&1 | tee $(BUILD)/logs/18_view_sdc_$*.log
+
+# insertion delay, skew and port register arrivals at the slow and fast corners
+$(BUILD)/views/clock/%.txt: $(view_libraries) constraints/celle_alf_func.sdc flow/clock_figures.tcl \
+		flow/view_libraries.tcl
+	CORNER=$* $(LAYOUT) flow/clock_figures.tcl 2>&1 | tee $(BUILD)/logs/19_clock_figures_$*.log
+
+$(BUILD)/views/clock_figures.txt: $(BUILD)/views/clock/slow.txt $(BUILD)/views/clock/fast.txt
+	cat $^ > $@
 
 # The timing views are written without the input driving cells, whose delay the model would count
 # into every arc from a port.
