@@ -11,7 +11,7 @@ export BUILD NETLIST
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place image check test ci-flow signoff signoff-early clean FORCE \
+.PHONY: all synth floorplan place image picture check test ci-flow signoff signoff-early clean FORCE \
 	clock_tree route eco gds views \
 	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
 	check-scan check-bad-inputs own-checks ci
@@ -185,9 +185,10 @@ $(BUILD)/views/celle_alf_%.lib: $(BUILD)/final/celle_alf.def $(BUILD)/views/mode
 		flow/view_libraries.tcl
 	CORNER=$* $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(BUILD)/logs/16_timing_view_$*.log
 
-# small picture of the final layout for the README
-doc/layout.png: $(BUILD)/final/celle_alf.def flow/image.tcl
-	IMAGE_DEF=$< IMAGE=$@ IMAGE_WIDTH=1000 $(VIEWER) flow/image.tcl
+# README picture of the final layout: the cells of each picture, the macros, keep-out and pins
+picture: doc/layout.png
+doc/layout.png: $(BUILD)/final/celle_alf.def flow/layout_picture.py
+	$(PYTHON_EXE) flow/layout_picture.py $< $@
 
 # picture of the placed layout
 image: $(BUILD)/place/celle_alf.png
