@@ -1,0 +1,35 @@
+Read-back of the hand-off views
+===============================
+
+These scripts read the hand-off views once, the way the chip will, to confirm that they agree with the block they describe. They are a one-time read-back of the views of one layout, not a check of the flow, so neither ``make`` nor CI runs them. Run them from the repository's root once ``make views`` has finished:
+
+.. code-block:: sh
+
+   runs/views_readback/run.sh [BUILD]
+
+They take about three minutes and write their logs and slack tables to ``BUILD/readback/``.
+
+==================== ======================================================================
+File                 What it does
+==================== ======================================================================
+``run.sh``           runs the sessions below, fails on any message while a view SDC is read
+                     or from ``check_setup``, and on any failure the scripts report
+``block.tcl``        OpenSTA: the block's netlist with one corner's cells, a view SDC and
+                     that corner's SPEF; ``check_setup``, worst slack, and the worst setup
+                     and hold slack of every port. ``SDC=source`` reads the mode's own
+                     constraints instead, for comparison
+``compare_sdc.py``   port slacks under the view SDC against those under the source
+                     constraints, at each corner
+``top.v``            a top with one ``celle_alf`` instance and every pin on a top port
+``model.tcl``        OpenROAD: the abstract and one corner's timing view under ``top.v``.
+                     Pin names and directions against the netlist, bus order, pin sides,
+                     order and spacing against ``flow/pin_order.txt``, the view's clocks and
+                     related pins, and every port's slack under the view SDC against the
+                     block's own
+``gds.py``           KLayout: the GDS's top cell, outline and pin labels against the
+                     abstract
+==================== ======================================================================
+
+Each check was seen to fail once on a bad input: two pins swapped in a copy of the pin order, a pin renamed in a copy of the abstract, and a port name that matches nothing in a copy of a view SDC.
+
+The read-back does not cover the views' power and supply data, the obstructions of the abstract, the SRAM layouts that the chip merges into the GDS, the paths that cross between ``clk`` and ``pclk`` (which the timing views leave out), or the shift mode's registers behind clock gates, which OpenSTA leaves unclocked while the gates' test enable is held at 1.
