@@ -104,6 +104,15 @@ Results and output order
 
 A result is sent for every filtered sample of every owned pair. One transfer carries the two results of one row of a pair. The order is the scan order: band, component, pair and row. The results of pair ``p`` leave while the scan works on pair ``p+2``.
 
+Delay line
+----------
+
+Each slot's record is kept for the same slot of the next pair. The record holds the slot's two deblocked samples and the six newest SAO results of the row above it. Records are written two slots to a word, an even slot together with the odd slot after it.
+
+A pair with an odd number of slots has no partner for its last slot. That happens only in the last band of a chroma component whose last band has an odd number of rows, which needs ``Hc`` odd (HEIGHT = 2 mod 4). The last slot is then the fourth padding slot, row ``Hc+3``, and its record is not kept. In the next pair that slot gets the word read last instead, which holds a record of rows below the picture too.
+
+No result depends on the record of that slot. It holds deblocked samples of row ``Hc+3`` and SAO results of row ``Hc+2``, both below the picture. The last unit ends at ``bot = Hc-1``, so a filtered sample has no available SAO neighbour below row ``Hc-1``, and ``dv`` pulls every ALF tap up to that row. Row ``Hc+3`` is only ever the lower SAO neighbour of row ``Hc+2``, which is not a result. For example, a picture 66 rows high has chroma planes of 33 rows, and their last band scans the carried rows 28 to 31, row 32 and four padding slots: 9 slots a pair, of which the ninth is not kept.
+
 Latency
 -------
 

@@ -42,8 +42,8 @@ module band_scan (
   output logic                   band_start,
   output logic                   line_read_now,
   output logic [5:0]             line_read_address,
-  output logic [3:0][1:0]        line_source,
-  output logic [1:0]             line_write,
+  output logic [3:0]             line_odd,
+  output logic                   line_pair,
   output logic [5:0]             line_write_address,
   output logic [3:0]             sao_available,
   output logic [1:0][1:0][3:0]   sao_select,
@@ -61,13 +61,6 @@ module band_scan (
   output logic                   release_sets
 );
 
-  localparam logic [1:0] SOURCE_EVEN = 2'd0;
-  localparam logic [1:0] SOURCE_ODD = 2'd1;
-  localparam logic [1:0] SOURCE_TAIL = 2'd2;
-  localparam logic [1:0] WRITE_STAGE = 2'd0;
-  localparam logic [1:0] WRITE_PAIR = 2'd1;
-  localparam logic [1:0] WRITE_TAIL = 2'd2;
-
   // Keep is_input first: the queue reads it from the top bit
   typedef struct packed {
     logic                 is_input;
@@ -83,8 +76,8 @@ module band_scan (
     logic                 band_start;
     logic                 line_read;
     logic [5:0]           line_read_address;
-    logic [3:0][1:0]      line_source;
-    logic [1:0]           line_write;
+    logic [3:0]           line_odd;
+    logic                 line_pair;
     logic [5:0]           line_write_address;
     logic [3:0]           sao_available;
     logic [1:0][1:0][3:0] sao_select;
@@ -417,19 +410,14 @@ module band_scan (
     generated.store_read_first = pair_final & (component == 2'd2);
     generated.band_start = (component == 2'd0) & pair_zero & (slot == 7'd0);
 
-    // Read the word of the slots after this one; an odd count keeps its last slot in a register
+    // Read the word of the slots after this one. An even slot stages its record and the odd slot
+    // after it writes both. With an odd slot count the last slot, the fourth padding slot, has no
+    // word of its own: no result reads its record (doc/specification.rst, Delay line), so no word
+    // is read for it and its record is not kept.
     generated.line_read = slot_final | (slot[0] & ~(slots_odd & (slot == slot_before)));
     generated.line_read_address = slot_final ? 6'd0 : 6'((slot + 7'd1) >> 1);
-    if (slot_low[0]) begin
-      generated.line_source = {4{SOURCE_ODD}};
-      generated.line_write = WRITE_PAIR;
-    end else if (slots_odd && slot_final) begin
-      generated.line_source = {4{SOURCE_TAIL}};
-      generated.line_write = WRITE_TAIL;
-    end else begin
-      generated.line_source = {4{SOURCE_EVEN}};
-      generated.line_write = WRITE_STAGE;
-    end
+    generated.line_odd = {4{slot_low[0]}};
+    generated.line_pair = slot_low[0];
     generated.line_write_address = slot[6:1];
 
     // SAO works one row and one column behind the scan
@@ -597,8 +585,8 @@ module band_scan (
   assign store_read_first = head.store_read_first;
   assign band_start = head.band_start;
   assign line_read_address = head.line_read_address;
-  assign line_source = head.line_source;
-  assign line_write = head.line_write;
+  assign line_odd = head.line_odd;
+  assign line_pair = head.line_pair;
   assign line_write_address = head.line_write_address;
   assign sao_available = head.sao_available;
   assign sao_select = head.sao_select;

@@ -9,21 +9,15 @@ module delay_line (
   input  logic        take,
   input  logic        line_read_now,
   input  logic [5:0]  line_read_address,
-  input  logic [3:0][1:0] line_source,
+  input  logic [3:0]  line_odd,
   output logic [79:0] record,
 
   // Slot at S3
   input  logic        write_valid,
-  input  logic [1:0]  write_kind,
+  input  logic        write_pair,
   input  logic [5:0]  write_address,
   input  logic [79:0] write_record
 );
-
-  localparam logic [1:0] SOURCE_EVEN = 2'd0;
-  localparam logic [1:0] SOURCE_ODD = 2'd1;
-  localparam logic [1:0] WRITE_STAGE = 2'd0;
-  localparam logic [1:0] WRITE_PAIR = 2'd1;
-  localparam logic [1:0] WRITE_TAIL = 2'd2;
 
   logic         read_now;
   logic [4:0]   read_last;
@@ -36,11 +30,9 @@ module delay_line (
   logic [79:0]  odd_kept;
   logic [4:0]   load_odd;
   logic [79:0]  staged;
-  logic [79:0]  tail;
   logic [159:0] write_word;
   logic         load_stage;
   logic         load_pair;
-  logic         load_tail;
 
   // Give the read priority; a write that meets it goes one cycle later from its register
   assign read_now = line_read_now;
@@ -74,16 +66,16 @@ module delay_line (
     .q(fetched)
   );
 
-  // Give an even slot its record from the word read when the slot before reached the head.
-  // Each copy of the source and of the read flag selects 20 bits.
+  // Give an even slot its record from the word read when the slot before reached the head, and an
+  // odd slot the odd half of that word. Each copy of the odd flag and of the read flag selects 20
+  // bits. The fourth padding slot of an odd slot count gets the word read last, which no result
+  // reads.
   always_comb begin
     for (int g = 0; g < 4; g++) begin
-      if (line_source[g] == SOURCE_EVEN) begin
-        record_next[20 * g +: 20] = read_last[g] ? read_data[20 * g +: 20] : fetched[20 * g +: 20];
-      end else if (line_source[g] == SOURCE_ODD) begin
+      if (line_odd[g]) begin
         record_next[20 * g +: 20] = load_odd[g] ? fetched[80 + 20 * g +: 20] : odd_kept[20 * g +: 20];
       end else begin
-        record_next[20 * g +: 20] = tail[20 * g +: 20];
+        record_next[20 * g +: 20] = read_last[g] ? read_data[20 * g +: 20] : fetched[20 * g +: 20];
       end
     end
   end
@@ -102,7 +94,7 @@ module delay_line (
     if (!rst_n) begin
       load_odd <= '0;
     end else begin
-      load_odd <= {5{take & (line_source[0] == SOURCE_EVEN)}};
+      load_odd <= {5{take & ~line_odd[0]}};
     end
   end
 
@@ -115,9 +107,8 @@ module delay_line (
   );
 
   // Stage an even slot's record and write it with the odd one after it
-  assign load_stage = write_valid & (write_kind == WRITE_STAGE);
-  assign load_pair = write_valid & (write_kind == WRITE_PAIR);
-  assign load_tail = write_valid & (write_kind == WRITE_TAIL);
+  assign load_stage = write_valid & ~write_pair;
+  assign load_pair = write_valid & write_pair;
 
   gated_register #(.WIDTH(80)) u_staged (
     .clk(clk),
@@ -125,14 +116,6 @@ module delay_line (
     .enable(load_stage),
     .d(write_record),
     .q(staged)
-  );
-
-  gated_register #(.WIDTH(80)) u_tail (
-    .clk(clk),
-    .scan_en(scan_en),
-    .enable(load_tail),
-    .d(write_record),
-    .q(tail)
   );
 
   gated_register #(.WIDTH(166)) u_write (

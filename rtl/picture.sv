@@ -64,8 +64,8 @@ module picture #(
   logic                   band_start;
   logic                   line_read_now;
   logic [5:0]             line_read_address;
-  logic [3:0][1:0]        line_source;
-  logic [1:0]             line_write;
+  logic [3:0]             line_odd;
+  logic                   line_pair;
   logic [5:0]             line_write_address;
   logic [3:0]             sao_available;
   logic [1:0][1:0][3:0]   sao_select;
@@ -121,20 +121,20 @@ module picture #(
 
   // Slot pipeline
   logic [LAST_STAGE:0]    valid;
-  logic [22:0]            slot_s0;
+  logic [21:0]            slot_s0;
   logic [3:0]             available_s0;
   logic [1:0]             dv_s0;
   logic [1:0][1:0]        dh_s0;
   logic [1:0]             tag_s0;
-  logic [1:0]             kind_s0;
+  logic                   pair_s0;
   logic [5:0]             address_s0;
   logic [LAST_STAGE:1][2:0] flags;
-  logic [15:0]            slot_s1;
+  logic [14:0]            slot_s1;
   logic [1:0]             dv_s1;
   logic [1:0][1:0]        dh_s1;
   logic [1:0]             tag_s1;
-  logic [7:0]             slot_s2;
-  logic [1:0]             kind_s2;
+  logic [6:0]             slot_s2;
+  logic                   pair_s2;
   logic [5:0]             address_s2;
 
   // Final rows
@@ -176,8 +176,8 @@ module picture #(
     .band_start(band_start),
     .line_read_now(line_read_now),
     .line_read_address(line_read_address),
-    .line_source(line_source),
-    .line_write(line_write),
+    .line_odd(line_odd),
+    .line_pair(line_pair),
     .line_write_address(line_write_address),
     .sao_available(sao_available),
     .sao_select(sao_select),
@@ -273,10 +273,10 @@ module picture #(
     .take(take),
     .line_read_now(line_read_now),
     .line_read_address(line_read_address),
-    .line_source(line_source),
+    .line_odd(line_odd),
     .record(line_record_s0),
     .write_valid(valid[2]),
-    .write_kind(kind_s2),
+    .write_pair(pair_s2),
     .write_address(address_s2),
     .write_record(line_record_s3)
   );
@@ -329,15 +329,15 @@ module picture #(
   end
 
   // Register the slot's reach, tags and flags at S0
-  gated_register #(.WIDTH(23)) u_slot (
+  gated_register #(.WIDTH(22)) u_slot (
     .clk(clk),
     .scan_en(scan_en),
     .enable(take),
-    .d({sao_available, alf_dv, alf_dh, alf_tag, line_write, line_write_address, result, band_end, picture_end}),
+    .d({sao_available, alf_dv, alf_dh, alf_tag, line_pair, line_write_address, result, band_end, picture_end}),
     .q(slot_s0)
   );
 
-  assign {available_s0, dv_s0, dh_s0, tag_s0, kind_s0, address_s0} = slot_s0[22:3];
+  assign {available_s0, dv_s0, dh_s0, tag_s0, pair_s0, address_s0} = slot_s0[21:3];
 
   // Carry the slot down the free-running stages
   always_ff @(posedge clk) begin
@@ -351,12 +351,12 @@ module picture #(
   // Hand the reach and tag to the lanes after S1, because each lane keeps its own copies at S2
   always_ff @(posedge clk) begin
     flags <= {flags[LAST_STAGE-1:1], slot_s0[2:0]};
-    slot_s1 <= {dv_s0, dh_s0, tag_s0, kind_s0, address_s0};
-    slot_s2 <= slot_s1[7:0];
+    slot_s1 <= {dv_s0, dh_s0, tag_s0, pair_s0, address_s0};
+    slot_s2 <= slot_s1[6:0];
   end
 
-  assign {dv_s1, dh_s1, tag_s1} = slot_s1[15:8];
-  assign {kind_s2, address_s2} = slot_s2;
+  assign {dv_s1, dh_s1, tag_s1} = slot_s1[14:7];
+  assign {pair_s2, address_s2} = slot_s2;
 
   // Queue the two results of a row
   out_queue u_queue (
