@@ -73,6 +73,6 @@ The edges run may take up to 300,000 core edges before its watchdog stops it, an
 Mutants
 -------
 
-The mutants check draws its mutants from the RTL text and runs every run on each. In run 011 it caught 28 of 30 (93.3%, bar 85%) and 20 of 20 control mutants (bar 70%), and proved one more equivalent. Two survivors are known that no test can reach. The first (run 011, number 30) makes ``coef_loader`` reload the record write's address, parity and odd flag in every cycle rather than only with the write request. These fields are read within a few cycles of the request, because the row store serves every other access in one cycle. The head of the scan is still in the same column pair then, since a band that writes records has 64 or more slots in each pair, so the reloaded fields equal the held ones.
+The mutants check draws its mutants from the RTL text and runs every run on each. In run 012 it caught 29 of 30 (96.7%, bar 85%) and 20 of 20 control mutants (bar 70%), and proved one more equivalent. One survivor is known that no test can reach (number 30). It makes ``coef_loader`` reload the record write's address, parity and odd flag in every cycle rather than only with the write request. These fields are read within a few cycles of the request, because the row store serves every other access in one cycle. The head of the scan is still in the same column pair then, since a band that writes records has 64 or more slots in each pair, so the reloaded fields equal the held ones.
 
-The second survivor (run 011, number 12) holds bit 1 of the delay line's write kind at 0 in picture 1, so the last slot of a column pair with an odd slot count stages its record instead of writing it to the tail register, and the tail register keeps its old value. An odd slot count occurs only in the last band of a chroma plane whose last band has an odd number of rows, and the last slot there is the fourth padding slot, row ``H + 3`` of a plane ``H`` rows tall. The record that slot reads from the tail register holds the previous column pair of that row. That row lies below the picture, and the picture-edge rule limits every ALF tap and SAO neighbour there, so no result reads it. A probe on commit c54d626, not kept in the repository, replaced the tail record with itself XOR the live write record XOR a constant, and all twelve runs still passed, while a counter in the same copy showed the edges run selecting the tail record 2,135 times. So the tail register and its selection serve no result, which is a weakness of the RTL: 80 registers and their multiplexers that a later RTL change could remove. They stay at this commit, and the survivor stays listed.
+Run 011 had a second survivor (number 12), which held bit 1 of the delay line's write kind at 0 in picture 1, so that the tail register kept an old record. That register kept the record of the last slot of a pair with an odd slot count, the fourth padding slot of a chroma plane's last band, and no result reads that record (:doc:`specification`, Delay line). A probe on commit c54d626, not kept in the repository, corrupted the tail record and all twelve runs still passed, while the edges run selected it 2,135 times. The register and its selection were removed from the RTL for that reason (:doc:`design_review`, T1). The edges run, whose pictures of 66, 74 and 130 rows have odd chroma slot counts, passes without them, as do the other runs (run 012).
