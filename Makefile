@@ -12,7 +12,7 @@ export BUILD NETLIST
 include tools/tools.mk
 
 .PHONY: all synth floorplan place image check test ci-flow signoff signoff-early clean FORCE \
-	clock_tree route eco gds views \
+	clock_tree route eco gds views congestion \
 	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
 	check-scan check-bad-inputs own-checks ci
 
@@ -171,6 +171,14 @@ doc/layout.png: $(BUILD)/final/celle_alf.def flow/image.tcl
 image: $(BUILD)/place/celle_alf.png
 $(BUILD)/place/celle_alf.png: $(BUILD)/place/celle_alf.def flow/image.tcl
 	IMAGE_DEF=$< IMAGE=$@ $(VIEWER) flow/image.tcl
+
+# nets whose global routes pass through a box, such as the tightest area that global routing names
+BOX ?= 158.5 114.0 160.7 116.3
+lefs = $(FLOW_HOME)/platforms/asap7/lef
+congestion:
+	python3 flow/congestion_nets.py $(BUILD)/route/11_global_route.guide $(BUILD)/route/11_global_route.def $(BOX) \
+		$(wildcard $(lefs)/asap7sc7p5t_28_*_1x_220121a.lef) \
+		$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64,$(lefs)/$(macro).lef)
 
 # floorplan and scan targets on the placed layout
 check: $(BUILD)/place/celle_alf.def
