@@ -103,3 +103,33 @@ Second review
      - After back-pressure the output queue keeps a backlog, so later results take longer than the latency with ready high.
      - The scan gives up one slot for each refused edge, and refused edges are not counted in the latency.
      - ``backpressure``
+
+Third review
+------------
+
+The third review read the repository at the RTL freeze (commit f278ce3) against the requirements.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - T1
+     - medium
+     - The delay line's tail register, 80 registers and their multiplexers, holds the record of the fourth padding slot when a pair has an odd slot count. No result reads that record, so the register serves no function.
+     - The record holds rows ``Hc+2`` and ``Hc+3``, below the picture, which the boundary rules never read (:doc:`specification`, Delay line). The register and its selection are removed. The synthesized netlist has 206 registers and 466 cells fewer, and setup slack at SS rose from +26.5 to +39.9 ps (run 012).
+     - ``edges`` (pictures of 66, 74 and 130 rows, with odd chroma slot counts), and every other run; mutants (run 012)
+   * - T2
+     - low
+     - A make target carried the name of the equivalence tool, outside ``tools/``.
+     - The target is ``equivalence``. No other file outside ``tools/`` names the four tools, their commands or their options.
+     - a search of every file outside ``tools/``
+   * - T3
+     - medium
+     - The tightest global-route area of run 011, at (158.5, 114.0) um on row store 1's pin edge, is at 119% of what the detailed router can fill, which leaves no room for a later ECO there.
+     - The read-data buses of row stores 0 and 1 cross row stores 1 and 2 on M6 to the read multiplexers and read record in the east strip. Holding the row store's data registers, and then also their read multiplexers, in the channel between row stores 0 and 1 made routing worse in both tries, so the placement is unchanged (run 013).
+     - ``make congestion`` on the global routes
