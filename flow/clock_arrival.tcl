@@ -10,12 +10,19 @@ set ::clock_tree_built 1
 read_sdc constraints/celle_alf_$mode.sdc
 set_propagated_clock [all_clocks]
 
-# write the mean arrival at the registers of each clock, in ps
+# Write, for each clock, the mean arrival at the registers and the early and late arrival at the
+# register nearest that mean, in ps. Sign-off counts every port budget from that register.
 file mkdir $build/views/arrival
 set file [open $build/views/arrival/${mode}_$corner.txt w]
 foreach clock {clk pclk} {
     set mean [mean_clock_arrival $clock]
-    puts $file [format "%s %.3f" $clock $mean]
-    puts [format "arrival: %s mode, %s corner, %s %.3f ps" $mode $corner $clock $mean]
+    set pin [lindex [at_mean_arrival $clock] end]
+    with_output_to_variable report [list report_arrival $pin]
+    if {![regexp "\\($clock \\^\\) r (\\S+):(\\S+) " $report -> early late] || ![string is double -strict $early] || ![string is double -strict $late]} {
+        error "arrival: no rising arrival of $clock at [get_full_name $pin]"
+    }
+    puts $file [format "%s %.3f %.3f %.3f %s" $clock $mean $early $late [get_full_name $pin]]
+    puts [format "arrival: %s mode, %s corner, %s mean %.3f ps, %s early %.3f late %.3f ps" \
+        $mode $corner $clock $mean [get_full_name $pin] $early $late]
 }
 close $file

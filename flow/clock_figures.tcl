@@ -51,7 +51,7 @@ foreach clock {clk pclk} {
         [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] [expr {$last - $first}]]
 }
 lappend lines ""
-lappend lines [format "Port budgets count from the mean arrival: clk %.1f, pclk %.1f." $mean(clk) $mean(pclk)]
+lappend lines [format "Mean arrival: clk %.1f, pclk %.1f." $mean(clk) $mean(pclk)]
 
 # port groups of the functional constraints, by side and direction
 set groups {

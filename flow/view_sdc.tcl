@@ -5,18 +5,21 @@ set mode $::env(MODE)
 set source constraints/celle_alf_$mode.sdc
 set target $build/views/celle_alf_$mode.sdc
 
-# read the mean arrivals of the three corners
+# read the arrivals of the three corners
 set corners {slow typical fast}
 foreach corner $corners {
     set file [open $build/views/arrival/${mode}_$corner.txt]
-    foreach {clock mean} [read $file] {
+    foreach {clock mean early late pin} [read $file] {
         set arrival($clock,$corner) $mean
+        set arrival($clock,$corner,min) $early
+        set arrival($clock,$corner,max) $late
+        set reference($clock,$corner) $pin
     }
     close $file
 }
 
-# Setup binds at the slow corner and hold at the fast one, so each side of a budget takes the
-# arrival of its own corner.
+# Setup binds at the slow corner and hold at the fast one. As in sign-off, a -max value counts
+# from the late arrival at the register nearest the mean, and a -min value from its early arrival.
 set side_corner {max slow min fast}
 
 set file [open $source]
@@ -47,14 +50,23 @@ if {![dict size $clock_of]} {
 
 # the block that replaces the measurement
 set note {}
-lappend note "# Port budgets count from the mean clock arrival at the block's registers on the final"
-lappend note "# layout. Each input delay is its budget plus that arrival and each output delay its budget"
-lappend note "# less it, so the clocks must be propagated. Every -max value takes the slow corner's arrival"
-lappend note "# and every -min value the fast corner's. Timed at another corner, a budget is off by the"
-lappend note "# difference of the two arrivals (doc/integration.rst, Port budgets)."
-lappend note [format "# %-6s %8s %8s %8s   (mean arrival, ps)" "" {*}$corners]
+lappend note "# Port budgets count from the clock arrival at the register nearest the mean arrival of the"
+lappend note "# block's registers on the final layout, as in sign-off. Each input delay is its budget plus"
+lappend note "# that arrival and each output delay its budget less it, so the clocks must be propagated."
+lappend note "# Every -max value takes the late arrival at the slow corner, and every -min value the early"
+lappend note "# arrival at the fast corner. Timed at another corner, a budget is off by the difference of"
+lappend note "# the arrivals (doc/integration.rst, Port budgets)."
+lappend note [format "# %-6s %17s %17s %17s   (ps)" "" {*}$corners]
+lappend note [format "# %-6s %17s %17s %17s" "" {*}[lrepeat 3 "mean early  late"]]
 foreach clock [lsort -unique [dict values $clock_of]] {
-    lappend note [format "# %-6s %8.1f %8.1f %8.1f" $clock {*}[lmap corner $corners { set arrival($clock,$corner) }]]
+    set figures {}
+    foreach corner $corners {
+        lappend figures [format "%5.1f %5.1f %5.1f" $arrival($clock,$corner) $arrival($clock,$corner,min) $arrival($clock,$corner,max)]
+    }
+    lappend note [format "# %-6s %17s %17s %17s" $clock {*}$figures]
+}
+foreach clock [lsort -unique [dict values $clock_of]] {
+    lappend note "# $clock reference register: slow $reference($clock,slow), fast $reference($clock,fast)"
 }
 lappend note "set_propagated_clock \[all_clocks\]"
 
@@ -74,8 +86,8 @@ foreach line $kept {
             error "view sdc: the budget in '$line' is not a number"
         }
         set clock [dict get $clock_of $name]
-        set mean $arrival($clock,[dict get $side_corner $side])
-        set delay [expr {$direction eq "input" ? $budget + $mean : $budget - $mean}]
+        set at $arrival($clock,[dict get $side_corner $side],$side)
+        set delay [expr {$direction eq "input" ? $budget + $at : $budget - $at}]
         set line [format "%sset_%s_delay -clock %s -%s %.1f %s" $indent $direction $clock $side $delay $ports]
         incr resolved
     }
