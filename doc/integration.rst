@@ -3,7 +3,7 @@ Integration
 
 Celle-ALF is a flat block of 278.154 x 186.84 um with its pins on all four sides, a keep-out at its south-east corner that belongs to the chip, and one supply pair on its M7 straps. The decoder carries four instances. The pins and the register map are in :doc:`interface`, and the floorplan and constraints in :doc:`implementation`.
 
-The clock and port figures below come from ``make views`` on the layout of commit 1add0b6. They rest on the SRAMs' typical views, so they are estimates.
+The clock, port and drop figures below come from the release layout of Celle-ALF 1.0 (tag ``v1.0``, run 015), whose views ``make views`` writes. They rest on the SRAMs' typical views, so they are estimates.
 
 Pins
 ----
@@ -44,7 +44,7 @@ File                              View
 ``celle_alf_CORNER.spef``         parasitics of the routed wires, one file for each of the three corners
 ``celle_alf_func.sdc``            functional constraints
 ``celle_alf_shift.sdc``           scan shift constraints
-``clock_figures.txt``             insertion delay, skew and port register arrivals at SS and FF
+``clock_figures.txt``             insertion delay, arrival spread and port register arrivals at SS and FF
 ================================= =========================================================================
 
 The SRAMs in the GDS are black boxes, so you must merge the macros' own layouts at the chip. Each timing view is written in a session that holds its corner alone, from the functional constraints without their input driving cells, so that an arc from a port carries no delay of a driver that the chip replaces with its own.
@@ -56,86 +56,90 @@ Limits of the timing views
 
 - The SRAMs have typical views only, so every figure through them is an estimate.
 - The kit's extraction rules hold a single corner, so the three SPEF files hold the same parasitics.
-- The views leave out the crossing bounds between ``clk`` and ``pclk``, and the bounds on ``rst_n`` and ``prst_n``, which ignore clock latency. A view reads the ``rst_n`` bound 227 ps looser than the block does at SS (342.7 ps of slack against 115.6 ps), so you should time the reset paths on the block's netlist with the view SDC.
-- The delay arcs of a timing view are nominal, and its setup and hold tables already hold the block's derates. Apply the chip's cell derates to the block's arcs as to any other cell. Read so, with the view SDC, every port's setup and hold slack came within 1.5 ps of the block's own, except at the west sample inputs (up to 15.6 ps less slack in the view, and 5.2 ps more on one hold check) and ``out1_ready`` (5.2 ps less hold slack), all at SS.
-- The area of a timing view is the area of the block's cells (27,517.3 um2), not of its outline (51,970.3 um2). Take the outline from the abstract.
+- The views leave out the crossing bounds between ``clk`` and ``pclk``, and the bounds on ``rst_n`` and ``prst_n``, which ignore clock latency. A view reads the ``rst_n`` bound 207 ps looser than the block does at SS (293.1 ps of slack against 86.1 ps), so you should time the reset paths on the block's netlist with the view SDC.
+- The delay arcs of a timing view are nominal, and its setup and hold tables already hold the block's derates. Apply the chip's cell derates to the block's arcs as to any other cell. Read so, with the view SDC, every port's setup and hold slack came within 1.6 ps of the block's own, except at the west sample inputs (up to 10.3 ps less setup slack and 17.9 ps less hold slack in the view, and 4.6 ps more on one hold check) and ``out0_ready`` (6.2 ps less hold slack), at SS and TT.
+- The area of a timing view is the area of the block's cells (27,365.7 um2), not of its outline (51,970.3 um2). Take the outline from the abstract.
 - The abstract marks ``clk`` and ``pclk`` as signal pins. The timing views mark them as clocks.
 
 Port budgets
 ------------
 
-Each budget in the constraints table of :doc:`implementation` is the time outside the block, counted from the mean clock arrival at the block's registers. An input must reach its pin no later than the budget after that mean edge, and an output leaves its pin early enough to give you the budget before the next one. The minimum is 0 on every port, so data may change at the pin right at the mean edge.
+Each budget in the constraints table of :doc:`implementation` is the time outside the block, counted from the clock edge at the block's registers. The reference is the register whose clock arrives nearest the mean arrival of all the block's registers: its late arrival for setup and its early arrival for hold. An input must reach its pin no later than the budget after that edge, and an output leaves its pin early enough to give you the budget before the next one. The minimum is 0 on every port, so data may change at the pin right at that edge. Sign-off measures the reference in each corner's session, and the view SDCs repeat that measurement on the views' SPEF.
 
-The view SDCs turn each budget into a port delay against the clock at its port. An input delay is the budget plus the mean arrival, and an output delay is the budget less it. The mean arrival differs by corner, while a mode has one SDC, so every ``-max`` value takes the arrival at SS, where setup binds, and every ``-min`` value the arrival at FF, where hold binds. The arrivals are the same in both modes.
+The view SDCs turn each budget into a port delay against the clock at its port, with propagated clocks. An input delay is the budget plus the reference arrival, and an output delay is the budget less it. The arrival differs by corner, while a mode has one SDC, so every ``-max`` value takes the late arrival at SS, where setup binds, and every ``-min`` value the early arrival at FF, where hold binds. The arrivals are the same in both modes.
 
-======= ============== ============== ==============
-Clock   Mean arrival   Mean arrival   Mean arrival
-        at SS          at TT          at FF
-======= ============== ============== ==============
-clk     249.7 ps       190.2 ps       157.1 ps
-pclk    109.1 ps       79.8 ps        64.5 ps
-======= ============== ============== ==============
+======= ====== ============ ============== ==============
+Clock   Corner Mean arrival Reference,     Reference,
+                            early arrival  late arrival
+======= ====== ============ ============== ==============
+clk     SS     230.3 ps     210.8 ps       249.7 ps
+clk     TT     172.7 ps     158.3 ps       187.1 ps
+clk     FF     140.8 ps     128.8 ps       152.7 ps
+pclk    SS     112.0 ps     103.0 ps       121.0 ps
+pclk    TT     82.3 ps      74.4 ps        90.1 ps
+pclk    FF     66.7 ps      60.4 ps        73.0 ps
+======= ====== ============ ============== ==============
 
 ============================================ ======= ========= =========== =========== ============ ============
 Ports                                        Clock   Budget    Input       Input       Output       Output
                                                                ``-max``    ``-min``    ``-max``     ``-min``
 ============================================ ======= ========= =========== =========== ============ ============
-west, ``in0_`` and ``in1_``                  clk     355 ps    604.7 ps    157.1 ps    105.3 ps     -157.1 ps
-east, ``out0_`` and ``out1_``                clk     400 ps    649.7 ps    157.1 ps    150.3 ps     -157.1 ps
-north, ``gate_``                             clk     490 ps    739.7 ps    157.1 ps    240.3 ps     -157.1 ps
-north, ``csr_``                              pclk    1,600 ps  1,709.1 ps  64.5 ps     1,490.9 ps   -64.5 ps
-``scan_en``, chains 0 to 15, ``rst_n``       clk     444.5 ps  694.2 ps    157.1 ps    194.8 ps     -157.1 ps
-chain 16, ``prst_n``                         pclk    2,000 ps  2,109.1 ps  64.5 ps     1,890.9 ps   -64.5 ps
-every ``clk`` port in shift                  clk     5,000 ps  5,249.7 ps  157.1 ps    4,750.3 ps   -157.1 ps
-every ``pclk`` port in shift                 pclk    5,000 ps  5,109.1 ps  64.5 ps     4,890.9 ps   -64.5 ps
+west, ``in0_`` and ``in1_``                  clk     355 ps    604.7 ps    128.8 ps    105.3 ps     -128.8 ps
+east, ``out0_`` and ``out1_``                clk     400 ps    649.7 ps    128.8 ps    150.3 ps     -128.8 ps
+north, ``gate_``                             clk     490 ps    739.7 ps    128.8 ps    240.3 ps     -128.8 ps
+north, ``csr_``                              pclk    1,600 ps  1,721.0 ps  60.4 ps     1,479.0 ps   -60.4 ps
+``scan_en``, chains 0 to 15, ``rst_n``       clk     444.5 ps  694.2 ps    128.8 ps    194.8 ps     -128.8 ps
+chain 16, ``prst_n``                         pclk    2,000 ps  2,121.0 ps  60.4 ps     1,879.0 ps   -60.4 ps
+every ``clk`` port in shift                  clk     5,000 ps  5,249.7 ps  128.8 ps    4,750.3 ps   -128.8 ps
+every ``pclk`` port in shift                 pclk    5,000 ps  5,121.0 ps  60.4 ps     4,879.0 ps   -60.4 ps
 ============================================ ======= ========= =========== =========== ============ ============
 
-At any other corner a value is off by the difference of the two arrivals, and in every case the view SDC then judges the block's inputs that much too strictly and its outputs that much too loosely. You should therefore judge setup at SS and hold at FF, and allow for these differences at the other corners.
+At SS for ``-max`` and at FF for ``-min`` the view SDC gives the budgets of sign-off. At any other corner a value is off by the difference of the reference arrivals, and in every case the view SDC then judges the block's inputs that much too strictly and its outputs that much too loosely. You should therefore judge setup at SS and hold at FF, and allow for these differences at the other corners.
 
 ========= ====================== ======================
 Timed at  ``-max`` values        ``-min`` values
           (clk, pclk)            (clk, pclk)
 ========= ====================== ======================
-SS        exact                  92.6 ps, 44.6 ps
-TT        59.4 ps, 29.3 ps       33.1 ps, 15.3 ps
-FF        92.6 ps, 44.6 ps       exact
+SS        exact                  82.0 ps, 42.6 ps
+TT        62.6 ps, 30.9 ps       29.5 ps, 14.0 ps
+FF        97.0 ps, 48.0 ps       exact
 ========= ====================== ======================
 
-The block's own sign-off counts each budget from the one register whose arrival is nearest the mean, with that register's late arrival for setup and its early arrival for hold. At SS its setup reference was 20.1 ps (clk) and 9.5 ps (pclk) later than the mean in the view SDC, and at FF its hold reference 12.6 ps and 4.7 ps earlier. Sign-off therefore judged the block's inputs that much more strictly, and its outputs that much more loosely, than the view SDC does.
+Sign-off extracts the wires itself, and its mean arrival of ``clk`` is 233.6 ps at SS and 143.1 ps at FF, about 3 ps later than on the views' SPEF.
 
 Clock figures
 -------------
 
-The figures are taken at each register's clock pin, midway between its early and late arrival, with the macros and clock gates left out. ``build/views/clock_figures.txt`` holds them for your build.
+The figures are taken at each register's clock pin, midway between its early and late arrival, with the macros and clock gates left out. The spread is the latest arrival less the earliest, over every register of the clock. The skew that sign-off's clocks check reports, between registers that launch and capture on one path, is 34.1 ps.
 
 ============================== ================================ ================================
 Figure                         SS                               FF
 ============================== ================================ ================================
-``clk``, 10,792 registers      237.2 to 278.0 ps, mean 249.7    144.7 to 178.9 ps, mean 157.1
-``clk`` skew                   40.7 ps                          34.2 ps
-``pclk``, 266 registers        104.8 to 121.7 ps, mean 109.1    61.7 to 70.7 ps, mean 64.5
-``pclk`` skew                  16.9 ps                          9.0 ps
+``clk``, 10,586 registers      216.9 to 263.3 ps, mean 230.3    132.5 to 168.2 ps, mean 140.8
+``clk`` spread                 46.5 ps                          35.7 ps
+``pclk``, 266 registers        109.1 to 125.4 ps, mean 112.0    63.5 to 74.3 ps, mean 66.7
+``pclk`` spread                16.3 ps                          10.9 ps
 ============================== ================================ ================================
 
-The registers next to the pins are clocked close to the mean. The table gives, for each group of ports, how far the earliest and latest of the registers on its paths are clocked from the mean arrival of their clock. You should balance the chip's registers on these paths to the block's mean arrival, or take the difference out of the budget.
+The registers next to the pins are clocked close to the mean. The table gives, for each group of ports, how far the earliest and latest of the registers on its paths are clocked from the mean arrival of their clock. You should balance the chip's registers on these paths to the block's reference arrival, or take the difference out of the budget.
 
 =============================== ======= ========== ================== ==================
 Ports                           Clock   Registers  SS                 FF
 =============================== ======= ========== ================== ==================
-west inputs                     clk     244        -6.1 to +19.9 ps   -6.3 to +13.1 ps
-west outputs (ready)            clk     2          -0.9 to +3.5 ps    -1.5 to -1.0 ps
-east inputs (ready)             clk     136        -8.1 to +4.2 ps    -6.7 to +4.2 ps
-east outputs                    clk     47         -4.8 to +1.0 ps    -5.7 to +1.7 ps
-gate inputs                     clk     16         +4.1 to +14.6 ps   +4.2 to +8.5 ps
-gate outputs                    clk     27         -4.9 to +4.2 ps    -5.9 to +4.2 ps
-register port inputs            pclk    44         -4.2 to +12.6 ps   -2.5 to +6.2 ps
-register port outputs           pclk    33         -4.2 to +4.2 ps    -2.7 to +4.2 ps
-``scan_in``, chains 0 to 15     clk     16         -5.4 to +9.8 ps    -5.7 to +9.1 ps
-``scan_in[16]``                 pclk    1          -3.4 ps            -2.2 ps
-``scan_out``, chains 0 to 15    clk     16         -11.2 to +9.4 ps   -5.2 to +6.7 ps
-``scan_out[16]``                pclk    1          +4.1 ps            +4.1 ps
-``rst_n``                       clk     2          +1.0 to +1.2 ps    -1.8 to -1.6 ps
-``prst_n``                      pclk    2          -4.1 ps            -2.7 ps
+west inputs                     clk     244        -5.9 to +11.5 ps   -5.6 to +8.9 ps
+west outputs (ready)            clk     2          -3.4 to +3.5 ps    -3.0 to +2.8 ps
+east inputs (ready)             clk     136        -6.0 to +12.4 ps   -4.1 to +8.1 ps
+east outputs                    clk     47         -6.0 to +4.3 ps    -3.8 to +3.6 ps
+gate inputs                     clk     16         +0.8 to +12.4 ps   +2.3 to +8.1 ps
+gate outputs                    clk     27         -2.0 to +12.4 ps   -0.5 to +8.1 ps
+register port inputs            pclk    44         -2.6 to +13.4 ps   -2.1 to +7.7 ps
+register port outputs           pclk    33         -2.3 to +2.4 ps    -3.2 to +1.8 ps
+``scan_in``, chains 0 to 15     clk     16         -10.5 to +8.9 ps   -5.9 to +6.8 ps
+``scan_in[16]``                 pclk    1          -0.6 ps            +0.6 ps
+``scan_out``, chains 0 to 15    clk     16         -10.6 to +6.2 ps   -6.0 to +6.9 ps
+``scan_out[16]``                pclk    1          +2.3 ps            +1.8 ps
+``rst_n``                       clk     2          -2.0 to -1.9 ps    +0.3 ps
+``prst_n``                      pclk    2          -1.2 to -0.6 ps    -1.2 to -0.9 ps
 =============================== ======= ========== ================== ==================
 
 Resets
@@ -167,4 +171,4 @@ Supplies
 
 The block has one supply, VDD, and its ground, VSS. Its pins are the vertical M7 straps, 0.544 um wide, in VDD and VSS pairs every 8.64 um across the core. Over the keep-out the straps stop at its north edge. The block's drop analysis feeds each rail where an M8 pair every 50 um crosses its M7 straps, at every strap (96 points a rail), so your M8 straps must be at most 50 um apart and joined to every M7 strap that they cross. The block uses no layer above M7, so M8 and M9 over it are free for the chip's supply.
 
-The block's limit for static drop is 3% of the supply, 21 mV at 0.7 V, from its M7 pins to the rails, and its drop at the workload is 1.66% (run 011, an estimate, since it rests on the SRAMs' typical views). The drop in the chip's grid down to those pins adds to it, so it must come out of the chip's own share.
+The block's limit for static drop is 3% of the supply, 21 mV at 0.7 V, from its M7 pins to the rails, and its drop at the workload is 1.63% on VDD and 1.53% on VSS (run 015, an estimate, since it rests on the SRAMs' typical views). The drop in the chip's grid down to those pins adds to it, so it must come out of the chip's own share.

@@ -37,11 +37,11 @@ proc clock_pins {pins} {
     dict values $found
 }
 
-# insertion delay and skew of each clock
+# insertion delay and arrival spread of each clock
 set lines {}
 lappend lines "$corner corner, functional mode, arrivals in ps"
 lappend lines ""
-lappend lines [format "%-6s %9s %8s %8s %8s %8s" clock registers min max mean skew]
+lappend lines [format "%-6s %9s %8s %8s %8s %8s" clock registers min max mean spread]
 foreach clock {clk pclk} {
     set times [lmap pin [clock_pins [all_registers -rise_clock $clock -edge_triggered -clock_pins]] { arrival $pin }]
     set first [tcl::mathfunc::min {*}$times]
