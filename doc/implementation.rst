@@ -139,21 +139,23 @@ Clocks
 ============== ======= ============ ============= ======================================
 Clock          Port    Period func  Period shift  Registers
 ============== ======= ============ ============= ======================================
-core           clk     889 ps       10 ns         10,691, of which 10,689 are in chains
-register port  pclk    4 ns         10 ns         266, of which 264 are in a chain
+core           clk     889 ps       10 ns         10,586
+register port  pclk    4 ns         10 ns         266
 ============== ======= ============ ============= ======================================
 
-The clocks are asynchronous in both modes. Each tree is built after placement from BUFx8, BUFx12f and BUFx16f cells, with a BUFx16f at the root and clusters of at most 20 registers within 30 um. The SRAM clock pins are taken off the tree while it is built and are then joined to the nearest leaf net of their own clock that carries no other SRAM, so that each macro is clocked with the registers around it. On the routed layout of run 011, sign-off measured these figures on the trees:
+Of these 10,852 registers (run 015), 10,839 are in the 17 scan chains.
+
+The clocks are asynchronous in both modes. Each tree is built after placement from BUFx8, BUFx12f and BUFx16f cells, with a BUFx16f at the root and clusters of at most 20 registers within 30 um. The SRAM clock pins are taken off the tree while it is built and are then joined to the nearest leaf net of their own clock that carries no other SRAM, so that each macro is clocked with the registers around it. On the routed layout of run 015, the release, sign-off measured these figures on the trees:
 
 =============================== ============================================
-Figure                          Run 011
+Figure                          Run 015
 =============================== ============================================
-Clock skew, ``clk``             35.5 ps
-Insertion delay, ``clk``, SS    255 ps (mean arrival at the registers)
-Insertion delay, ``pclk``, SS   109 ps
-Port register skew, ``clk``     18.9 ps at SS, against at most 44.45 ps
-Port register skew, ``pclk``    13.2 ps at SS, against at most 200 ps
-Clock slew, TT                  45.3 ps at worst, against at most 60 ps
+Clock skew, ``clk``             34.1 ps
+Insertion delay, ``clk``, SS    234 ps (mean arrival at the registers)
+Insertion delay, ``pclk``, SS   112 ps
+Port register skew, ``clk``     14.6 ps at SS, against at most 44.45 ps
+Port register skew, ``pclk``    14.0 ps at SS, against at most 200 ps
+Clock slew, TT                  49.0 ps at worst, against at most 60 ps
 =============================== ============================================
 
 Crossings
@@ -207,7 +209,7 @@ Chains    Clock   Count  Flops each (placement run 001)
 Clock gates
 ~~~~~~~~~~~
 
-The synthesized netlist has 256 clock gates (ICGx1), all behind the ``clock_gate`` wrapper. ASAP7 has no enable flip-flop, so each group of enabled registers, about 24 at most, is clocked through a gate. Each picture has 121 of them, in its loader, delay line, window, row store and scan. The other 14 hold the register port's geometry and the slot control. Their test enable is ``scan_en``, so every gate is open in shift and every chain shifts on each clock edge.
+The synthesized netlist has 248 clock gates (ICGx1), all behind the ``clock_gate`` wrapper. ASAP7 has no enable flip-flop, so each group of enabled registers, about 24 at most, is clocked through a gate. Each picture has 117 of them, in its loader, delay line, window, row store and scan. The other 14 hold the register port's geometry and the slot control. Their test enable is ``scan_en``, so every gate is open in shift and every chain shifts on each clock edge.
 
 Power grid
 ----------
