@@ -96,3 +96,8 @@ Read-back of the hand-off views
 - The GDS (KLayout): top cell ``celle_alf``, outline 278.154 x 186.840 um as in the abstract, 321 pin labels on the abstract's 321 pins, and 64 M7 straps in both.
 
 Not checked: the views' power and supply data, the abstract's obstructions, the SRAM layouts that the chip merges into the GDS, the paths between ``clk`` and ``pclk``, which the timing views leave out, and the shift-mode registers that OpenSTA leaves unclocked.
+
+CI
+--
+
+``.ci/run`` was run in a fresh clone of 9b54266, which holds this record, with an empty HOME, and passed in 4 minutes 42 seconds.
