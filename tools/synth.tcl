@@ -37,7 +37,7 @@ set_register_policy keep
 set_keep_registers
 
 # time against the functional constraints
-read_sdc -read_dir /opt/signoff constraints/celle_alf_func.sdc
+read_sdc -read_dir /opt/signoff $::env(SDC_FUNC)
 
 # Derate cells 5% further than layout does, to leave room for the wires and legalization that the
 # estimate misses.
