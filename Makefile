@@ -3,11 +3,28 @@
 SHELL = /bin/bash
 .SHELLFLAGS = -o pipefail -c
 
+# Speed grade: 1125 is release 1.0 at 889 ps, 1250 the grade at 800 ps. Both build the same RTL
+# into the same outline, each with its own constraints, sign-off configuration and build folder.
+GRADE ?= 1125
+ifeq ($(GRADE),1125)
+LEVEL = celle_alf
 BUILD ?= build
+DESIGN = design.json
+else ifeq ($(GRADE),1250)
+LEVEL = celle_alf_1250
+BUILD ?= build/1250
+DESIGN = designs/celle_alf_1250.json
+else
+$(error GRADE must be 1125 or 1250)
+endif
+CONFIG = signoff/$(LEVEL).toml
+SDC_FUNC = constraints/$(LEVEL)_func.sdc
+SDC_SHIFT = constraints/celle_alf_shift.sdc
+
 NETLIST ?= $(BUILD)/synth/celle_alf.v
 PYTHON_EXE ?= python3
-RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-export BUILD NETLIST
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+export BUILD NETLIST SDC_FUNC SDC_SHIFT
 
 include tools/tools.mk
 
@@ -26,7 +43,7 @@ $(BUILD)/stamps/%: FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # synthesis
-synth_inputs = $(RTL) tools/synth.tcl constraints/celle_alf_func.sdc
+synth_inputs = $(RTL) tools/synth.tcl $(SDC_FUNC)
 synth: $(NETLIST)
 $(NETLIST): $(BUILD)/stamps/synth
 	mkdir -p $(BUILD)/synth $(BUILD)/logs
@@ -68,7 +85,7 @@ $(BUILD)/floorplan/6_scan.odb: $(BUILD)/stamps/scan_swap
 	$(LAYOUT) flow/scan_swap.tcl 2>&1 | tee $(BUILD)/logs/6_scan.log
 
 # placement: global, scan chains, repair and detailed placement
-constraints = flow/constraints.tcl constraints/celle_alf_func.sdc
+constraints = flow/constraints.tcl $(SDC_FUNC)
 global_inputs = flow/global_place.tcl flow/libraries.tcl $(constraints) $(BUILD)/floorplan/6_scan.odb
 stitch_inputs = flow/scan_stitch.tcl flow/libraries.tcl $(BUILD)/place/7_global.odb
 repair_inputs = flow/repair.tcl flow/libraries.tcl $(constraints) $(BUILD)/place/8_stitched.odb
@@ -155,17 +172,17 @@ $(BUILD)/views/celle_alf.gds: $(BUILD)/final/celle_alf.gds
 
 # The constraints for the chip give every port delay as a number, from the mean clock arrival of
 # each mode and corner, measured on the final layout as sign-off measures it.
-$(BUILD)/views/arrival/%.txt: $(view_libraries) constraints/celle_alf_func.sdc constraints/celle_alf_shift.sdc \
+$(BUILD)/views/arrival/%.txt: $(view_libraries) $(SDC_FUNC) $(SDC_SHIFT) \
 		flow/clock_arrival.tcl flow/view_libraries.tcl
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(LAYOUT) flow/clock_arrival.tcl \
 		2>&1 | tee $(BUILD)/logs/17_arrival_$*.log
 
-$(BUILD)/views/celle_alf_%.sdc: constraints/celle_alf_%.sdc flow/view_sdc.tcl \
+$(BUILD)/views/celle_alf_%.sdc: $(SDC_FUNC) $(SDC_SHIFT) flow/view_sdc.tcl \
 		$(foreach corner,$(view_corners),$(BUILD)/views/arrival/%_$(corner).txt)
 	MODE=$* $(LAYOUT) flow/view_sdc.tcl 2>&1 | tee $(BUILD)/logs/18_view_sdc_$*.log
 
 # insertion delay, skew and port register arrivals at the slow and fast corners
-$(BUILD)/views/clock/%.txt: $(view_libraries) constraints/celle_alf_func.sdc flow/clock_figures.tcl \
+$(BUILD)/views/clock/%.txt: $(view_libraries) $(SDC_FUNC) flow/clock_figures.tcl \
 		flow/view_libraries.tcl
 	CORNER=$* $(LAYOUT) flow/clock_figures.tcl 2>&1 | tee $(BUILD)/logs/19_clock_figures_$*.log
 
@@ -174,7 +191,7 @@ $(BUILD)/views/clock_figures.txt: $(BUILD)/views/clock/slow.txt $(BUILD)/views/c
 
 # The timing views are written without the input driving cells, whose delay the model would count
 # into every arc from a port.
-$(BUILD)/views/model.sdc: constraints/celle_alf_func.sdc
+$(BUILD)/views/model.sdc: $(SDC_FUNC)
 	mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 
@@ -220,14 +237,14 @@ ci-flow: $(BUILD)/place/8_stitched.odb
 # sign-off, early on a placed layout (CI gives the stitched one), and whole
 EARLY_DEF ?= $(BUILD)/place/celle_alf.def
 signoff-early: $(EARLY_DEF)
-	signoff run signoff/celle_alf.toml -D build=$(BUILD) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) -D build=$(BUILD) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
 
 # Rebuild to GDS and the hand-off views, run the whole sign-off and then every one of the project's
 # own checks on the final views. All run even when one fails. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
 signoff: $(BUILD)/final/celle_alf.gds views
-	signoff run signoff/celle_alf.toml -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
+	signoff run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	result=$$?; \
 	$(MAKE) -k own-checks CHECK_NETLIST=$(BUILD)/final/celle_alf.v CHECK_DEF=$(BUILD)/final/celle_alf.def || result=1; \
 	exit $$result
@@ -241,7 +258,7 @@ test-units:
 
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 bench:
-	signoff run signoff/celle_alf.toml -D build=$(BUILD) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+	signoff run $(CONFIG) -D build=$(BUILD) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 
 # equivalence of the stitched netlist with the RTL
 EQ_NETLIST ?= $(BUILD)/place/celle_alf_stitched.v

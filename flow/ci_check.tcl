@@ -21,7 +21,7 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         unchecked_QUERY {*}$args
     }]
 }
-if {[catch {read_sdc constraints/celle_alf_$mode.sdc} message]} {
+if {[catch {read_sdc $::env(SDC_[string toupper $mode])} message]} {
     puts "check: FAIL constraints: $message"
     incr failures
 }

@@ -7,7 +7,7 @@ read_spef $build/views/celle_alf_$corner.spef
 
 # read the mode's constraints with the trees built, as sign-off does
 set ::clock_tree_built 1
-read_sdc constraints/celle_alf_$mode.sdc
+read_sdc $::env(SDC_[string toupper $mode])
 set_propagated_clock [all_clocks]
 
 # Write, for each clock, the mean arrival at the registers and the early and late arrival at the

@@ -6,7 +6,7 @@ read_spef $build/views/celle_alf_$corner.spef
 
 # time the functional mode with the trees built, as sign-off does
 set ::clock_tree_built 1
-read_sdc constraints/celle_alf_func.sdc
+read_sdc $::env(SDC_FUNC)
 set_propagated_clock [all_clocks]
 
 # Take each register's clock arrival midway between its early and late value, as the port budgets

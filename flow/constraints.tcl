@@ -3,7 +3,7 @@
 # Read the functional mode and free scan_en, so that repair also sees the shift paths. Each mode of
 # sign-off holds scan_en constant, so its own paths need no speed here, only a buffer tree for its
 # load, which repair_design builds.
-read_sdc constraints/celle_alf_func.sdc
+read_sdc $::env(SDC_FUNC)
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 

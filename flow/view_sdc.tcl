@@ -2,7 +2,7 @@
 
 set build $::env(BUILD)
 set mode $::env(MODE)
-set source constraints/celle_alf_$mode.sdc
+set source $::env(SDC_[string toupper $mode])
 set target $build/views/celle_alf_$mode.sdc
 
 # read the arrivals of the three corners
