@@ -51,6 +51,7 @@ module coef_loader #(
   output logic [3:0][71:0]     coef_sets,
   output logic [3:0]           alf_on_sets,
   output logic [1:0][2:0]      sao_mode,
+  output logic [1:0][2:0]      sao_pair_mode,
   output logic [1:0][4:0]      sao_band,
   output logic [1:0][23:0]     sao_offsets
 );
@@ -103,8 +104,8 @@ module coef_loader #(
   logic [7:0]            write_fields;
   logic [3:0]            write_parity;
   logic                  write_odd;
-  logic [1:0][31:0]      lane_next;
-  logic [1:0][31:0]      lane_record;
+  logic [1:0][34:0]      lane_next;
+  logic [1:0][34:0]      lane_record;
 
   // Copy the bounds
   always_ff @(posedge clk) begin
@@ -357,11 +358,14 @@ module coef_loader #(
           end
         end
       end
+      lane_next[l][34:32] = lane_next[l][2:0];
     end
   end
 
+  // Keep a second copy of the mode for the SAO neighbour choice, because synthesis can fold the
+  // mode decode into all 20 neighbour multiplexers and one copy would then drive over 24 loads.
   for (genvar l = 0; l < 2; l++) begin : lanes
-    gated_register #(.WIDTH(32)) u_lane (
+    gated_register #(.WIDTH(35)) u_lane (
       .clk(clk),
       .scan_en(scan_en),
       .enable(take),
@@ -371,6 +375,7 @@ module coef_loader #(
     assign sao_mode[l] = lane_record[l][2:0];
     assign sao_band[l] = lane_record[l][7:3];
     assign sao_offsets[l] = lane_record[l][31:8];
+    assign sao_pair_mode[l] = lane_record[l][34:32];
   end
 
   // Check that every step's sets are loaded before the step after it is released

@@ -101,6 +101,7 @@ module picture #(
   logic [3:0][71:0]       coef_sets;
   logic [3:0]             alf_on_sets;
   logic [1:0][2:0]        sao_mode;
+  logic [1:0][2:0]        sao_pair_mode;
   logic [1:0][4:0]        sao_band;
   logic [1:0][23:0]       sao_offsets;
 
@@ -235,6 +236,7 @@ module picture #(
     .coef_sets(coef_sets),
     .alf_on_sets(alf_on_sets),
     .sao_mode(sao_mode),
+    .sao_pair_mode(sao_pair_mode),
     .sao_band(sao_band),
     .sao_offsets(sao_offsets)
   );
@@ -310,6 +312,7 @@ module picture #(
       .sao_neighbours(sao_neighbours[l]),
       .sao_available(available_s0),
       .sao_mode(sao_mode[l]),
+      .sao_pair_mode(sao_pair_mode[l]),
       .sao_band(sao_band[l]),
       .sao_offsets(sao_offsets[l]),
       .sao_out_valid(sao_out_valid[l]),

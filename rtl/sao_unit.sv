@@ -6,6 +6,7 @@ module sao_unit (
   input  logic [7:0][9:0]  neighbours,
   input  logic [3:0]       available,
   input  logic [2:0]       mode,
+  input  logic [2:0]       pair_mode,
   input  logic [4:0]       band,
   input  logic [23:0]      offsets,
   output logic             out_valid,
@@ -27,12 +28,12 @@ module sao_unit (
   logic [5:0]        offset_s1;
   logic signed [11:0] sum_s2;
 
-  // Pick the two neighbours of the edge class
+  // Pick the two neighbours of the edge class, by the copy of the mode
   always_comb begin
     first_neighbour = neighbours[3];
     second_neighbour = neighbours[4];
     pair_available = available[2] & available[3];
-    unique case (mode)
+    unique case (pair_mode)
       3'd3: begin
         first_neighbour = neighbours[1];
         second_neighbour = neighbours[6];

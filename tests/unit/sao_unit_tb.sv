@@ -35,6 +35,7 @@ module sao_unit_tb;
     .neighbours (neighbours),
     .available  (available),
     .mode       (mode),
+    .pair_mode  (mode),
     .band       (band),
     .offsets    (offsets),
     .out_valid  (out_valid),
