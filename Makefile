@@ -31,7 +31,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan place image picture check test ci-flow signoff signoff-early clean FORCE \
 	clock_tree route eco gds views congestion \
 	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
-	check-scan check-bad-inputs own-checks ci
+	check-scan check-bad-inputs own-checks ci ci-grade
 
 all: place image
 
@@ -203,8 +203,9 @@ $(BUILD)/views/celle_alf_%.lib: $(BUILD)/final/celle_alf.def $(BUILD)/views/mode
 	CORNER=$* $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(BUILD)/logs/16_timing_view_$*.log
 
 # README picture of the final layout: the cells of each picture, the macros, keep-out and pins
-picture: doc/layout.png
-doc/layout.png: $(BUILD)/final/celle_alf.def flow/layout_picture.py
+PICTURE = $(if $(filter 1125,$(GRADE)),doc/layout.png,doc/layout_$(GRADE).png)
+picture: $(PICTURE)
+$(PICTURE): $(BUILD)/final/celle_alf.def flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $@
 
 # picture of the placed layout
@@ -290,6 +291,12 @@ own-checks: check-fanout check-slvt check-four-state check-gate-latency check-sc
 
 # landing checks
 ci: test-model test-units bench ci-flow equivalence
+	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
+	$(MAKE) ci-grade GRADE=1250 BUILD=$(BUILD)/1250
+
+# The faster grade shares the RTL, so its landing checks leave out mutants and coverage.
+ci-grade:
+	$(MAKE) bench ci-flow equivalence BENCH_CHECKS=lock,design,bench
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 
 clean:
