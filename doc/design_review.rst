@@ -133,3 +133,33 @@ The third review read the repository at the RTL freeze (commit f278ce3) against 
      - The tightest global-route area of run 011, at (158.5, 114.0) um on row store 1's pin edge, is at 119% of what the detailed router can fill, which leaves no room for a later ECO there.
      - The read-data buses of row stores 0 and 1 cross row stores 1 and 2 on M6 to the read multiplexers and read record in the east strip. Holding the row store's data registers, and then also their read multiplexers, in the channel between row stores 0 and 1 made routing worse in both tries, so the placement is unchanged (run 013).
      - ``make congestion`` on the global routes
+
+Fourth review
+-------------
+
+The fourth review ran the mutants check on release 1.0 (commit e9c9b62) with two further draws, ``--seed 2`` and ``--seed 3``, which leave three survivors that the default draw never makes. Each row gives the survivor, what it changes and its outcome (run 016).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - U1
+     - low
+     - Seed 2, control survivor 92: picture 1's row store reloads the record read's target from the loader's address in every cycle rather than only with the read request (``rtl/row_store.sv:129``).
+     - No input can expose it, so it stays listed. The loader loads the address only when it begins a load, at the same edge at which it raises the read, and the next load comes 32 or more cycles later. The read is served within two cycles, because only a data read goes before it, so the target equals the held one (:doc:`verification`, Mutants).
+     - not coverable; a probe on a copy of the RTL in all twelve runs at three bench seeds (run 016)
+   * - U2
+     - medium
+     - Seed 3, survivor 2: bit 2 of picture 0's first owned group held at 0 in the chroma bound (``rtl/band_scan.sv:281``) sends four more chroma pairs. No picture on slot 0 owned a first group with bit 2 set, only groups 0 and 1.
+     - The case ``owned_right``, 2048 x 8 on slot 0 with groups 510 to 511, sets every bit of the first owned group but bit 0, and runs in ``model_case``. The design is unchanged.
+     - ``model_case`` (``owned_right``); mutants with ``--seed 3``
+   * - U3
+     - low
+     - Seed 3, survivor 13: picture 0's delay line copies the odd half of the fetched word after every slot taken, not only after an even slot (``rtl/delay_line.sv:97``).
+     - No input can expose it, so it stays listed. The slot taken before an odd slot is always the even slot of the same pair, and its copy overwrites the extra one before any odd slot reads the copy (:doc:`verification`, Mutants).
+     - not coverable; a probe on a copy of the RTL in all twelve runs at three bench seeds (run 016)

@@ -14,3 +14,4 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 013,row_store_channel,routed and ECO,extraction,21.1,0,,1,0,
 014,closure,GDS and views; whole sign-off,sign-off,39.9,0,16.2,0,0,7544.3
 015,release,GDS and views; whole sign-off and release run,sign-off,39.9,0,16.2,0,0,7544.3
+016,mutant_draws,function checks,,,,,,,
