@@ -72,7 +72,7 @@
       "+test=gate",
       "+test=core_reset",
       "+test=port_reset",
-      "+test=model_case"
+      "+test=model_case +cases=bands,owned,extreme,owned_right"
     ]
   },
   "spec": "doc/specification.rst",
