@@ -72,7 +72,7 @@
       "+test=gate",
       "+test=core_reset",
       "+test=port_reset",
-      "+test=model_case +cases=bands,owned,extreme,owned_right"
+      "+test=model_case +cases=bands,owned,extreme,owned_right,owned_right_slot1"
     ]
   },
   "spec": "doc/specification.rst",

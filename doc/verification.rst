@@ -63,7 +63,7 @@ Select a run with ``+test=NAME`` and a seed with ``+seed=N`` (default 1). The co
      - ``prst_n`` alone in mid-picture, then a COEF write and a START in the first cycles after it. Both are refused, the geometry reads 0, the running picture finishes unchanged and the other slot is loaded and started.
      - R6, R7
    * - model_case
-     - The cases ``bands``, ``owned``, ``extreme`` and ``owned_right`` from ``tests/cases``, named by ``+cases=`` in ``design.json``. The bench rebuilds each picture from its register writes and input transfers, compares its own model with the stored results, then runs the design on it. ``owned_right`` owns only the last two groups of a 2048 x 8 picture on slot 0.
+     - The cases ``bands``, ``owned``, ``extreme``, ``owned_right`` and ``owned_right_slot1`` from ``tests/cases``, named by ``+cases=`` in ``design.json``. The bench rebuilds each picture from its register writes and input transfers, compares its own model with the stored results, then runs the design on it. ``owned_right`` owns only the last two groups of a 2048 x 8 picture on slot 0.
      - model agreement, U2
 
 The ctu run also checks that its own tests reach what they aim at. Moving any region bound of the tall pictures to 0 or to its largest value must change the expected results, and both tall pictures must take every scan slot at the same edge. Each refused burst must move the row read of slot 3 in the released pair onto the edge at which the loader's record read for the next component reaches the row store. That edge comes nine edges after the release, so the burst is six edges long. In the last band the burst works in luma only, because a chroma pair there has no result to refuse in the edges just after its release.
@@ -82,7 +82,7 @@ Further draws
 
 A review ran the check on release 1.0 with two further draws, ``--seed 2`` and ``--seed 3`` (run 016, :doc:`design_review`, U1 to U3). Seed 2 caught 30 of 30 and 19 of 20 control mutants, with one mutant of each draw set aside by rule. Seed 3 caught 28 of 30 and 20 of 20 control mutants, with one of each draw proved equivalent. One of the three survivors lacked a test and is now caught, so seed 3 catches 29 of 30. The other two are out of reach of any input, for the reasons below, and stay listed together with number 30.
 
-- Seed 3, number 2 (U2), held bit 2 of picture 0's first owned group at 0 in the chroma bound, which sends the results of four more chroma pairs. No picture on slot 0 owned a first group with that bit set, only groups 0 and 1. The case ``owned_right`` owns groups 510 and 511 of a 2048 x 8 picture on slot 0, so that every bit of the first group but bit 0 is set, and the model_case run catches number 2 with it.
+- Seed 3, number 2 (U2), held bit 2 of picture 0's first owned group at 0 in the chroma bound, which sends the results of four more chroma pairs. No picture on slot 0 owned a first group with that bit set, only groups 0 and 1. The case ``owned_right`` owns groups 510 and 511 of a 2048 x 8 picture on slot 0, so that every bit of the first group but bit 0 is set, and the model_case run catches number 2 with it. The case ``owned_right_slot1`` is the same picture on slot 1, whose other pictures start at groups 0, 3 and 9 only, so that the same fault in picture 1 is caught as well.
 - Seed 2, number 92 (U1, control), makes picture 1's row store reload the record read's target from the loader's address in every cycle rather than only with the read request. This is survivor 30's case on the read side. The loader loads that address only when it begins a load: at a launch, and nine edges after each release of a step's sets, at the same edge at which it raises the record read. It raises a read only when another step follows, so the next load is that of the next release, not of a new picture's launch. Releases come once a step, and two of them are at least four pairs apart, of at least eight slots each, so 32 cycles or more. A record read is served in the cycle after its request or in the one after that, because only a data read goes before it. A data read is served in the cycle after its request and comes at most once a pair. The address therefore holds from the request to the access, and the reloaded target equals the held one.
 - Seed 3, number 13 (U3), makes picture 0's delay line copy the odd half of the fetched word after every slot taken rather than only after an even slot. Only an odd slot taken two or more cycles after the slot before it reads the copy, and the slot before an odd slot is always the even slot of the same pair. Slots are taken in scan order, every pair begins with slot 0, a start empties the queue, and a pair with an odd slot count ends with an even slot. The extra copy made after an odd slot is therefore overwritten by the copy after the next even slot before any odd slot reads it. Under the mutant the flag that chooses between the fetched word and the copy is also 1 after an odd slot's take, but an odd slot never directly follows an odd one, so the flag that an odd slot sees is the same too.
 

@@ -110,17 +110,18 @@ def case_extreme():
     return geometry, sets, pictures, params
 
 
-def case_owned_right():
-    # Own the last two groups of the widest picture on slot 0. The first owned group, 510, sets
-    # every bit of OWNED's first field but bit 0, so each bit moves the owned pairs of luma and of
-    # chroma (mutants seed 3, survivor 2)
+def case_owned_right(slot=0):
+    # Own the last two groups of the widest picture. The first owned group, 510, sets every bit of
+    # OWNED's first field but bit 0, so each bit moves the owned pairs of luma and of chroma
+    # (mutants seed 3, survivor 2). The other cases start slot 1 at groups 0, 3 and 9 only, so the
+    # case runs on both slots.
     geometry = model.Geometry(2048, 8, owned_first=510, owned_last=511,
-                              region_x=(10, 20, 30), region_y=(0, 127, 127), slot=0, parity=1)
-    rng = random.Random(404)
+                              region_x=(10, 20, 30), region_y=(0, 127, 127), slot=slot, parity=1)
+    rng = random.Random(404 + slot)
     sets = typical_sets(rng)
     params = [[[random_record(rng) for _ in range(geometry.ctu_columns)]
                for _ in range(geometry.band_count)] for _ in range(3)]
-    return geometry, sets, textured_pictures(geometry, 404), params
+    return geometry, sets, textured_pictures(geometry, 404 + slot), params
 
 
 def write_hex(path, header, words, digits):
@@ -147,7 +148,7 @@ def main():
     CASES.mkdir(parents=True, exist_ok=True)
     failed = 0
     for name, build in (("bands", case_bands), ("owned", case_owned), ("extreme", case_extreme),
-                        ("owned_right", case_owned_right)):
+                        ("owned_right", case_owned_right), ("owned_right_slot1", lambda: case_owned_right(1))):
         geometry, sets, pictures, params = build()
         writes, inputs, outputs = write_case(name, geometry, sets, pictures, params)
         print(f"case {name}: {geometry.width} x {geometry.height}, slot {geometry.slot}, "

@@ -60,4 +60,9 @@ The default draw after the change keeps survivor 30 alone (154 s). ``--only desi
 Not checked
 -----------
 
-Gate-level simulation was not run, because this worktree has no netlists. That is the model_case run with ``owned_right`` on the synthesized and final netlists. Neither were the whole sign-off, the release run, the record check or CI. The arguments for U1 and U3 are not formal proofs: the check's own proof gave up after its time limit, and the probe covers only the bench's runs. Only seeds 2 and 3 and the default draw were run. A draw that puts the same kind of mutant into the other picture, for example a bit of ``u_picture1.u_scan.group_first``, was not tried. In all twelve runs, slot 1's 21 pictures own from groups 0, 3 and 9 only.
+Gate-level simulation was not run for this record, because no netlist was built for it. That is the model_case run with ``owned_right`` on the synthesized and final netlists, which the whole sign-off of the release runs. Neither were the whole sign-off, the release run, the record check or CI. The arguments for U1 and U3 are not formal proofs: the check's own proof gave up after its time limit, and the probe covers only the bench's runs. Only seeds 2 and 3 and the default draw were run. In all twelve runs, slot 1's 21 pictures owned from groups 0, 3 and 9 only, so the same kind of mutant in the other picture, a bit of ``u_picture1.u_scan.group_first``, would have survived too. The case ``owned_right_slot1`` is the same picture on slot 1 and now runs beside ``owned_right``. A probe on a scratch copy of the RTL, not kept, held bit 2 of the first owned group at 0 in the chroma bound of both pictures and ran the two cases alone. Both failed at their transfer 32 (band 0, Cb, pair 510)::
+
+    fail run/test=model_case,cases=owned_right_slot1: BENCH FAIL: 3 errors in run model_case, after: ERROR: edge 19097: slot 1 picture owned_right_slot1 transfer 32 (band 0 component 1 pair 510 row 0): expected data 0b463 band_end 0 picture_end 0, got dd785 0 0
+    fail run/test=model_case,cases=owned_right: BENCH FAIL: 3 errors in run model_case, after: ERROR: edge 19097: slot 0 picture owned_right transfer 32 (band 0 component 1 pair 510 row 0): expected data b57f7 band_end 0 picture_end 0, got edbb7 0 0
+
+No draw that puts such a mutant into picture 1 was run.
