@@ -174,7 +174,7 @@ core ready                      clk to pclk  two-flop synchronizer
 coefficient store               pclk to clk  two-clock macro, whose ports never meet on a set in use
 =============================== ============ ==================================================
 
-Each crossing is bounded to one core period (889 ps) with clock latency ignored, so that a value is never more than one core cycle old when the other side samples it, and its hold check is dropped. In shift the bound is one shift period.
+Each crossing is bounded to one core period (889 ps, or 800 ps in the 1,250 MHz grade) with clock latency ignored, so that a value is never more than one core cycle old when the other side samples it, and its hold check is dropped. In shift the bound is one shift period.
 
 Resets
 ~~~~~~
@@ -252,17 +252,18 @@ The drop rests on the macros' typical views, so it is an estimate.
 Constraints
 -----------
 
-The constraints are in ``constraints/celle_alf_func.sdc`` and ``constraints/celle_alf_shift.sdc``. Times are in ps and loads in fF.
+The constraints are in ``constraints/celle_alf_func.sdc`` and ``constraints/celle_alf_shift.sdc``. The 1,250 MHz grade has its own functional constraints, ``constraints/celle_alf_1250_func.sdc``, and shares the shift constraints. Times are in ps and loads in fF.
 
 Clocks and margins
 ~~~~~~~~~~~~~~~~~~
 
-========= ========= ================== ================
-Clock     Period    Setup uncertainty  Hold uncertainty
-========= ========= ================== ================
-clk       889 ps    27 ps              8 ps
-pclk      4,000 ps  120 ps             8 ps
-========= ========= ================== ================
+========= ============ ============ ================== ================
+Clock     Period       Period       Setup uncertainty  Hold uncertainty
+          (1,125 MHz)  (1,250 MHz)
+========= ============ ============ ================== ================
+clk       889 ps       800 ps       27 ps              8 ps
+pclk      4,000 ps     4,000 ps     120 ps             8 ps
+========= ============ ============ ================== ================
 
 Cell and net delays are derated by 5%, early and late. The macros have a typical view only, so their delays are derated by 10% early and late, and their setup checks by 10% late.
 
@@ -271,19 +272,20 @@ Ports
 
 Every input is driven by BUFx4_ASAP7_75t_R. Every output drives 4 fF, except the gate and register port outputs, which drive 10 fF. Budgets are external delays counted from the mean clock arrival at the block's registers, and every minimum is 0. The time left inside the block is the period less the budget and the setup uncertainty, for the input buffer, the wire and the setup of the register next to the pin, or for the clock-to-output, the wire and the output buffer.
 
-========================================= ======= ========== ===========
-Ports                                     Clock   Budget     Left inside
-========================================= ======= ========== ===========
-west, ``in0_`` and ``in1_``               clk     355 ps     507 ps
-east, ``out0_`` and ``out1_``             clk     400 ps     462 ps
-north, ``gate_``                          clk     490 ps     372 ps
-north, ``csr_``                           pclk    1,600 ps   2,280 ps
-``scan_en``, chains 0 to 15, ``rst_n``    clk     444.5 ps   417.5 ps
-chain 16, ``prst_n``                      pclk    2,000 ps   1,880 ps
-every port in shift                       either  5,000 ps   4,880 ps or more
-========================================= ======= ========== ===========
+========================================= ======= ==================== ========================
+Ports                                     Clock   Budget               Left inside
+                                                  (1,125 / 1,250 MHz)  (1,125 / 1,250 MHz)
+========================================= ======= ==================== ========================
+west, ``in0_`` and ``in1_``               clk     355 ps               507 ps / 418 ps
+east, ``out0_`` and ``out1_``             clk     400 ps               462 ps / 373 ps
+north, ``gate_``                          clk     490 ps               372 ps / 283 ps
+north, ``csr_``                           pclk    1,600 ps             2,280 ps
+``scan_en``, chains 0 to 15, ``rst_n``    clk     444.5 ps / 400 ps    417.5 ps / 373 ps
+chain 16, ``prst_n``                      pclk    2,000 ps             1,880 ps
+every port in shift                       either  5,000 ps             4,880 ps or more
+========================================= ======= ==================== ========================
 
-The ports that the requirements give no budget are held to half their clock's period. Before the clock trees exist the budgets count from the ideal clock edge, and the flow reads the constraints again once the trees are built, so that repair sees them from the mean arrival.
+The budgets in ps are the same in both grades, so the grade leaves 89 ps less inside the block on every ``clk`` port. The ports that the requirements give no budget are held to half their clock's period. Before the clock trees exist the budgets count from the ideal clock edge, and the flow reads the constraints again once the trees are built, so that repair sees them from the mean arrival.
 
 Flow settings
 ~~~~~~~~~~~~~
@@ -324,3 +326,21 @@ Make target    Script                      Work
 The README picture colours each standard cell by the picture it serves. Cells under ``u_picture0`` and ``u_picture1`` belong to their picture, and the other named cells are shared. Synthesis and repair give most cells generated names (``_12345_``, buffers), so each of those takes the group that most of the already grouped cells on its nets belong to, in rounds outward from the named cells. Nets of more than 32 pins, such as clock roots, ``scan_en`` and the resets, are left out, and a tie counts as shared. Fill, decap and tap cells are not drawn.
 
 ``make ci-flow`` runs the flow through scan stitching, checks both modes' constraints, the macros and the supplies, and holds the stitched layout to the floorplan and scan targets. ``make signoff`` rebuilds to GDS and the hand-off views, and runs the sign-off command and the project's own checks. Every target takes the build folder from ``BUILD`` on make's command line (``build/`` by default), and ``signoff run -D build=FOLDER`` points sign-off at the same folder.
+
+Speed grades
+------------
+
+The block comes in two speed grades that share the RTL, the outline, the floorplan, the pins, the macros, the grid and every flow setting. Only the functional constraints differ. ``GRADE`` on make's command line selects one:
+
+=========== =================================== ============== ============================= ================
+``GRADE``   Level and sign-off configuration    ``clk`` (func) Functional constraints        Build folder
+=========== =================================== ============== ============================= ================
+1125        ``celle_alf``,                      889 ps         ``celle_alf_func.sdc``        ``build/``
+            ``signoff/celle_alf.toml``
+1250        ``celle_alf_1250``,                 800 ps         ``celle_alf_1250_func.sdc``   ``build/1250/``
+            ``signoff/celle_alf_1250.toml``
+=========== =================================== ============== ============================= ================
+
+1125 is the default, so every command above builds release 1.0's design. ``make signoff GRADE=1250`` builds and signs off the faster grade. The make include exports the grade's functional constraints as ``SDC_FUNC`` and the shift constraints as ``SDC_SHIFT``, and synthesis and every flow stage read them from there, so the whole flow from synthesis on is timed at the grade's clock. The grade's sign-off configuration reads ``designs/celle_alf_1250.json``, which equals ``design.json`` except for the clock period and the constraint files, so that the bench runs at 800 ps. Both configurations include ``signoff/celle_alf_block.toml``, which holds the supply feeds, the macros' models, the crossings and the inserted scan ports that they share.
+
+The latency of both grades is 11 cycles, so the grade takes the same place in the decoder's writeback alignment. Synthesized against 800 ps, the same RTL meets the grade's clock without any other change to the flow (run 017).
