@@ -52,7 +52,7 @@ Hold slack, func FF (sign-off)     +16.2 ps           +15.7 ps            +15.1 
 
 The slack figures come from sign-off's timing group on each build (``--only timing``). The grade's worst paths at SS are those of the starting point, now met: an ALF product stage (``select_s4`` to ``low_s5``, +19.3 ps), the gate inputs (``gate_req`` to ``u_gate.request``, +22.8 ps) and the next product stage (``high_s5`` to ``product_s6``, +23.8 ps). The east port path that missed by the most in the starting point, ``out1_ready`` to ``u_picture1.u_queue.count``, has +33.6 ps. Of 23,927 setup endpoints at SS, 18 have less than 30 ps and 111 less than 50 ps. Neither the SLVT share nor the stage balance of the ALF units had to be changed.
 
-Global routing of the grade ends with one track of overflow on one gcell edge, and the detailed router leaves no violation. The whole sign-off of the grade on this build is in run 018.
+Global routing of the grade ends with one track of overflow on one gcell edge, and the detailed router leaves no violation. The whole sign-off of the grade on this build is in run 019, the release of 1.1.
 
 Not checked here
 ----------------
