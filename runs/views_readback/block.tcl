@@ -23,9 +23,13 @@ link_design celle_alf
 
 # Read the constraints between markers, so that their messages can be found in the log. With
 # SDC=source, read the mode's own constraints instead, which measure the clock arrivals through
-# sign-off's procedures once the parasitics are in.
+# sign-off's procedures once the parasitics are in. A speed grade passes its own functional
+# constraints in SDC_FUNC.
 if {[info exists ::env(SDC)] && $::env(SDC) eq "source"} {
     set sdc constraints/celle_alf_$mode.sdc
+    if {$mode eq "func" && [info exists ::env(SDC_FUNC)]} {
+        set sdc $::env(SDC_FUNC)
+    }
     set slacks $out/block_source_$corner.txt
     read_spef $build/views/celle_alf_$corner.spef
     set ::clock_tree_built 1

@@ -2,6 +2,7 @@
 # Read-back of the hand-off views
 #
 # Run from the repository's root after make views: runs/views_readback/run.sh [BUILD]
+# For the 1,250 MHz grade: SDC_FUNC=constraints/celle_alf_1250_func.sdc runs/views_readback/run.sh build/1250
 
 set -o pipefail
 build=${1:-build}
@@ -10,6 +11,15 @@ here=runs/views_readback
 mkdir -p "$out"
 export BUILD=$build OUT=$out
 failed=0
+
+# Stop if the view SDC was written from other functional constraints than those it is compared
+# with, because every port slack would then differ by the change of period and budget.
+export SDC_FUNC=${SDC_FUNC:-constraints/celle_alf_func.sdc}
+echo "read-back: views of $build, functional constraints $SDC_FUNC"
+if ! grep -qF "from $SDC_FUNC and" "$build/views/celle_alf_func.sdc"; then
+    echo "read-back: FAIL $build/views/celle_alf_func.sdc was not written from $SDC_FUNC"
+    exit 1
+fi
 
 # Pass a session's log only if the constraints read without a message and check_setup found nothing.
 clean_log() {
