@@ -3,12 +3,21 @@ Integration
 
 Celle-ALF is a flat block of 278.154 x 186.84 um with its pins on all four sides, a keep-out at its south-east corner that belongs to the chip, and one supply pair on its M7 straps. The decoder carries four instances. The pins and the register map are in :doc:`interface`, and the floorplan and constraints in :doc:`implementation`.
 
-The clock, port and drop figures below come from the release layout of Celle-ALF 1.0 (tag ``v1.0``, run 015), whose views ``make views`` writes. They rest on the SRAMs' typical views, so they are estimates.
+The block comes in two speed grades, built from the same RTL into the same outline. Pins, keep-out, supplies, resets and the register port are the same in both. Each grade has its own netlist and layout, so its timing views, port delays and clock figures are its own, and you must take every view from the grade that you integrate.
+
+=========== ============== ====================== ================================ ===================
+Grade       ``clk`` (func) Level                  Functional constraints           Views
+=========== ============== ====================== ================================ ===================
+1,125 MHz   889 ps         ``celle_alf``          ``celle_alf_func.sdc``           ``build/views/``
+1,250 MHz   800 ps         ``celle_alf_1250``     ``celle_alf_1250_func.sdc``      ``build/1250/views/``
+=========== ============== ====================== ================================ ===================
+
+The clock, port and drop figures below come from the release 1.1 builds (run 018) of both grades, from their hand-off views, the read-back of those views and their whole sign-off. They rest on the SRAMs' typical views, so they are estimates.
 
 Pins
 ----
 
-The pins are placed from the written order in ``flow/pin_order.txt``. West and east pins are on M4, north and south pins on M5. Each run starts at its first anchor and places one pin every pitch towards the second, with one empty position between groups. Each bus starts with bit 0 at the end nearer the run's first anchor. Positions are the pin centres along the edge, from the die's south-west corner.
+The pins are placed from the written order in ``flow/pin_order.txt``, at the same positions in both grades. West and east pins are on M4, north and south pins on M5. Each run starts at its first anchor and places one pin every pitch towards the second, with one empty position between groups. Each bus starts with bit 0 at the end nearer the run's first anchor. Positions are the pin centres along the edge, from the die's south-west corner.
 
 ======= ======================================================================================= ========= ===============
 Side    Run, in order from the first anchor                                                     Pitch     Span (um)
@@ -30,7 +39,7 @@ south   ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` for each chain, fro
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout under ``build/views/``. ``make signoff`` builds them too.
+``make views`` writes the hand-off views of the final layout under ``build/views/``, and ``make GRADE=1250 views`` those of the 1,250 MHz grade under ``build/1250/views/``. ``make signoff`` builds them too. The files have the same names in both grades. The header of each grade's ``celle_alf_func.sdc`` names the constraints that it was written from, and its ``create_clock`` gives the grade's period.
 
 ================================= =========================================================================
 File                              View
@@ -49,98 +58,136 @@ File                              View
 
 The SRAMs in the GDS are black boxes, so you must merge the macros' own layouts at the chip. Each timing view is written in a session that holds its corner alone, from the functional constraints without their input driving cells, so that an arc from a port carries no delay of a driver that the chip replaces with its own.
 
-The two SDC files are written by ``flow/view_sdc.tcl`` from the mode constraints in ``constraints/``. They give every port delay as a number and need no other file. Clocks, uncertainty, case analysis, drivers, loads, derates and exceptions are those of the mode constraints. Read them with propagated clocks when you time the block's netlist with its SPEF.
+The two SDC files are written by ``flow/view_sdc.tcl`` from the grade's mode constraints in ``constraints/``. They give every port delay as a number and need no other file. Clocks, uncertainty, case analysis, drivers, loads, derates and exceptions are those of the mode constraints. Read them with propagated clocks when you time the block's netlist with its SPEF.
 
 Limits of the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAMs have typical views only, so every figure through them is an estimate.
 - The kit's extraction rules hold a single corner, so the three SPEF files hold the same parasitics.
-- The views leave out the crossing bounds between ``clk`` and ``pclk``, and the bounds on ``rst_n`` and ``prst_n``, which ignore clock latency. A view reads the ``rst_n`` bound 207 ps looser than the block does at SS (293.1 ps of slack against 86.1 ps), so you should time the reset paths on the block's netlist with the view SDC.
-- The delay arcs of a timing view are nominal, and its setup and hold tables already hold the block's derates. Apply the chip's cell derates to the block's arcs as to any other cell. Read so, with the view SDC, every port's setup and hold slack came within 1.6 ps of the block's own, except at the west sample inputs (up to 10.3 ps less setup slack and 17.9 ps less hold slack in the view, and 4.6 ps more on one hold check) and ``out0_ready`` (6.2 ps less hold slack), at SS and TT.
-- The area of a timing view is the area of the block's cells (27,365.7 um2), not of its outline (51,970.3 um2). Take the outline from the abstract.
+- The views leave out the crossing bounds between ``clk`` and ``pclk``, and the bounds on ``rst_n`` and ``prst_n``, which ignore clock latency. At SS a view reads the ``rst_n`` bound 207.0 ps looser than the block does in the 1,125 MHz grade (339.4 ps of slack against 132.5 ps) and 212.7 ps looser in the 1,250 MHz grade (295.0 ps against 82.3 ps). You should therefore time the reset paths on the block's netlist with the view SDC.
+- The delay arcs of a timing view are nominal, and its setup and hold tables already hold the block's derates. Apply the chip's cell derates to the block's arcs as to any other cell. Read so, with the view SDC, the port slacks of the view came close to the block's own at SS, TT and FF in the read-back of run 018 (``runs/018_views_readback.rst``), except at the west sample inputs and the east ``ready`` inputs. The table gives the view's slack less the block's, over all three corners.
+
+  =========================================== ===================== =====================
+  Ports and check                             1,125 MHz             1,250 MHz
+  =========================================== ===================== =====================
+  every other port and check                  within 1.4 ps         within 1.8 ps
+  west sample inputs, setup                   -12.8 to +0.3 ps      -12.4 to +0.3 ps
+  west sample inputs, hold                    -17.1 to +11.8 ps     -17.2 to +5.7 ps
+  ``out0_ready`` and ``out1_ready``, hold     -5.8 to +0.05 ps      -6.9 to -2.7 ps
+  =========================================== ===================== =====================
+
+  The largest differences are at SS. Allow for them when you close the west interface on the view.
+- The area of a timing view is the area of the block's cells (27,502.5 um2 in the 1,125 MHz grade, 27,547.2 um2 in the 1,250 MHz grade), not of its outline (51,970.3 um2). Take the outline from the abstract.
 - The abstract marks ``clk`` and ``pclk`` as signal pins. The timing views mark them as clocks.
 
 Port budgets
 ------------
 
-Each budget in the constraints table of :doc:`implementation` is the time outside the block, counted from the clock edge at the block's registers. The reference is the register whose clock arrives nearest the mean arrival of all the block's registers: its late arrival for setup and its early arrival for hold. An input must reach its pin no later than the budget after that edge, and an output leaves its pin early enough to give you the budget before the next one. The minimum is 0 on every port, so data may change at the pin right at that edge. Sign-off measures the reference in each corner's session, and the view SDCs repeat that measurement on the views' SPEF.
+Each budget in the constraints table of :doc:`implementation` is the time outside the block, counted from the clock edge at the block's registers. The budgets in ps are the same in both grades, except those that are half of the ``clk`` period (``scan_en``, chains 0 to 15 and ``rst_n``), which are 444.5 ps at 1,125 MHz and 400 ps at 1,250 MHz. The reference is the register whose clock arrives nearest the mean arrival of all the block's registers: its late arrival for setup and its early arrival for hold. An input must reach its pin no later than the budget after that edge, and an output leaves its pin early enough to give you the budget before the next one. The minimum is 0 on every port, so data may change at the pin right at that edge. Sign-off measures the reference in each corner's session, and the view SDCs repeat that measurement on the views' SPEF.
 
 The view SDCs turn each budget into a port delay against the clock at its port, with propagated clocks. An input delay is the budget plus the reference arrival, and an output delay is the budget less it. The arrival differs by corner, while a mode has one SDC, so every ``-max`` value takes the late arrival at SS, where setup binds, and every ``-min`` value the early arrival at FF, where hold binds. The arrivals are the same in both modes.
 
-======= ====== ============ ============== ==============
-Clock   Corner Mean arrival Reference,     Reference,
-                            early arrival  late arrival
-======= ====== ============ ============== ==============
-clk     SS     230.3 ps     210.8 ps       249.7 ps
-clk     TT     172.7 ps     158.3 ps       187.1 ps
-clk     FF     140.8 ps     128.8 ps       152.7 ps
-pclk    SS     112.0 ps     103.0 ps       121.0 ps
-pclk    TT     82.3 ps      74.4 ps        90.1 ps
-pclk    FF     66.7 ps      60.4 ps        73.0 ps
-======= ====== ============ ============== ==============
+======= ====== ====== ======== ========== ====== ======== ==========
+..             1,125 MHz                  1,250 MHz
+-------------- -------------------------- --------------------------
+Clock   Corner Mean   Early    Late       Mean   Early    Late
+======= ====== ====== ======== ========== ====== ======== ==========
+clk     SS     229.6  210.5    248.6      234.6  215.1    254.1
+clk     TT     172.6  159.1    186.0      177.1  162.5    191.7
+clk     FF     141.3  129.4    153.1      145.7  134.3    157.1
+pclk    SS     111.2  100.7    121.7      111.7  102.8    120.7
+pclk    TT     81.4   73.7     89.2       81.1   74.7     87.5
+pclk    FF     65.9   59.7     72.2       65.0   60.1     69.8
+======= ====== ====== ======== ========== ====== ======== ==========
+
+The mean is that of all the clock's registers, and early and late are the arrivals at the reference register, all in ps.
+
+The port delays of each grade's view SDCs follow.
 
 ============================================ ======= ========= =========== =========== ============ ============
-Ports                                        Clock   Budget    Input       Input       Output       Output
+1,125 MHz ports                              Clock   Budget    Input       Input       Output       Output
                                                                ``-max``    ``-min``    ``-max``     ``-min``
 ============================================ ======= ========= =========== =========== ============ ============
-west, ``in0_`` and ``in1_``                  clk     355 ps    604.7 ps    128.8 ps    105.3 ps     -128.8 ps
-east, ``out0_`` and ``out1_``                clk     400 ps    649.7 ps    128.8 ps    150.3 ps     -128.8 ps
-north, ``gate_``                             clk     490 ps    739.7 ps    128.8 ps    240.3 ps     -128.8 ps
-north, ``csr_``                              pclk    1,600 ps  1,721.0 ps  60.4 ps     1,479.0 ps   -60.4 ps
-``scan_en``, chains 0 to 15, ``rst_n``       clk     444.5 ps  694.2 ps    128.8 ps    194.8 ps     -128.8 ps
-chain 16, ``prst_n``                         pclk    2,000 ps  2,121.0 ps  60.4 ps     1,879.0 ps   -60.4 ps
-every ``clk`` port in shift                  clk     5,000 ps  5,249.7 ps  128.8 ps    4,750.3 ps   -128.8 ps
-every ``pclk`` port in shift                 pclk    5,000 ps  5,121.0 ps  60.4 ps     4,879.0 ps   -60.4 ps
+west, ``in0_`` and ``in1_``                  clk     355 ps    603.6 ps    129.4 ps    106.4 ps     -129.4 ps
+east, ``out0_`` and ``out1_``                clk     400 ps    648.6 ps    129.4 ps    151.4 ps     -129.4 ps
+north, ``gate_``                             clk     490 ps    738.6 ps    129.4 ps    241.4 ps     -129.4 ps
+north, ``csr_``                              pclk    1,600 ps  1,721.7 ps  59.7 ps     1,478.3 ps   -59.7 ps
+``scan_en``, chains 0 to 15, ``rst_n``       clk     444.5 ps  693.1 ps    129.4 ps    195.9 ps     -129.4 ps
+chain 16, ``prst_n``                         pclk    2,000 ps  2,121.7 ps  59.7 ps     1,878.3 ps   -59.7 ps
+every ``clk`` port in shift                  clk     5,000 ps  5,248.6 ps  129.4 ps    4,751.4 ps   -129.4 ps
+every ``pclk`` port in shift                 pclk    5,000 ps  5,121.7 ps  59.7 ps     4,878.3 ps   -59.7 ps
+============================================ ======= ========= =========== =========== ============ ============
+
+============================================ ======= ========= =========== =========== ============ ============
+1,250 MHz ports                              Clock   Budget    Input       Input       Output       Output
+                                                               ``-max``    ``-min``    ``-max``     ``-min``
+============================================ ======= ========= =========== =========== ============ ============
+west, ``in0_`` and ``in1_``                  clk     355 ps    609.1 ps    134.3 ps    100.9 ps     -134.3 ps
+east, ``out0_`` and ``out1_``                clk     400 ps    654.1 ps    134.3 ps    145.9 ps     -134.3 ps
+north, ``gate_``                             clk     490 ps    744.1 ps    134.3 ps    235.9 ps     -134.3 ps
+north, ``csr_``                              pclk    1,600 ps  1,720.7 ps  60.1 ps     1,479.3 ps   -60.1 ps
+``scan_en``, chains 0 to 15, ``rst_n``       clk     400 ps    654.1 ps    134.3 ps    145.9 ps     -134.3 ps
+chain 16, ``prst_n``                         pclk    2,000 ps  2,120.7 ps  60.1 ps     1,879.3 ps   -60.1 ps
+every ``clk`` port in shift                  clk     5,000 ps  5,254.1 ps  134.3 ps    4,745.9 ps   -134.3 ps
+every ``pclk`` port in shift                 pclk    5,000 ps  5,120.7 ps  60.1 ps     4,879.3 ps   -60.1 ps
 ============================================ ======= ========= =========== =========== ============ ============
 
 At SS for ``-max`` and at FF for ``-min`` the view SDC gives the budgets of sign-off. At any other corner a value is off by the difference of the reference arrivals, and in every case the view SDC then judges the block's inputs that much too strictly and its outputs that much too loosely. You should therefore judge setup at SS and hold at FF, and allow for these differences at the other corners.
 
-========= ====================== ======================
-Timed at  ``-max`` values        ``-min`` values
-          (clk, pclk)            (clk, pclk)
-========= ====================== ======================
-SS        exact                  82.0 ps, 42.6 ps
-TT        62.6 ps, 30.9 ps       29.5 ps, 14.0 ps
-FF        97.0 ps, 48.0 ps       exact
-========= ====================== ======================
+========= ================== ================== ================== ==================
+..        1,125 MHz                             1,250 MHz
+--------- ------------------------------------- -------------------------------------
+Timed at  ``-max`` values    ``-min`` values    ``-max`` values    ``-min`` values
+          (clk, pclk)        (clk, pclk)        (clk, pclk)        (clk, pclk)
+========= ================== ================== ================== ==================
+SS        exact              81.1 ps, 41.0 ps   exact              80.8 ps, 42.7 ps
+TT        62.6 ps, 32.5 ps   29.7 ps, 14.0 ps   62.4 ps, 33.2 ps   28.2 ps, 14.6 ps
+FF        95.5 ps, 49.5 ps   exact              97.0 ps, 50.9 ps   exact
+========= ================== ================== ================== ==================
 
-Sign-off extracts the wires itself, and its mean arrival of ``clk`` is 233.6 ps at SS and 143.1 ps at FF, about 3 ps later than on the views' SPEF.
+Sign-off extracts the wires itself. Its mean arrival of ``clk`` is 231.9 ps at SS and 143.1 ps at FF in the 1,125 MHz grade, and 237.0 ps at SS and 147.5 ps at FF in the 1,250 MHz grade, about 2 ps later than on the views' SPEF in both.
 
 Clock figures
 -------------
 
-The figures are taken at each register's clock pin, midway between its early and late arrival, with the macros and clock gates left out. The spread is the latest arrival less the earliest, over every register of the clock. The skew that sign-off's clocks check reports, between registers that launch and capture on one path, is 34.1 ps.
+The figures are taken at each register's clock pin, midway between its early and late arrival, with the macros and clock gates left out. The spread is the latest arrival less the earliest, over every register of the clock. Both grades have 10,598 registers on ``clk`` and 266 on ``pclk``. The skew that sign-off's clocks check reports, between registers that launch and capture on one path, is 37.7 ps in the 1,125 MHz grade and 36.3 ps in the 1,250 MHz grade.
 
-============================== ================================ ================================
-Figure                         SS                               FF
-============================== ================================ ================================
-``clk``, 10,586 registers      216.9 to 263.3 ps, mean 230.3    132.5 to 168.2 ps, mean 140.8
-``clk`` spread                 46.5 ps                          35.7 ps
-``pclk``, 266 registers        109.1 to 125.4 ps, mean 112.0    63.5 to 74.3 ps, mean 66.7
-``pclk`` spread                16.3 ps                          10.9 ps
-============================== ================================ ================================
+============================ ============== ============== ============== ==============
+..                           1,125 MHz                     1,250 MHz
+---------------------------- ----------------------------- -----------------------------
+Figure (ps)                  SS             FF             SS             FF
+============================ ============== ============== ============== ==============
+``clk``, earliest to latest  217.4 to 256.6 132.2 to 161.9 223.6 to 261.8 137.2 to 166.7
+``clk``, mean                229.6          141.3          234.6          145.7
+``clk``, spread              39.2           29.7           38.2           29.5
+``pclk``, earliest to latest 107.7 to 123.4 63.1 to 72.2   108.0 to 125.7 62.0 to 72.9
+``pclk``, mean               111.2          65.9           111.7          65.0
+``pclk``, spread             15.7           9.1            17.8           10.8
+============================ ============== ============== ============== ==============
 
-The registers next to the pins are clocked close to the mean. The table gives, for each group of ports, how far the earliest and latest of the registers on its paths are clocked from the mean arrival of their clock. You should balance the chip's registers on these paths to the block's reference arrival, or take the difference out of the budget.
+The registers next to the pins are clocked within 20 ps of the mean. The table gives, for each group of ports, how far the earliest and latest of the registers on its paths are clocked from the mean arrival of their clock. The register counts are the same in both grades. You should balance the chip's registers on these paths to the block's reference arrival, or take the difference out of the budget.
 
-=============================== ======= ========== ================== ==================
-Ports                           Clock   Registers  SS                 FF
-=============================== ======= ========== ================== ==================
-west inputs                     clk     244        -5.9 to +11.5 ps   -5.6 to +8.9 ps
-west outputs (ready)            clk     2          -3.4 to +3.5 ps    -3.0 to +2.8 ps
-east inputs (ready)             clk     136        -6.0 to +12.4 ps   -4.1 to +8.1 ps
-east outputs                    clk     47         -6.0 to +4.3 ps    -3.8 to +3.6 ps
-gate inputs                     clk     16         +0.8 to +12.4 ps   +2.3 to +8.1 ps
-gate outputs                    clk     27         -2.0 to +12.4 ps   -0.5 to +8.1 ps
-register port inputs            pclk    44         -2.6 to +13.4 ps   -2.1 to +7.7 ps
-register port outputs           pclk    33         -2.3 to +2.4 ps    -3.2 to +1.8 ps
-``scan_in``, chains 0 to 15     clk     16         -10.5 to +8.9 ps   -5.9 to +6.8 ps
-``scan_in[16]``                 pclk    1          -0.6 ps            +0.6 ps
-``scan_out``, chains 0 to 15    clk     16         -10.6 to +6.2 ps   -6.0 to +6.9 ps
-``scan_out[16]``                pclk    1          +2.3 ps            +1.8 ps
-``rst_n``                       clk     2          -2.0 to -1.9 ps    +0.3 ps
-``prst_n``                      pclk    2          -1.2 to -0.6 ps    -1.2 to -0.9 ps
-=============================== ======= ========== ================== ==================
+=========================== ===== ==== ============== ============== ============== ==============
+..                                     1,125 MHz                     1,250 MHz
+-------------------------------------- ----------------------------- -----------------------------
+Ports                       Clock Regs SS (ps)        FF (ps)        SS (ps)        FF (ps)
+=========================== ===== ==== ============== ============== ============== ==============
+west inputs                 clk   244  -7.8 to +16.6  -7.1 to +12.5  -8.8 to +6.6   -4.3 to +5.9
+west outputs (ready)        clk   2    -2.8 to +6.3   -2.4 to +2.1   -0.8 to +1.1   -1.2 to +3.8
+east inputs (ready)         clk   136  -6.9 to +19.6  -5.5 to +13.7  -7.8 to +1.1   -6.3 to +5.4
+east outputs                clk   47   -6.9 to +7.5   -5.3 to +7.7   -2.9 to +1.7   -1.0 to +4.1
+gate inputs                 clk   16   +3.6 to +19.8  +5.6 to +13.9  -1.0 to +7.0   +4.5 to +7.2
+gate outputs                clk   27   +4.4 to +19.8  +6.5 to +13.9  -7.8 to +0.0   -1.2 to +5.4
+register port inputs        pclk  44   -1.4 to +12.2  -2.4 to +6.3   -1.9 to +14.0  -1.1 to +7.9
+register port outputs       pclk  33   -2.3 to -1.1   -2.8 to -0.1   -3.7 to +2.2   -2.9 to +2.6
+``scan_in``, chains 0-15    clk   16   -7.6 to +9.5   -6.2 to +9.2   -5.7 to +7.5   -3.1 to +5.7
+``scan_in[16]``             pclk  1    -1.2           -0.3           +14.0          +7.9
+``scan_out``, chains 0-15   clk   16   -10.0 to +11.9 -7.3 to +8.8   -4.7 to +6.4   -6.1 to +6.7
+``scan_out[16]``            pclk  1    -1.2           -0.1           +2.1           +2.5
+``rst_n``                   clk   2    +1.2 to +1.4   +0.8 to +1.3   +1.6 to +1.7   -0.7 to -0.6
+``prst_n``                  pclk  2    -1.2 to -1.1   -1.1 to -1.0   +0.2 to +0.4   -0.1 to +0.1
+=========================== ===== ==== ============== ============== ============== ==============
 
 Resets
 ------
@@ -164,11 +211,11 @@ The slot stays busy until its last result leaves with ``out0_picture_end`` or ``
 Keep-out
 --------
 
-The keep-out is the die's south-east corner from x = 239.49 um to the east edge and from the south edge to y = 38.88 um. It holds the chip's process and thermal monitor. The block has nothing in it on any layer: no cells, signal wires, supply straps or pins. You may place the monitor there and route its signals and supplies in it on any layer, entering across the south or east edge. The block's own database marks the area as an obstruction on every layer for its router. The abstract leaves that obstruction out, so it shows no shape in the keep-out. The nearest pins are ``out1_`` on the east edge, from 17.8 um above the keep-out, and the block's row store 2 of picture 1, 15 um to its west.
+The keep-out is the die's south-east corner from x = 239.49 um to the east edge and from the south edge to y = 38.88 um, in both grades. It holds the chip's process and thermal monitor. The block has nothing in it on any layer: no cells, signal wires, supply straps or pins. You may place the monitor there and route its signals and supplies in it on any layer, entering across the south or east edge. The block's own database marks the area as an obstruction on every layer for its router. The abstract leaves that obstruction out, so it shows no shape in the keep-out. The nearest pins are ``out1_`` on the east edge, from 17.8 um above the keep-out, and the block's row store 2 of picture 1, 15 um to its west.
 
 Supplies
 --------
 
 The block has one supply, VDD, and its ground, VSS. Its pins are the vertical M7 straps, 0.544 um wide, in VDD and VSS pairs every 8.64 um across the core. Over the keep-out the straps stop at its north edge. The block's drop analysis feeds each rail where an M8 pair every 50 um crosses its M7 straps, at every strap (96 points a rail), so your M8 straps must be at most 50 um apart and joined to every M7 strap that they cross. The block uses no layer above M7, so M8 and M9 over it are free for the chip's supply.
 
-The block's limit for static drop is 3% of the supply, 21 mV at 0.7 V, from its M7 pins to the rails, and its drop at the workload is 1.63% on VDD and 1.53% on VSS (run 015, an estimate, since it rests on the SRAMs' typical views). The drop in the chip's grid down to those pins adds to it, so it must come out of the chip's own share.
+The block's limit for static drop is 3% of the supply, 21 mV at 0.7 V, from its M7 pins to the rails. Its drop at the workload is 1.62% on VDD and 1.64% on VSS in the 1,125 MHz grade, and 1.81% on VDD and 1.76% on VSS in the 1,250 MHz grade (run 018, an estimate, since it rests on the SRAMs' typical views). The drop in the chip's grid down to those pins adds to it, so it must come out of the chip's own share.
