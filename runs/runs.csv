@@ -16,3 +16,4 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 015,release,GDS and views; whole sign-off and release run,sign-off,39.9,0,16.2,0,0,7544.3
 016,mutant_draws,function checks,,,,,,,
 017,grade_1250,routed and ECO; sign-off timing group,sign-off,19.3,0,15.1,1,0,7725.8
+018,views_readback,hand-off views read back (both grades),view timing,,,,,,

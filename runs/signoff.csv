@@ -2,17 +2,17 @@ name,figure,value
 celle_alf,bench_cycles,34975
 celle_alf,bench_latency_cycles,11
 celle_alf,bench_samples_per_cycle,1.752
-celle_alf,cell_area_um2,7544.3
+celle_alf,cell_area_um2,7681.12
 celle_alf,core_area_um2,49980.2
 celle_alf,die_area_um2,51970.3
 celle_alf,excepted_endpoints,700
 celle_alf,exceptions,16
-celle_alf,hold_slack_ns,0.016175
+celle_alf,hold_slack_ns,0.015707
 celle_alf,latency_spread_cycles,0
 celle_alf,max_delays_ns,14.889
 celle_alf,period_ns,0.889
-celle_alf,power_mw,94.8151
-celle_alf,setup_slack_ns,0.039876
-celle_alf,synth_cells,35863
-celle_alf,timed_endpoints,48046
-celle_alf,wire_length_um,494725
+celle_alf,power_mw,95.4772
+celle_alf,setup_slack_ns,0.039544
+celle_alf,synth_cells,36024
+celle_alf,timed_endpoints,48094
+celle_alf,wire_length_um,526883
