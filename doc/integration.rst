@@ -142,7 +142,7 @@ Timed at  ``-max`` values    ``-min`` values    ``-max`` values    ``-min`` valu
           (clk, pclk)        (clk, pclk)        (clk, pclk)        (clk, pclk)
 ========= ================== ================== ================== ==================
 SS        exact              81.1 ps, 41.0 ps   exact              80.8 ps, 42.7 ps
-TT        62.6 ps, 32.5 ps   29.7 ps, 14.0 ps   62.4 ps, 33.2 ps   28.2 ps, 14.6 ps
+TT        62.6 ps, 32.4 ps   29.7 ps, 14.0 ps   62.4 ps, 33.2 ps   28.2 ps, 14.6 ps
 FF        95.5 ps, 49.5 ps   exact              97.0 ps, 50.9 ps   exact
 ========= ================== ================== ================== ==================
 
