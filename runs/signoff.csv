@@ -16,3 +16,20 @@ celle_alf,setup_slack_ns,0.039544
 celle_alf,synth_cells,36024
 celle_alf,timed_endpoints,48094
 celle_alf,wire_length_um,526883
+celle_alf_1250,bench_cycles,35547
+celle_alf_1250,bench_latency_cycles,11
+celle_alf_1250,bench_samples_per_cycle,1.752
+celle_alf_1250,cell_area_um2,7725.77
+celle_alf_1250,core_area_um2,49980.2
+celle_alf_1250,die_area_um2,51970.3
+celle_alf_1250,excepted_endpoints,700
+celle_alf_1250,exceptions,16
+celle_alf_1250,hold_slack_ns,0.015116
+celle_alf_1250,latency_spread_cycles,0
+celle_alf_1250,max_delays_ns,14.8
+celle_alf_1250,period_ns,0.8
+celle_alf_1250,power_mw,101.165
+celle_alf_1250,setup_slack_ns,0.01928
+celle_alf_1250,synth_cells,37165
+celle_alf_1250,timed_endpoints,48094
+celle_alf_1250,wire_length_um,524455
