@@ -137,7 +137,7 @@ The third review read the repository at the RTL freeze (commit f278ce3) against 
 Fourth review
 -------------
 
-The fourth review ran the mutants check on release 1.0 (commit e9c9b62) with two further draws, ``--seed 2`` and ``--seed 3``, which leave three survivors that the default draw never makes. Each row gives the survivor, what it changes and its outcome (run 016).
+The fourth review rebuilt release 1.0 (commit e9c9b62) from a clean clone and ran the mutants check with two further draws, ``--seed 2`` and ``--seed 3``, which leave three survivors that the default draw never makes (U1 to U3, run 016). It also found that the release was claimed as a tag that the repository does not hold (U4), and that the drc deck had seen one draw of windows only (U5).
 
 .. list-table::
    :header-rows: 1
@@ -157,9 +157,19 @@ The fourth review ran the mutants check on release 1.0 (commit e9c9b62) with two
      - medium
      - Seed 3, survivor 2: bit 2 of picture 0's first owned group held at 0 in the chroma bound (``rtl/band_scan.sv:281``) sends four more chroma pairs. No picture on slot 0 owned a first group with bit 2 set, only groups 0 and 1.
      - The case ``owned_right``, 2048 x 8 on slot 0 with groups 510 to 511, sets every bit of the first owned group but bit 0, and runs in ``model_case``. The design is unchanged.
-     - ``model_case`` (``owned_right``); mutants with ``--seed 3``
+     - ``model_case`` (``owned_right``, and ``owned_right_slot1`` for the same fault in picture 1); mutants with ``--seed 3``
    * - U3
      - low
      - Seed 3, survivor 13: picture 0's delay line copies the odd half of the fetched word after every slot taken, not only after an even slot (``rtl/delay_line.sv:97``).
      - No input can expose it, so it stays listed. The slot taken before an odd slot is always the even slot of the same pair, and its copy overwrites the extra one before any odd slot reads the copy (:doc:`verification`, Mutants).
      - not coverable; a probe on a copy of the RTL in all twelve runs at three bench seeds (run 016)
+   * - U4
+     - low
+     - The README named release 1.0 as tag ``v1.0``, but the repository holds only the branch, so a clone cannot find the release by that name.
+     - The README lists each release by its commit in a table that lands with the repository, and claims no tag.
+     - README, Releases
+   * - U5
+     - medium
+     - The drc check runs the deck on 107 of the die's 532 windows, weighted towards those with the most wires, and release 1.0 was judged on one draw of them.
+     - Each 1.1 layout is checked with the draws of seeds 1 to 4 as well as the default draw. The deck has still not seen the whole die, and the release notes say so.
+     - drc with ``--seed 1`` to ``--seed 4`` on both grades' final layouts (run 019)

@@ -1,7 +1,7 @@
 Run 015: release 1.0
 ====================
 
-The release commit is e9c9b62, tagged ``v1.0``. In a fresh clone of it with an empty build folder, ``make signoff SIGNOFF_ARGS=--record`` built the netlist, the layout to GDS and the hand-off views, ran the whole sign-off and every own check. ``signoff run signoff/celle_alf.toml --release`` then ran on that build. Both passed. The recorded figures equal those of run 014, so ``runs/signoff.csv`` is unchanged, and the layout, the view SDCs and the clock figures equal those of the build from which the integration notes were written.
+The release commit is e9c9b62. A tag ``v1.0`` was set on it where the release was run, but the tag did not reach the repository, so the README's table of releases names the commit instead. In a fresh clone of it with an empty build folder, ``make signoff SIGNOFF_ARGS=--record`` built the netlist, the layout to GDS and the hand-off views, ran the whole sign-off and every own check. ``signoff run signoff/celle_alf.toml --release`` then ran on that build. Both passed. The recorded figures equal those of run 014, so ``runs/signoff.csv`` is unchanged, and the layout, the view SDCs and the clock figures equal those of the build from which the integration notes were written.
 
 Whole sign-off with ``--record``
 --------------------------------
