@@ -31,7 +31,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan place image picture check test ci-flow signoff signoff-early clean FORCE \
 	clock_tree route eco gds views congestion \
 	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
-	check-scan check-bad-inputs own-checks ci ci-grade
+	check-scan check-bad-inputs own-checks ci ci-grade drc-draws
 
 all: place image
 
@@ -248,6 +248,24 @@ signoff: $(BUILD)/final/celle_alf.gds views
 	signoff run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	result=$$?; \
 	$(MAKE) -k own-checks CHECK_NETLIST=$(BUILD)/final/celle_alf.v CHECK_DEF=$(BUILD)/final/celle_alf.def || result=1; \
+	exit $$result
+
+# The drc check runs the deck on a draw of windows. Run four more draws of the final layout side
+# by side, each in its own folder, and fail unless every one passes.
+DRC_SEEDS ?= 1 2 3 4
+drc-draws: $(BUILD)/final/celle_alf.gds
+	@mkdir -p $(BUILD)/logs
+	@for seed in $(DRC_SEEDS); do \
+	    echo "drc draws: seed $$seed"; \
+	    signoff run $(CONFIG) -D build=$(BUILD) -j 2 --only drc --seed $$seed --out $(BUILD)/signoff/drc_seed$$seed \
+	        > $(BUILD)/logs/drc_seed$$seed.log 2>&1 & \
+	done; \
+	wait; \
+	result=0; \
+	for seed in $(DRC_SEEDS); do \
+	    grep -E '^(PASS|FAIL) +drc' $(BUILD)/logs/drc_seed$$seed.log | sed "s/^/seed $$seed: /"; \
+	    grep -q '^PASS  drc' $(BUILD)/logs/drc_seed$$seed.log || { echo "drc draws: seed $$seed did not pass"; result=1; }; \
+	done; \
 	exit $$result
 
 # function: reference model, unit benches and the sign-off bench group
