@@ -136,27 +136,34 @@ Clocking
 Clocks
 ~~~~~~
 
-============== ======= ============ ============= ======================================
-Clock          Port    Period func  Period shift  Registers
-============== ======= ============ ============= ======================================
-core           clk     889 ps       10 ns         10,586
-register port  pclk    4 ns         10 ns         266
-============== ======= ============ ============= ======================================
+============== ======= ==================== ============= ======================================
+Clock          Port    Period func          Period shift  Registers
+============== ======= ==================== ============= ======================================
+core           clk     889 ps (800 ps in    10 ns         10,598
+                       the 1,250 MHz grade)
+register port  pclk    4 ns                 10 ns         266
+============== ======= ==================== ============= ======================================
 
-Of these 10,852 registers (run 015), 10,839 are in the 17 scan chains.
+Of these 10,864 registers (release 1.1, both grades), 10,851 are in the 17 scan chains.
 
-The clocks are asynchronous in both modes. Each tree is built after placement from BUFx8, BUFx12f and BUFx16f cells, with a BUFx16f at the root and clusters of at most 20 registers within 30 um. The SRAM clock pins are taken off the tree while it is built and are then joined to the nearest leaf net of their own clock that carries no other SRAM, so that each macro is clocked with the registers around it. On the routed layout of run 015, the release, sign-off measured these figures on the trees:
+The clocks are asynchronous in both modes. Each tree is built after placement from BUFx8, BUFx12f and BUFx16f cells, with a BUFx16f at the root and clusters of at most 20 registers within 30 um. The SRAM clock pins are taken off the tree while it is built and are then joined to the nearest leaf net of their own clock that carries no other SRAM, so that each macro is clocked with the registers around it. On the routed layouts of release 1.1, sign-off measured these figures on the trees (``runs/signoff.csv`` and the sign-off reports of commit 527c409's sources):
 
-=============================== ============================================
-Figure                          Run 015
-=============================== ============================================
-Clock skew, ``clk``             34.1 ps
-Insertion delay, ``clk``, SS    234 ps (mean arrival at the registers)
-Insertion delay, ``pclk``, SS   112 ps
-Port register skew, ``clk``     14.6 ps at SS, against at most 44.45 ps
-Port register skew, ``pclk``    14.0 ps at SS, against at most 200 ps
-Clock slew, TT                  49.0 ps at worst, against at most 60 ps
-=============================== ============================================
+=============================== ============================== ==============================
+Figure                          1,125 MHz                      1,250 MHz
+=============================== ============================== ==============================
+Clock skew, ``clk``             37.7 ps                        36.3 ps
+Insertion delay, ``clk``, SS    232 ps (mean arrival at the    237 ps
+                                registers)
+Insertion delay, ``pclk``, SS   112 ps                         113 ps
+Port register skew, ``clk``     21.1 ps at SS, against at      8.5 ps at SS, against at
+                                most 44.45 ps                  most 40 ps
+Port register skew, ``pclk``    12.5 ps at SS, against at      14.5 ps at SS, against at
+                                most 200 ps                    most 200 ps
+Clock slew, TT                  40.7 ps at worst, against at   47.9 ps at worst, against at
+                                most 60 ps                     most 60 ps
+=============================== ============================== ==============================
+
+Release 1.0 measured 34.1 ps of skew, 234 ps of insertion at SS and 49.0 ps of slew (run 015).
 
 Crossings
 ~~~~~~~~~

@@ -73,7 +73,7 @@ The edges run may take up to 300,000 core edges before its watchdog stops it, an
 Mutants
 -------
 
-The mutants check draws its mutants from the RTL text and runs every run on each. In run 012 it caught 29 of 30 (96.7%, bar 85%) and 20 of 20 control mutants (bar 70%), and proved one more equivalent. In this default draw one survivor is known that no test can reach (number 30). It makes ``coef_loader`` reload the record write's address, parity and odd flag in every cycle rather than only with the write request. These fields are read within a few cycles of the request, because the row store serves every other access in one cycle. The head of the scan is still in the same column pair then, since a band that writes records has 64 or more slots in each pair, so the reloaded fields equal the held ones.
+The mutants check draws its mutants from the RTL text and runs every run on each. In run 012 it caught 29 of 30 (96.7%, bar 85%) and 20 of 20 control mutants (bar 70%), and proved one more equivalent, and it gives the same on the RTL of release 1.1 in both grades' sign-off. In this default draw one survivor is known that no test can reach (number 30). It makes ``coef_loader`` reload the record write's address, parity and odd flag in every cycle rather than only with the write request. These fields are read within a few cycles of the request, because the row store serves every other access in one cycle. The head of the scan is still in the same column pair then, since a band that writes records has 64 or more slots in each pair, so the reloaded fields equal the held ones.
 
 Run 011 had a second survivor (number 12), which held bit 1 of the delay line's write kind at 0 in picture 1, so that the tail register kept an old record. That register kept the record of the last slot of a pair with an odd slot count, the fourth padding slot of a chroma plane's last band, and no result reads that record (:doc:`specification`, Delay line). A probe on commit c54d626, not kept in the repository, corrupted the tail record and all twelve runs still passed, while the edges run selected it 2,135 times. The register and its selection were removed from the RTL for that reason (:doc:`design_review`, T1). The edges run, whose pictures of 66, 74 and 130 rows have odd chroma slot counts, passes without them, as do the other runs (run 012).
 
@@ -81,6 +81,8 @@ Further draws
 ~~~~~~~~~~~~~
 
 A review ran the check on release 1.0 with two further draws, ``--seed 2`` and ``--seed 3`` (run 016, :doc:`design_review`, U1 to U3). Seed 2 caught 30 of 30 and 19 of 20 control mutants, with one mutant of each draw set aside by rule. Seed 3 caught 28 of 30 and 20 of 20 control mutants, with one of each draw proved equivalent. One of the three survivors lacked a test and is now caught, so seed 3 catches 29 of 30. The other two are out of reach of any input, for the reasons below, and stay listed together with number 30.
+
+On the RTL of release 1.1, with the second copy of the SAO mode and both ``owned_right`` cases, the same draws give the same outcome (run 019). Seed 2 catches 30 of 30 and 19 of 20 control mutants, with survivor 92 alone, and seed 3 catches 29 of 30 and 20 of 20, with survivor 13 alone.
 
 - Seed 3, number 2 (U2), held bit 2 of picture 0's first owned group at 0 in the chroma bound, which sends the results of four more chroma pairs. No picture on slot 0 owned a first group with that bit set, only groups 0 and 1. The case ``owned_right`` owns groups 510 and 511 of a 2048 x 8 picture on slot 0, so that every bit of the first group but bit 0 is set, and the model_case run catches number 2 with it. The case ``owned_right_slot1`` is the same picture on slot 1, whose other pictures start at groups 0, 3 and 9 only, so that the same fault in picture 1 is caught as well.
 - Seed 2, number 92 (U1, control), makes picture 1's row store reload the record read's target from the loader's address in every cycle rather than only with the read request. This is survivor 30's case on the read side. The loader loads that address only when it begins a load: at a launch, and nine edges after each release of a step's sets, at the same edge at which it raises the record read. It raises a read only when another step follows, so the next load is that of the next release, not of a new picture's launch. Releases come once a step, and two of them are at least four pairs apart, of at least eight slots each, so 32 cycles or more. A record read is served in the cycle after its request or in the one after that, because only a data read goes before it. A data read is served in the cycle after its request and comes at most once a pair. The address therefore holds from the request to the access, and the reloaded target equals the held one.
