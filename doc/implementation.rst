@@ -146,7 +146,7 @@ register port  pclk    4 ns                 10 ns         266
 
 Of these 10,864 registers (release 1.1, both grades), 10,851 are in the 17 scan chains.
 
-The clocks are asynchronous in both modes. Each tree is built after placement from BUFx8, BUFx12f and BUFx16f cells, with a BUFx16f at the root and clusters of at most 20 registers within 30 um. The SRAM clock pins are taken off the tree while it is built and are then joined to the nearest leaf net of their own clock that carries no other SRAM, so that each macro is clocked with the registers around it. On the routed layouts of release 1.1, sign-off measured these figures on the trees (``runs/signoff.csv`` and the sign-off reports of commit 527c409's sources):
+The clocks are asynchronous in both modes. Each tree is built after placement from BUFx8, BUFx12f and BUFx16f cells, with a BUFx16f at the root and clusters of at most 20 registers within 30 um. The SRAM clock pins are taken off the tree while it is built and are then joined to the nearest leaf net of their own clock that carries no other SRAM, so that each macro is clocked with the registers around it. On the routed layouts of release 1.1, sign-off measured these figures on the trees (run 019):
 
 =============================== ============================== ==============================
 Figure                          1,125 MHz                      1,250 MHz

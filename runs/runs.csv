@@ -17,3 +17,5 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 016,mutant_draws,function checks,,,,,,,
 017,grade_1250,routed and ECO; sign-off timing group,sign-off,19.3,0,15.1,1,0,7725.8
 018,views_readback,hand-off views read back (both grades),view timing,,,,,,
+019,release_celle_alf,GDS and views; whole sign-off and release run,sign-off,39.5,0,15.7,1,0,7681.1
+019,release_celle_alf_1250,GDS and views; whole sign-off and release run,sign-off,19.3,0,15.1,1,0,7725.8
