@@ -15,3 +15,6 @@ VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
 
 # equivalence: writes the reference, strips scan_out from a netlist copy and proves it
 EQUIVALENCE = tools/equivalence.sh
+
+# synthesis of an ECO's patched RTL into its own folder
+ECO_SYNTH = gatesyn --run-record $(ECO_BUILD)/synth/run.json tools/synth.tcl
