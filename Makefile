@@ -26,8 +26,22 @@ PYTHON_EXE ?= python3
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 export BUILD NETLIST SDC_FUNC SDC_SHIFT
 
+# ECO=1 selects ECO 1 on the grade's frozen layout for eco, signoff, views, bench and picture.
+ECO ?=
+ifneq ($(ECO),)
+ECO_NAME = eco$(ECO)
+ECO_BUILD = $(BUILD)/$(ECO_NAME)
+ECO_CONFIG = signoff/$(LEVEL)_$(ECO_NAME).toml
+ECO_TREE = $(ECO_BUILD)/tree
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)_*.patch))
+ECO_RTL = $(addprefix $(ECO_TREE)/,$(RTL))
+tree_parts = Makefile design.json designs constraints rtl tb tests model checks tools
+export ECO_BUILD
+endif
+
 include tools/tools.mk
 
+.PHONY: eco-views eco-signoff eco-picture
 .PHONY: all synth floorplan place image picture check test ci-flow signoff signoff-early clean FORCE \
 	clock_tree route eco gds views congestion \
 	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
@@ -130,7 +144,11 @@ $(BUILD)/route/12_routed.odb: $(BUILD)/stamps/detail_route
 
 # timing ECO on the routed layout, which writes the final database, DEF and netlist
 eco_inputs = flow/eco.tcl $(corners) $(BUILD)/route/12_routed.odb
+ifeq ($(ECO),)
 eco: $(BUILD)/final/celle_alf.def
+else
+eco: $(ECO_BUILD)/final/celle_alf.gds
+endif
 
 $(BUILD)/stamps/eco: $(BUILD)/route/12_routed.odb
 $(BUILD)/final/celle_alf.def: $(BUILD)/stamps/eco
@@ -152,7 +170,11 @@ view_corners = slow typical fast
 view_files = celle_alf.lef celle_alf.v celle_alf.gds celle_alf_func.sdc celle_alf_shift.sdc clock_figures.txt \
 	$(foreach corner,$(view_corners),celle_alf_$(corner).lib celle_alf_$(corner).spef)
 view_libraries = $(foreach corner,$(view_corners),$(BUILD)/views/celle_alf_$(corner).lib)
+ifeq ($(ECO),)
 views: $(addprefix $(BUILD)/views/,$(view_files))
+else
+views: eco-views
+endif
 
 # keep the figures of each session, so that a later make does not repeat it
 .SECONDARY: $(foreach mode,func shift,$(foreach corner,$(view_corners),$(BUILD)/views/arrival/$(mode)_$(corner).txt)) \
@@ -204,7 +226,11 @@ $(BUILD)/views/celle_alf_%.lib: $(BUILD)/final/celle_alf.def $(BUILD)/views/mode
 
 # README picture of the final layout: the cells of each picture, the macros, keep-out and pins
 PICTURE = $(if $(filter 1125,$(GRADE)),doc/layout.png,doc/layout_$(GRADE).png)
+ifeq ($(ECO),)
 picture: $(PICTURE)
+else
+picture: eco-picture
+endif
 $(PICTURE): $(BUILD)/final/celle_alf.def flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $@
 
@@ -244,11 +270,15 @@ signoff-early: $(EARLY_DEF)
 # own checks on the final views. All run even when one fails. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 SIGNOFF_ARGS ?=
+ifneq ($(ECO),)
+signoff: eco-signoff
+else
 signoff: $(BUILD)/final/celle_alf.gds views
 	signoff run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	result=$$?; \
 	$(MAKE) -k own-checks CHECK_NETLIST=$(BUILD)/final/celle_alf.v CHECK_DEF=$(BUILD)/final/celle_alf.def || result=1; \
 	exit $$result
+endif
 
 # The drc check runs the deck on a draw of windows. Run four more draws of the final layout side
 # by side, each in its own folder, and fail unless every one passes.
@@ -276,8 +306,13 @@ test-units:
 	tests/unit/run_units.sh
 
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
+ifeq ($(ECO),)
 bench:
 	signoff run $(CONFIG) -D build=$(BUILD) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+else
+bench: $(ECO_BUILD)/design.json
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) --only $(BENCH_CHECKS) --out $(ECO_BUILD)/signoff/bench
+endif
 
 # equivalence of the stitched netlist with the RTL
 EQ_NETLIST ?= $(BUILD)/place/celle_alf_stitched.v
@@ -307,15 +342,73 @@ check-bad-inputs:
 
 own-checks: check-fanout check-slvt check-four-state check-gate-latency check-scan check-bad-inputs
 
-# landing checks
+# landing checks, with the bench of ECO 1's patched copy in both grades
 ci: test-model test-units bench ci-flow equivalence
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 	$(MAKE) ci-grade GRADE=1250 BUILD=$(BUILD)/1250
+	$(MAKE) bench ECO=1 BENCH_CHECKS=lock,design,bench
+	$(MAKE) bench ECO=1 GRADE=1250 BUILD=$(BUILD)/1250 BENCH_CHECKS=lock,design,bench
 
 # The faster grade shares the RTL, so its landing checks leave out mutants and coverage.
 ci-grade:
 	$(MAKE) bench ci-flow equivalence BENCH_CHECKS=lock,design,bench
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
+
+# ECO: a patched copy of the frozen sources, its synthesis, the ECO script on the grade's final
+# layout, and its own sign-off, views and picture
+ifneq ($(ECO),)
+
+# Copy the frozen sources and apply the patches in order. The copy's files all get one date, so
+# that the own checks never find its RTL newer than a netlist built from the same content.
+$(ECO_NAME)_tree_inputs = $(ECO_PATCHES) eco/design_paths.py $(shell find $(tree_parts) -type f | sort)
+$(ECO_BUILD)/design.json: $(BUILD)/stamps/$(ECO_NAME)_tree
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	rsync -a $(tree_parts) $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do \
+	    echo "eco: applying $$patch"; \
+	    patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	find $(ECO_TREE) -exec touch -h -d @0 {} +
+	python3 eco/design_paths.py $(ECO_TREE) $(ECO_TREE)/$(DESIGN) $@
+
+# synthesis of the patched RTL, which equivalence compares with the ECO layout
+$(ECO_NAME)_synth_inputs = $(ECO_RTL) tools/synth.tcl $(SDC_FUNC)
+$(BUILD)/stamps/$(ECO_NAME)_synth: $(ECO_BUILD)/design.json
+$(ECO_BUILD)/synth/celle_alf.v: $(BUILD)/stamps/$(ECO_NAME)_synth
+	mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
+	$(ECO_SYNTH) $(ECO_BUILD)/synth $(ECO_RTL) 2>&1 | tee $(ECO_BUILD)/logs/synth.log
+
+# the ECO script on the grade's final layout
+$(ECO_NAME)_layout_inputs = flow/$(ECO_NAME).tcl $(corners) $(BUILD)/final/celle_alf.odb $(ECO_RTL)
+$(BUILD)/stamps/$(ECO_NAME)_layout: $(BUILD)/final/celle_alf.def $(ECO_BUILD)/design.json
+$(ECO_BUILD)/final/celle_alf.def: $(BUILD)/stamps/$(ECO_NAME)_layout
+	mkdir -p $(@D) $(ECO_BUILD)/logs
+	$(LAYOUT) flow/$(ECO_NAME).tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
+
+$(ECO_BUILD)/final/celle_alf.gds: $(ECO_BUILD)/final/celle_alf.def flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $< $@ 2>&1 | tee $(ECO_BUILD)/logs/gds.log
+
+# hand-off views of the ECO layout, by the frozen rules on the ECO's folder
+eco-views: $(ECO_BUILD)/final/celle_alf.gds
+	$(MAKE) views ECO= BUILD=$(ECO_BUILD) NETLIST=$(ECO_BUILD)/synth/celle_alf.v \
+	    -o $(ECO_BUILD)/final/celle_alf.def -o $(ECO_BUILD)/final/celle_alf.gds
+
+# the whole sign-off of the ECO, then the own checks in the patched copy on the ECO layout
+eco-signoff: $(ECO_BUILD)/synth/celle_alf.v eco-views
+	signoff run $(ECO_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(ECO_BUILD)/signoff/full; \
+	result=$$?; \
+	$(MAKE) -C $(ECO_TREE) -k own-checks ECO= GRADE=$(GRADE) BUILD=$(abspath $(ECO_BUILD)) \
+	    CHECK_NETLIST=$(abspath $(ECO_BUILD))/final/celle_alf.v CHECK_DEF=$(abspath $(ECO_BUILD))/final/celle_alf.def \
+	    || result=1; \
+	exit $$result
+
+# README picture of the ECO layout with the added cells marked
+ECO_PICTURE = doc/layout$(if $(filter 1250,$(GRADE)),_1250)_$(ECO_NAME).png
+eco-picture: $(ECO_PICTURE)
+$(ECO_PICTURE): $(ECO_BUILD)/final/celle_alf.def $(BUILD)/final/celle_alf.def flow/eco_picture.py flow/layout_picture.py
+	$(PYTHON_EXE) flow/eco_picture.py $(BUILD)/final/celle_alf.def $< $@
+endif
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(BUILD)/clock $(BUILD)/route $(BUILD)/final $(BUILD)/views \

@@ -1,0 +1,33 @@
+#!/usr/bin/env python3
+"""Design description of a patched copy, with its paths from the project's root"""
+
+import json
+import sys
+
+tree, source, target = sys.argv[1:4]
+with open(source) as handle:
+    design = json.load(handle)
+
+
+def prefixed(paths):
+    return [f"{tree}/{path}" for path in paths]
+
+
+# point every file of the copy at the copy
+design["files"] = prefixed(design["files"])
+design["inc"] = prefixed(design["inc"])
+bench = design["bench"]
+bench["files"] = prefixed(bench["files"])
+bench["inc"] = prefixed(bench["inc"])
+bench["data"] = prefixed(bench["data"])
+for key in ("spec", "model"):
+    if design.get(key):
+        design[key] = f"{tree}/{design[key]}"
+
+# The bench runs from the project's root, so it is told where the copy's cases are.
+bench["plusargs"] = [f"{plusargs} +case_dir={tree}/tests/cases" for plusargs in bench["plusargs"]]
+
+with open(target, "w") as handle:
+    json.dump(design, handle, indent=2)
+    handle.write("\n")
+print(f"eco: wrote {target} for the copy in {tree}")
