@@ -120,10 +120,11 @@ Address         Name                    Access Description
 0x103 + 8s      REGION_X[s]             RW     CTU column bounds bx0, bx1, bx2 in bits 5:0, 13:8, 21:16
 0x104 + 8s      REGION_Y[s]             RW     CTU row bounds by0, by1, by2 in bits 6:0, 14:8, 22:16
 0x105 + 8s      START[s]                W      bit 0 starts slot s, bit 1 is the picture's parity
+0x106 + 8s      CONTROL[s]              RW     bit 0 SAO_OFF, bit 1 ALF_OFF for the slot's next picture (release 1.2, ECO 1)
 0x110           STATUS                  R/W1C  see below
 =============== ======================= ====== ==========================================================
 
-``s`` is the slot, 0 or 1. COEF reads return 0. Writes to 0x090 to 0x0FF are ignored.
+``s`` is the slot, 0 or 1. COEF reads return 0. Writes to 0x090 to 0x0FF are ignored. In releases 1.0 and 1.1, CONTROL does not exist and its addresses are unmapped.
 
 Coefficient halves
 ~~~~~~~~~~~~~~~~~~
@@ -148,6 +149,21 @@ A group is four luma columns, or two chroma columns. Group ``g`` holds luma colu
 
 The luma coefficient set of a CTU follows its region. For a CTU at CTU column ``c`` and CTU row ``r`` (64 luma samples a side), ``rx`` is the number of the bounds bx0, bx1 and bx2 that are at most ``c``, and ``ry`` the number of by0, by1 and by2 that are at most ``r``. The region is ``4 ry + rx``. Chroma CTUs take the region of the luma CTU at the same place, but use the Cb or Cr set.
 
+CONTROL
+~~~~~~~
+
+CONTROL was added by ECO 1 in release 1.2. It lets you bring up the writeback path and each filter without the deblocker's help, and it applies a picture-level enable of either filter with one write.
+
+===== =============== ====== ==============================================================
+Bit   Name            Access Description
+===== =============== ====== ==============================================================
+0     SAO_OFF         RW     every CTU of the next picture acts as ``sao_mode`` 0, carried rows included
+1     ALF_OFF         RW     every CTU of the next picture acts as ``alf_on`` 0
+31:2  unused          R      read as 0
+===== =============== ====== ==============================================================
+
+CONTROL is written like the geometry registers. A write while the slot is busy in the port's view is refused, sets ERR_WRITE and leaves CONTROL unchanged. CONTROL resets to 0, and ``prst_n`` clears it as it clears the geometry. The core copies it with the geometry when it takes the start, so a change of CONTROL never reaches a running picture. With both bits set, the results are the deblocked samples.
+
 STATUS
 ~~~~~~
 
@@ -157,7 +173,7 @@ Bit   Name            Access Description
 0     BUSY0           R      slot 0 is busy in the port's view
 1     BUSY1           R      slot 1 is busy in the port's view
 2     CORE_READY      R      the core is out of reset, synchronized
-8     ERR_WRITE       W1C    a COEF or geometry write to a busy slot was refused
+8     ERR_WRITE       W1C    a COEF, geometry or CONTROL write to a busy slot was refused
 9     ERR_START       W1C    a start of a busy slot, or while the core was not ready, was refused
 10    CORE_RESET      W1C    the core went into reset; pending starts were cancelled
 ===== =============== ====== ==============================================================
@@ -178,6 +194,9 @@ Collisions
 Case                                             Outcome
 ================================================ ==============================================================================
 COEF or geometry write to a busy slot            refused, ERR_WRITE set, the register or set unchanged
+CONTROL write to a busy slot                     refused, ERR_WRITE set, CONTROL unchanged; the running picture keeps the core's copy
+Port reset with a picture running                CONTROL and the geometry cleared in the port; the core finishes the picture with its copy of both
+Core reset with a picture running                the picture is abandoned; CONTROL keeps its value in the port and is copied again at the next start
 START of a busy slot                             refused, ERR_START set
 START while CORE_READY is 0                      refused, ERR_START set
 COEF write against a core read of the store      cannot meet on one set, because the core reads only the sets of busy slots

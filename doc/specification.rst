@@ -99,6 +99,11 @@ Parameters and coefficient sets
 
 Every sample takes the parameters of its own CTU. The carried rows ``Bn-4`` to ``Bn-1`` belong to CTU row ``n-1``, so they take that row's SAO class, offsets, ``alf_on`` and luma region. The luma set is ``18s + region``, Cb uses ``18s+16`` and Cr ``18s+17``, where ``s`` is the slot.
 
+Filter bypass
+~~~~~~~~~~~~~
+
+Release 1.2 adds the register CONTROL to each slot by ECO 1. It is copied with the geometry when the core takes the slot's start, and the copy holds for the whole picture. With SAO_OFF set, every CTU of the picture acts as ``sao_mode`` 0, in every component and in the carried rows, so each SAO result is the deblocked sample. With ALF_OFF set, every CTU acts as ``alf_on`` 0, so each result is the SAO result. With both set, the results are the deblocked samples. The bypass changes no other rule: the scan, the padding slots, the latency, the output order and flags, the final-row counters and the gate behave as for any picture, and the coefficient sets are still read. Releases 1.0 and 1.1 have no CONTROL register and filter every picture as its CTU parameters say.
+
 Results and output order
 ------------------------
 
