@@ -242,8 +242,9 @@ $(BUILD)/place/celle_alf.png: $(BUILD)/place/celle_alf.def flow/image.tcl
 # nets whose global routes pass through a box, such as the tightest area that global routing names
 BOX ?= 158.5 114.0 160.7 116.3
 lefs = $(FLOW_HOME)/platforms/asap7/lef
+CONGESTION_LAYOUT = $(if $(ECO),$(ECO_BUILD)/final/celle_alf,$(BUILD)/route/11_global_route)
 congestion:
-	python3 flow/congestion_nets.py $(BUILD)/route/11_global_route.guide $(BUILD)/route/11_global_route.def $(BOX) \
+	python3 flow/congestion_nets.py $(CONGESTION_LAYOUT).guide $(CONGESTION_LAYOUT).def $(BOX) \
 		$(wildcard $(lefs)/asap7sc7p5t_28_*_1x_220121a.lef) \
 		$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64,$(lefs)/$(macro).lef)
 

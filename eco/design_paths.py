@@ -13,16 +13,16 @@ def prefixed(paths):
     return [f"{tree}/{path}" for path in paths]
 
 
-# point every file of the copy at the copy
+# Point every file of the copy at the copy. The specification stays the project's own, which
+# describes the ECO.
 design["files"] = prefixed(design["files"])
 design["inc"] = prefixed(design["inc"])
 bench = design["bench"]
 bench["files"] = prefixed(bench["files"])
 bench["inc"] = prefixed(bench["inc"])
 bench["data"] = prefixed(bench["data"])
-for key in ("spec", "model"):
-    if design.get(key):
-        design[key] = f"{tree}/{design[key]}"
+if design.get("model"):
+    design["model"] = f"{tree}/{design['model']}"
 
 # The bench runs from the project's root, so it is told where the copy's cases are.
 bench["plusargs"] = [f"{plusargs} +case_dir={tree}/tests/cases" for plusargs in bench["plusargs"]]

@@ -56,9 +56,9 @@ proc add_cell {master name args} {
     return $inst
 }
 
-# Add a gate whose output drives a new net of the same name.
+# Add a gate and the new net that its output drives.
 proc gate {master name args} {
-    set net [odb::dbNet_create $::block eco1_$name]
+    set net [odb::dbNet_create $::block eco1_${name}_out]
     add_cell $master eco1_$name {*}$args Y $net
     return $net
 }
@@ -351,7 +351,8 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
     extract_and_read $eco/final/celle_alf.spef
 }
 
-# Write the ECO database, DEF and netlist.
+# Write the ECO database, DEF, netlist and routing guides.
+write_guides $eco/final/celle_alf.guide
 write_db $eco/final/celle_alf.odb
 write_def $eco/final/celle_alf.def
 write_verilog $eco/final/celle_alf.v
