@@ -41,6 +41,12 @@ text = open(sys.argv[1]).read()
 text = re.sub(r",\s*scan_out\)", ")", text, count=1)
 text = re.sub(r"\n\s*output \[16:0\] scan_out;", "", text, count=1)
 text = re.sub(r"\n\s*assign scan_out\[\d+\] = [^;]*;", "", text)
+# A routed netlist drives scan_out from output buffers: give each buffer a wire that nothing reads.
+unread = sorted(set(re.findall(r"\(scan_out\[(\d+)\]\)", text)), key=int)
+text = re.sub(r"\(scan_out\[(\d+)\]\)", r"(unread_chain_end_\1)", text)
+if unread:
+    header_end = text.index(");") + 2
+    text = text[:header_end] + "".join(f"\n  wire unread_chain_end_{bit};" for bit in unread) + text[header_end:]
 if "scan_out" in text:
     sys.exit("eqcheck: scan_out is still named in the netlist copy")
 open(sys.argv[2], "w").write(text)
