@@ -41,7 +41,7 @@ endif
 
 include tools/tools.mk
 
-.PHONY: eco-views eco-signoff eco-picture
+.PHONY: eco-views eco-signoff eco-picture eco-equivalence
 .PHONY: all synth floorplan place image picture check test ci-flow signoff signoff-early clean FORCE \
 	clock_tree route eco gds views congestion \
 	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
@@ -317,8 +317,12 @@ endif
 
 # equivalence of the stitched netlist with the RTL
 EQ_NETLIST ?= $(BUILD)/place/celle_alf_stitched.v
+ifeq ($(ECO),)
 equivalence: $(EQ_NETLIST)
 	$(EQUIVALENCE) $(EQ_NETLIST) $(BUILD)/equivalence
+else
+equivalence: eco-equivalence
+endif
 
 # own checks of the targets that sign-off does not measure
 CHECK_NETLIST ?= $(NETLIST)
@@ -403,6 +407,12 @@ eco-signoff: $(ECO_BUILD)/synth/celle_alf.v eco-views
 	    CHECK_NETLIST=$(abspath $(ECO_BUILD))/final/celle_alf.v CHECK_DEF=$(abspath $(ECO_BUILD))/final/celle_alf.def \
 	    || result=1; \
 	exit $$result
+
+# equivalence of the ECO netlist with the patched RTL, in the copy, where the design description
+# names the patched RTL and the synthesis stages are the ECO's
+eco-equivalence: $(ECO_BUILD)/synth/celle_alf.v $(ECO_BUILD)/final/celle_alf.def
+	$(MAKE) -C $(realpath $(ECO_TREE)) equivalence ECO= BUILD=$(realpath $(ECO_BUILD)) \
+	    EQ_NETLIST=$(realpath $(ECO_BUILD))/final/celle_alf.v
 
 # README picture of the ECO layout with the added cells marked
 ECO_PICTURE = doc/layout$(if $(filter 1250,$(GRADE)),_1250)_$(ECO_NAME).png
