@@ -173,3 +173,36 @@ The fourth review rebuilt release 1.0 (commit e9c9b62) from a clean clone and ra
      - The drc check runs the deck on 107 of the die's 532 windows, weighted towards those with the most wires, and release 1.0 was judged on one draw of them.
      - Each 1.1 layout is checked with the draws of seeds 1 to 4 as well as the default draw. The deck has still not seen the whole die, and the release notes say so.
      - drc with ``--seed 1`` to ``--seed 4`` on both grades' final layouts (run 019)
+
+ECO 1 review
+------------
+
+Before the patch was final, the ECO 1 plan (:doc:`eco1`), its RTL patch and the specification were reviewed by a reviewer with no part in the plan, who worked resets, a write racing a start, the crossing, records at a picture boundary, fan-out, hold at FF, setup at 800 ps and scan through the RTL, a synthesis of the patched RTL and the 1.1 layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - E1
+     - high
+     - The ECO's bench was the frozen bench, which never writes CONTROL. A copy of the patched RTL with the SAO gate in ``coef_loader`` removed passed every run, and so would ``control_load`` stuck at 0 or a lost refusal or read term. The frozen ``csr`` run even read 0x106 as unmapped.
+     - ``eco/eco1_tests.patch``: CONTROL in the reference and the bench, checks in the ``csr``, ``port_reset`` and ``core_reset`` runs, and three bypass cases in ``model_case`` (:doc:`verification`, ECO 1). The removed gate now fails four runs.
+     - ``csr``, ``port_reset``, ``core_reset``, ``model_case`` of the patched copy; mutants on the patched RTL
+   * - E2
+     - low
+     - The plan said that every register other than the eight new ones keeps its name in the patched synthesis. Seven keep their RTL names but change the suffix for the register's kind (the four ALF enable bits of the own records, and ``picture_done``, ``withhold`` and ``withheld_slots[0]`` of picture 1's queue).
+     - The plan names the seven. The layout keeps its names, and equivalence pairs them by their RTL names.
+     - sign-off equiv and rtl on each ECO layout (run 020)
+   * - E3
+     - low
+     - The plan's cell table read as holding CONTROL through a port reset, its scan rule allowed a new register to end a chain next to the geometry copies, its count was 60 cells against the script's 62, and it gave input hold at SS and setup for one grade only.
+     - The plan now follows the script: the clear in the port reset, the nearest flop of the register's own unit that already has a successor, 62 cells, and both grades' setup with hold at FF.
+     - scan shift and scan chain checks on each ECO layout; sign-off slack (run 020)
+
+Checked and found sound by the review: the 12 frozen runs on the patched RTL; its own bypass run over 109,824 results (every CONTROL value on both slots, back-to-back pictures with different CONTROL, a refused write one access after START, a port reset mid-picture); a write cannot race the core's copy, because any write after the START access sees the start request high; the existing qualified crossing of ``u_port.g_geometry*`` covers CONTROL, and a port reset clears it on the same edge as the request; upper records are loaded only after band 0 and come from records written through the gate; the copy to the record gates is a full cycle with overlapping clock arrivals; each copy drives 7 or 3 loads and each port register 4; and the 8 new flops sit inside chains 7, 10 and 16. A core reset with a bypass on was checked by reasoning in the review and is simulated in the ``core_reset`` run of the patched copy.
+

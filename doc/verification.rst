@@ -89,3 +89,28 @@ On the RTL of release 1.1, with the second copy of the SAO mode and both ``owned
 - Seed 3, number 13 (U3), makes picture 0's delay line copy the odd half of the fetched word after every slot taken rather than only after an even slot. Only an odd slot taken two or more cycles after the slot before it reads the copy, and the slot before an odd slot is always the even slot of the same pair. Slots are taken in scan order, every pair begins with slot 0, a start empties the queue, and a pair with an odd slot count ends with an even slot. The extra copy made after an odd slot is therefore overwritten by the copy after the next even slot before any odd slot reads it. Under the mutant the flag that chooses between the fetched word and the copy is also 1 after an odd slot's take, but an odd slot never directly follows an odd one, so the flag that an odd slot sees is the same too.
 
 A probe, not kept in the repository, checked both arguments on a copy of the release RTL, in all twelve runs at bench seeds 1, 2 and 3. Over 963 record reads the mutant's target never differed, no read was pending for more than two cycles, and the loader's address changed at least 42 cycles apart. Over 1,004,917 odd slots, 14,127 of them served from the copy, no odd slot followed an odd one, and the mutant's record never differed.
+
+ECO 1
+-----
+
+ECO 1 changes no file of the frozen bench. Its test change is ``eco/eco1_tests.patch``, which make applies after ``eco/eco1_rtl.patch`` to the copy of the sources in ``build/eco1/tree`` (``build/1250/eco1/tree`` for the 1,250 MHz grade). In the copy, the reference model and the bench hold CONTROL for each picture, the bench reads its cases from ``+case_dir``, and the ECO's design description points every run there. The bench keeps its twelve runs, and four of them cover CONTROL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 70
+
+   * - Run
+     - What it adds
+   * - csr
+     - CONTROL resets to 0 on both slots, reads back 3 after a write of all ones, and 0x107 and 0x10f stay unmapped. Slot 0 filters with SAO_OFF while slot 1 filters normally. A CONTROL write to busy slot 0 is refused with ERR_WRITE, and the running picture still matches the model. CONTROL changes from 1 to 2 between two pictures of slot 0, the second beside a normal picture on slot 1.
+   * - port_reset
+     - Slot 0 runs with both bits set, beside a normal slot 1, through a port reset. The core finishes with its copy, and CONTROL reads 0 on both slots. A second port reset comes in the middle of an ALF_OFF picture, and the first access after it is a CONTROL write to idle slot 1, which lands and takes effect.
+   * - core_reset
+     - Pictures with ALF_OFF and SAO_OFF are abandoned by a core reset, and CONTROL keeps its value for the next pictures. A CONTROL write in the first port cycle after a second core reset lands, and a SAO_OFF picture then runs beside a normal one.
+   * - model_case
+     - The cases ``bypass_sao``, ``bypass_alf`` and ``bypass_both`` from the reference model, each running while the other slot filters a case of its own.
+
+Every new check was seen to fail on a bad input: copies of the RTL with SAO_OFF or ALF_OFF ignored (on both slots or on slot 1 alone), with the live register in place of the copy, with a busy write accepted, without the clear in the port reset, with 0x107 aliased onto CONTROL, with the other slot's bits read, and with bit 2 reading 1, each fail one or more of these runs. The bench and model were probed the same way (bypass bits not taken into a picture, CONTROL not cleared between cases, a wrong ``+case_dir``, the Python model without SAO_OFF). A probe that removed the port's refill wait passed the frozen bench's check of the first access after a port reset, so the patched bench allows at most 7 edges there instead of 5, and the probe then fails.
+
+On the patched RTL the mutant draws keep the frozen RTL's outcome: 29 of 30 and 20 of 20 (survivor 30), 30 of 30 and 19 of 20 with ``--seed 2`` (survivor 92), and 29 of 30 and 20 of 20 with ``--seed 3`` (survivor 13), all three in logic that the ECO does not touch and explained above. Two mutants of the new logic were drawn, ``control_load`` and ``control_copy[0]`` stuck at 0, and both were caught. Coverage of the patched RTL is 100% of lines and branches. A draw on the patched RTL with the frozen bench left ``control_load`` stuck at 0 as a survivor, which is why the ECO needed its own tests (design review E1).
+
