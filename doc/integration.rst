@@ -208,6 +208,22 @@ For slot ``s``, with every access a four-phase handshake on the register port:
 
 The slot stays busy until its last result leaves with ``out0_picture_end`` or ``out1_picture_end``, and its coefficients and geometry can't be written until then. The other slot can be loaded and started in the meantime.
 
+ECO 1 (release 1.2)
+-------------------
+
+Release 1.2 adds the register CONTROL at 0x106 + 8s by ECO 1 (:doc:`interface`, CONTROL). To bypass a filter for a picture, write CONTROL of the slot between the geometry and START, in the sequence above. A slot whose CONTROL you never write filters as in release 1.1, because CONTROL resets to 0. A refused CONTROL write sets ERR_WRITE like any other refused write.
+
+Nothing else changes for the chip. The ECO builds into ``build/eco1/`` and ``build/1250/eco1/``, and ``make views ECO=1`` (with ``GRADE=1250`` for the faster grade) writes its views into the ``views`` folder there. Take the views of the ECO layout for a release 1.2 block. The pins, their order and shapes, the outline and the keep-out are those of release 1.1, and the LEF abstracts differ only in the obstruction shapes of the rerouted wires. The ECO layouts of the views' build (run 020) moved the timing figures of this page by these amounts:
+
+========================================= ================== ==================
+Figure                                    1,125 MHz          1,250 MHz
+========================================= ================== ==================
+port delays of the view SDCs              at most 0.3 ps     at most 1.9 ps
+``clk`` mean arrival at SS and FF         +0.2 ps, +0.1 ps   0.0 ps, 0.0 ps
+``pclk`` mean arrival at SS and FF        0.0 ps, 0.0 ps     +0.1 ps, 0.0 ps
+registers on ``clk`` and ``pclk``         10,602 and 270     10,602 and 270
+========================================= ================== ==================
+
 Keep-out
 --------
 
