@@ -281,21 +281,23 @@ signoff: $(BUILD)/final/celle_alf.gds views
 	exit $$result
 endif
 
-# The drc check runs the deck on a draw of windows. Run four more draws of the final layout side
-# by side, each in its own folder, and fail unless every one passes.
+# The drc check runs the deck on a draw of windows. Run four more draws of the final layout (with
+# ECO=1, the ECO layout) side by side, each in its own folder, and fail unless every one passes.
 DRC_SEEDS ?= 1 2 3 4
-drc-draws: $(BUILD)/final/celle_alf.gds
-	@mkdir -p $(BUILD)/logs
+DRC_CONFIG = $(if $(ECO),$(ECO_CONFIG),$(CONFIG))
+DRC_BUILD = $(if $(ECO),$(ECO_BUILD),$(BUILD))
+drc-draws: $(DRC_BUILD)/final/celle_alf.gds
+	@mkdir -p $(DRC_BUILD)/logs
 	@for seed in $(DRC_SEEDS); do \
 	    echo "drc draws: seed $$seed"; \
-	    signoff run $(CONFIG) -D build=$(BUILD) -j 2 --only drc --seed $$seed --out $(BUILD)/signoff/drc_seed$$seed \
-	        > $(BUILD)/logs/drc_seed$$seed.log 2>&1 & \
+	    signoff run $(DRC_CONFIG) -D build=$(BUILD) -j 2 --only drc --seed $$seed --out $(DRC_BUILD)/signoff/drc_seed$$seed \
+	        > $(DRC_BUILD)/logs/drc_seed$$seed.log 2>&1 & \
 	done; \
 	wait; \
 	result=0; \
 	for seed in $(DRC_SEEDS); do \
-	    grep -E '^(PASS|FAIL) +drc' $(BUILD)/logs/drc_seed$$seed.log | sed "s/^/seed $$seed: /"; \
-	    grep -q '^PASS  drc' $(BUILD)/logs/drc_seed$$seed.log || { echo "drc draws: seed $$seed did not pass"; result=1; }; \
+	    grep -E '^(PASS|FAIL) +drc' $(DRC_BUILD)/logs/drc_seed$$seed.log | sed "s/^/seed $$seed: /"; \
+	    grep -q '^PASS  drc' $(DRC_BUILD)/logs/drc_seed$$seed.log || { echo "drc draws: seed $$seed did not pass"; result=1; }; \
 	done; \
 	exit $$result
 
