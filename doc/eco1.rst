@@ -39,16 +39,31 @@ Layout change
 
 The ECO script ``flow/eco1.tcl`` reads the final database of a grade (``final/celle_alf.odb``) and adds the patched logic by hand, with each connection found by instance name. The table gives the cells. The register names are the ones that synthesis gives the patched RTL, so the equivalence check compares them by name.
 
-================================ ======================================================================== =====
-Function                         Cells                                                                    Count
-================================ ======================================================================== =====
-port register, 2 x 2 bits        ``SDFHx1`` named ``u_port.g_geometry[s].control_value[b]$_DFFE_PP_``, on a ``pclk`` leaf     4
-port decode and load             index 6 of the slot page in ACCESS with the port out of reset, slot match, idle slot; per bit, load on an accepted write, hold otherwise, clear in the port reset           24
-refusal                          OR into the D pin of ``u_port.error_write``                              4
-read                             OR into the D pins of ``u_port.csr_rdata[1:0]``                          6
-core copy, 2 x 2 bits            ``SDFHx1`` named ``u_slots.g_slot[s].control_copy[b]$_DFF_P_``, on the slot's ``geometry_clk`` leaf, D through an inverter from the port register   8
-record gates                     AND2 at the D pin of ``stored`` bits 0 to 2 and 32 of ``entries[1]`` and ``entries[3]`` of each loader, with the copy's QN    16
-================================ ======================================================================== =====
+.. list-table::
+   :header-rows: 1
+   :widths: 22 66 8
+
+   * - Function
+     - Cells
+     - Count
+   * - port register, 2 x 2 bits
+     - ``SDFHx1`` named ``u_port.g_geometry[s].control_value[b]$_DFFE_PP_``, on a ``pclk`` leaf
+     - 4
+   * - port decode and load
+     - index 6 of the slot page in ACCESS with the port out of reset, slot match, idle slot; per bit, load on an accepted write, hold otherwise, clear in the port reset
+     - 24
+   * - refusal
+     - OR into the D pin of ``u_port.error_write``
+     - 4
+   * - read
+     - OR into the D pins of ``u_port.csr_rdata[1:0]``
+     - 6
+   * - core copy, 2 x 2 bits
+     - ``SDFHx1`` named ``u_slots.g_slot[s].control_copy[b]$_DFF_P_``, on the slot's ``geometry_clk`` leaf, D through an inverter from the port register
+     - 8
+   * - record gates
+     - AND2 at the D pin of ``stored`` bits 0 to 2 and 32 of ``entries[1]`` and ``entries[3]`` of each loader, with the copy's QN
+     - 16
 
 That is 62 cells. Scan flops drive only QN, so every new logic input takes QN where it can, and the copy's QN is the enable of the record gates.
 

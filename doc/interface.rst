@@ -190,23 +190,23 @@ A slot stays busy until the transfer of its picture's last result (``out_picture
 Collisions
 ----------
 
-================================================ ==============================================================================
-Case                                             Outcome
-================================================ ==============================================================================
-COEF or geometry write to a busy slot            refused, ERR_WRITE set, the register or set unchanged
-CONTROL write to a busy slot                     refused, ERR_WRITE set, CONTROL unchanged; the running picture keeps the core's copy
-Port reset with a picture running                CONTROL and the geometry cleared in the port; the core finishes the picture with its copy of both
-Core reset with a picture running                the picture is abandoned; CONTROL keeps its value in the port and is copied again at the next start
-START of a busy slot                             refused, ERR_START set
-START while CORE_READY is 0                      refused, ERR_START set
-COEF write against a core read of the store      cannot meet on one set, because the core reads only the sets of busy slots
-Gate request in the same cycle as a start        the decision uses the state after the start (see the specification)
-Gate request in the same cycle as a completion   the decision uses the state after the completion
-Core reset alone (``rst_n``)                     both pictures are abandoned, counters cleared, outputs idle; the port cancels pending starts and sets CORE_RESET
-Port reset alone (``prst_n``)                    port registers cleared; the core finishes its pictures with the geometry it copied
-Access in the first cycle after ``prst_n``       not acknowledged until the busy view has refilled; then handled as in any other cycle
-Start request raised just before a port reset   the request falls with the reset; the core either starts with the geometry written before the reset or does not start
-Transfer in the first cycle after ``rst_n``      not taken, because every slot is idle; ``in_ready`` stays low until a start
-================================================ ==============================================================================
+================================================== ==============================================================================
+Case                                               Outcome
+================================================== ==============================================================================
+COEF or geometry write to a busy slot              refused, ERR_WRITE set, the register or set unchanged
+CONTROL write to a busy slot                       refused, ERR_WRITE set, CONTROL unchanged; the running picture keeps the core's copy
+Port reset with a picture running                  CONTROL and the geometry cleared in the port; the core finishes the picture with its copy of both
+Core reset with a picture running                  the picture is abandoned; CONTROL keeps its value in the port and is copied again at the next start
+START of a busy slot                               refused, ERR_START set
+START while CORE_READY is 0                        refused, ERR_START set
+COEF write against a core read of the store        cannot meet on one set, because the core reads only the sets of busy slots
+Gate request in the same cycle as a start          the decision uses the state after the start (see the specification)
+Gate request in the same cycle as a completion     the decision uses the state after the completion
+Core reset alone (``rst_n``)                       both pictures are abandoned, counters cleared, outputs idle; the port cancels pending starts and sets CORE_RESET
+Port reset alone (``prst_n``)                      port registers cleared; the core finishes its pictures with the geometry it copied
+Access in the first cycle after ``prst_n``         not acknowledged until the busy view has refilled; then handled as in any other cycle
+Start request raised just before a port reset      the request falls with the reset; the core either starts with the geometry written before the reset or does not start
+Transfer in the first cycle after ``rst_n``        not taken, because every slot is idle; ``in_ready`` stays low until a start
+================================================== ==============================================================================
 
 From the first ``clk`` edge after ``rst_n`` falls, ``in0_ready``, ``in1_ready``, ``out0_valid``, ``out1_valid`` and ``gate_grant`` are low and both final-row counters are 0. If both slots are started in the same cycle, slot 1 holds the later picture.
