@@ -33,3 +33,37 @@ celle_alf_1250,setup_slack_ns,0.01928
 celle_alf_1250,synth_cells,37165
 celle_alf_1250,timed_endpoints,48094
 celle_alf_1250,wire_length_um,524455
+celle_alf_1250_eco1,bench_cycles,35547
+celle_alf_1250_eco1,bench_latency_cycles,11
+celle_alf_1250_eco1,bench_samples_per_cycle,1.752
+celle_alf_1250_eco1,cell_area_um2,7733.29
+celle_alf_1250_eco1,core_area_um2,49980.2
+celle_alf_1250_eco1,die_area_um2,51970.3
+celle_alf_1250_eco1,excepted_endpoints,716
+celle_alf_1250_eco1,exceptions,16
+celle_alf_1250_eco1,hold_slack_ns,0.013962
+celle_alf_1250_eco1,latency_spread_cycles,0
+celle_alf_1250_eco1,max_delays_ns,14.8
+celle_alf_1250_eco1,period_ns,0.8
+celle_alf_1250_eco1,power_mw,101.171
+celle_alf_1250_eco1,setup_slack_ns,0.01936
+celle_alf_1250_eco1,synth_cells,37182
+celle_alf_1250_eco1,timed_endpoints,48126
+celle_alf_1250_eco1,wire_length_um,525707
+celle_alf_eco1,bench_cycles,34975
+celle_alf_eco1,bench_latency_cycles,11
+celle_alf_eco1,bench_samples_per_cycle,1.752
+celle_alf_eco1,cell_area_um2,7688.65
+celle_alf_eco1,core_area_um2,49980.2
+celle_alf_eco1,die_area_um2,51970.3
+celle_alf_eco1,excepted_endpoints,716
+celle_alf_eco1,exceptions,16
+celle_alf_eco1,hold_slack_ns,0.015707
+celle_alf_eco1,latency_spread_cycles,0
+celle_alf_eco1,max_delays_ns,14.889
+celle_alf_eco1,period_ns,0.889
+celle_alf_eco1,power_mw,95.4822
+celle_alf_eco1,setup_slack_ns,0.039544
+celle_alf_eco1,synth_cells,35903
+celle_alf_eco1,timed_endpoints,48126
+celle_alf_eco1,wire_length_um,527972
