@@ -351,3 +351,21 @@ The block comes in two speed grades that share the RTL, the outline, the floorpl
 1125 is the default, so every command above builds release 1.0's design. ``make signoff GRADE=1250`` builds and signs off the faster grade. The make include exports the grade's functional constraints as ``SDC_FUNC`` and the shift constraints as ``SDC_SHIFT``, and synthesis and every flow stage read them from there, so the whole flow from synthesis on is timed at the grade's clock. The grade's sign-off configuration reads ``designs/celle_alf_1250.json``, which equals ``design.json`` except for the clock period and the constraint files, so that the bench runs at 800 ps. Both configurations include ``signoff/celle_alf_block.toml``, which holds the supply feeds, the macros' models, the crossings and the inserted scan ports that they share.
 
 The latency of both grades is 11 cycles, so the grade takes the same place in the decoder's writeback alignment. Synthesized against 800 ps, the same RTL meets the grade's clock without any other change to the flow (run 017).
+
+ECOs
+----
+
+A change asked for after a release is made as an ECO on the frozen release's routed database, so that the frozen RTL, tests and scripts stay as they are and make still rebuilds that database. ``ECO=1`` selects ECO 1 (``doc/eco1.rst``) on either grade. Make copies the frozen sources into the grade's build folder, applies the patches ``eco/eco1_*.patch`` in name order, gives every file of the copy one date, and writes a design description with the copy's paths (``eco/design_paths.py``). The copy is synthesized for equivalence, and ``flow/eco1.tcl`` edits the grade's ``final/celle_alf.odb``.
+
+The script finds every object by name. It takes the fill out and opens an incremental global route, adds the cells and connections, places each new cell at the centre of the cells that it connects, stitches each new register into the chain of its unit, and legalizes with every start cell locked. It then removes the wires of every net with a new or changed cell, ends the incremental route, fills the rows and routes in detail. If the extracted slack then misses the margins of the frozen timing ECO (5 ps setup, 10 ps hold), a second round repairs with every start cell and untouched net held. ECO 1 needed no second round in either grade.
+
+==================== =========================================== =========================================
+ECO 1 folder         Contents                                    Made by
+==================== =========================================== =========================================
+``eco1/tree``        the patched copy, where the own checks run  ``make eco ECO=1``
+``eco1/synth``       synthesis of the patched RTL                ``make signoff ECO=1``
+``eco1/final``       ECO database, DEF, netlist, GDS, guides,    ``make eco ECO=1``
+                     SPEF and the list of added cells
+``eco1/views``       hand-off views of the ECO layout            ``make views ECO=1``
+``eco1/signoff``     sign-off reports                            ``make signoff ECO=1``
+==================== =========================================== =========================================
