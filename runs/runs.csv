@@ -19,3 +19,9 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 018,views_readback,hand-off views read back (both grades),view timing,,,,,,
 019,release_celle_alf,GDS and views; whole sign-off and release run,sign-off,39.5,0,15.7,1,0,7681.1
 019,release_celle_alf_1250,GDS and views; whole sign-off and release run,sign-off,19.3,0,15.1,1,0,7725.8
+020,eco1_celle_alf,ECO on the routed 1.1 database; whole sign-off,sign-off,39.5,0,15.7,,0,7688.6
+020,eco1_celle_alf_1250,ECO on the routed 1.1 database; whole sign-off,sign-off,19.4,0,14.0,,0,7733.3
+021,release_celle_alf,GDS and views; whole sign-off,sign-off,39.5,0,15.7,1,0,7681.1
+021,release_celle_alf_1250,GDS and views; whole sign-off,sign-off,19.3,0,15.1,1,0,7725.8
+021,release_celle_alf_eco1,ECO and views; whole sign-off and release run,sign-off,39.5,0,15.7,,0,7688.6
+021,release_celle_alf_1250_eco1,ECO and views; whole sign-off and release run,sign-off,19.4,0,14.0,,0,7733.3
