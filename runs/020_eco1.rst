@@ -72,6 +72,6 @@ The global route of each 1.1 layout names its tightest area: 119% of what the de
 Checks
 ------
 
-Sign-off of both ECO configurations passes (run 021). Equivalence of the ECO netlists with the patched RTL synthesized, and the rtl check against the patched RTL, pass in sign-off. The project's own equivalence proof (``make equivalence ECO=1``) did not decide: eqcheck ended INCONCLUSIVE (exit 2) after 9.4 minutes with the ECO synthesis's stages as hints, and again with the 1.1 synthesis's stages, unable to pair about 5,500 registers. On the 1.1 final netlist of the same layout it proved EQUIVALENT in 5 minutes. That proof of the ECO netlist stays open.
+Sign-off of both ECO configurations passes (run 021). Equivalence of the ECO netlists with the patched RTL synthesized, and the rtl check against the patched RTL, pass in sign-off. The project's own equivalence proof (``make equivalence ECO=1``) did not decide: the equivalence tool named in ``tools/README.rst`` ended INCONCLUSIVE (exit 2) after 9.4 minutes with the ECO synthesis's stages as hints, and again with the 1.1 synthesis's stages, unable to pair about 5,500 registers. On the 1.1 final netlist of the same layout it proved EQUIVALENT in 5 minutes. That proof of the ECO netlist stays open.
 
 Before the ECO's tests existed, a sign-off of each ECO layout with the frozen bench passed every check but design (a path to the specification inside the copy, since fixed) and record (no rows yet), and its mutant draw on the patched RTL left ``control_load`` stuck at 0 as a survivor. That is design review E1, and ``eco/eco1_tests.patch`` answers it.
