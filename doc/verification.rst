@@ -110,7 +110,7 @@ ECO 1 changes no file of the frozen bench. Its test change is ``eco/eco1_tests.p
    * - model_case
      - The cases ``bypass_sao``, ``bypass_alf`` and ``bypass_both`` from the reference model, each running while the other slot filters a case of its own.
 
-Every new check was seen to fail on a bad input: copies of the RTL with SAO_OFF or ALF_OFF ignored (on both slots or on slot 1 alone), with the live register in place of the copy, with a busy write accepted, without the clear in the port reset, with 0x107 aliased onto CONTROL, with the other slot's bits read, and with bit 2 reading 1, each fail one or more of these runs. The bench and model were probed the same way (bypass bits not taken into a picture, CONTROL not cleared between cases, a wrong ``+case_dir``, the Python model without SAO_OFF). A probe that removed the port's refill wait passed the frozen bench's check of the first access after a port reset, so the patched bench allows at most 7 edges there instead of 5, and the probe then fails.
+Every new check was seen to fail on a bad input: copies of the RTL with SAO_OFF or ALF_OFF ignored (on both slots or on slot 1 alone), with the live register in place of the copy, with a busy write accepted, without the clear in the port reset, with 0x107 aliased onto CONTROL, with the other slot's bits read, and with bit 2 reading 1, each fail one or more of these runs. The bench and model were probed the same way (bypass bits not taken into a picture, CONTROL not cleared between cases, a wrong ``+case_dir``, the Python model without SAO_OFF). A probe that removed the port's refill wait passed the frozen bench's check of the first access after a port reset, so the patched bench requires at least 7 edges (2 for the reset synchronizer, 3 for the refill, 2 for the access) before that acknowledge instead of 5, and the probe then fails.
 
 On the patched RTL the mutant draws keep the frozen RTL's outcome: 29 of 30 and 20 of 20 (survivor 30), 30 of 30 and 19 of 20 with ``--seed 2`` (survivor 92), and 29 of 30 and 20 of 20 with ``--seed 3`` (survivor 13), all three in logic that the ECO does not touch and explained above. Two mutants of the new logic were drawn, ``control_load`` and ``control_copy[0]`` stuck at 0, and both were caught. Coverage of the patched RTL is 100% of lines and branches. A draw on the patched RTL with the frozen bench left ``control_load`` stuck at 0 as a survivor, which is why the ECO needed its own tests (design review E1).
 
