@@ -21,7 +21,9 @@ CONFIG = signoff/$(LEVEL).toml
 SDC_FUNC = constraints/$(LEVEL)_func.sdc
 SDC_SHIFT = constraints/celle_alf_shift.sdc
 
-NETLIST ?= $(BUILD)/synth/celle_alf.v
+# Set, not defaulted, so that a sub-make for another folder never takes the exported netlist of the
+# make that called it. A command line still overrides it.
+NETLIST = $(BUILD)/synth/celle_alf.v
 PYTHON_EXE ?= python3
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 export BUILD NETLIST SDC_FUNC SDC_SHIFT
