@@ -18,3 +18,10 @@ EQUIVALENCE = tools/equivalence.sh
 
 # synthesis of an ECO's patched RTL into its own folder
 ECO_SYNTH = gatesyn --run-record $(ECO_BUILD)/synth/run.json tools/synth.tcl
+
+# The router names the tightest area of each global route in its log. Keep those boxes, in um, for
+# the spare check.
+$(BUILD)/route/hot_spots.txt: $(BUILD)/route/11_global_route.odb
+	sed -n 's/.*Tightest area (\([0-9.]*\), \([0-9.]*\)) (\([0-9.]*\), \([0-9.]*\)) um: \([0-9]*\)%.*/\1 \2 \3 \4 global route, \5%/p' \
+	    $(BUILD)/logs/11_global_route.log > $@
+	test -s $@
