@@ -206,3 +206,80 @@ Before the patch was final, the ECO 1 plan (:doc:`eco1`), its RTL patch and the 
 
 Checked and found sound by the review: the 12 frozen runs on the patched RTL; its own bypass run over 109,824 results (every CONTROL value on both slots, back-to-back pictures with different CONTROL, a refused write one access after START, a port reset mid-picture); a write cannot race the core's copy, because any write after the START access sees the start request high; the existing qualified crossing of ``u_port.g_geometry*`` covers CONTROL, and a port reset clears it on the same edge as the request; upper records are loaded only after band 0 and come from records written through the gate; the copy to the record gates is a full cycle with overlapping clock arrivals; each copy drives 7 or 3 loads and each port register 4; and the 8 new flops sit inside chains 7, 10 and 16. A core reset with a bypass on was checked by reasoning in the review and is simulated in the ``core_reset`` run of the patched copy.
 
+
+Spare-cell review
+-----------------
+
+The spare-cell plan of revision B (:doc:`spares`) was reviewed by a reviewer with no part in it, who had the requirements, the specification, run 020 and the plan. A first draft of the spare stage and of the spare check already existed and had built both grades once, so the reviewer also ran the draft's planner and check, read-only, on copies of those layouts, and read the first 1,125 MHz sign-off. The findings below changed the plan, the stage, the check and the Makefile before any of them was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - P1
+     - high
+     - On the draft's final 1,125 MHz layout, 288 logic cells were more than 30 um from a complete group, the worst a hold buffer at (226.8, 2.3) um, 89.5 um away. 257 were hold buffers at the pin edge of picture 1's row store 2 and 31 port buffers at the die edges, all added after the spare stage where global placement had no cell.
+     - The stage also reaches each pin (3 um into the core, moved out of any macro) and a point every 4 um along each macro's pin edge, and works to 26 um instead of 25.
+     - spare check on each final layout, in ``make signoff REV=B``: largest distance 27.2 um (1,125 MHz) and 28.8 um (1,250 MHz), run 023
+   * - P2
+     - high
+     - ``make signoff REV=B`` rebuilt the grade's 1.1 layout from revision B's netlist: its sub-make for the frozen start took the exported ``NETLIST`` of its caller. The frozen check then compared revision B with another layout of its own netlist, and ``build/final`` no longer matched release 1.2's hashes. The same leak had made CI's 1,250 MHz landing checks lay out and prove the 1,125 MHz netlist since release 1.1.
+     - ``NETLIST`` is set from the build folder instead of defaulted, the frozen start is built with the grade's own netlist, and it is compared with ``runs/release_1.2.sha256`` before sign-off runs.
+     - ``make frozen-start REV=B``, in every ``make signoff REV=B``; the hash comparison of release 1.3 (run 024)
+   * - P3
+     - medium
+     - Only the port groups held ``pclk`` flops, all four beside ECO 1's port registers, and 72 of the port's 268 registers were more than 30 um from them (``wdata_pin[21]`` at 82.9 um). A register on ``pclk`` elsewhere in the port could only be built from one of them.
+     - Pclk groups, pair groups with their flops on ``pclk``, are added until every register of ``u_port`` and ``u_port_reset`` is within 26 um of a port or pclk group. The check measures that distance.
+     - spare check item for the port's registers: 20.9 um and 24.3 um, run 023
+   * - P4
+     - medium
+     - A change that needs several cells of one kind finds most kinds once in a group, so the second and fourth cells can be far. In the draft, the second nearest group was up to 53.4 um away and the fourth up to 84.4 um.
+     - The plan states it. No kind was doubled, because that would take the share past the budget of 2%. The check prints, for each kind, how far every logic cell must reach for two and for four cells.
+     - spare check table, run 023; listed as a weakness in the README
+   * - P5
+     - medium
+     - The groups held no hold delay cell. The flow's own repair added 6,020 hold cells to revision B, and a new short path into a row store pin needs about 50 ps at FF.
+     - Every group holds one HB4xp67. With P1, groups also stand within reach of every macro pin edge.
+     - spare check counts, run 023
+   * - P6
+     - medium
+     - The plan's metal-only procedure made the edits before it started the incremental global route, so the router would not follow them.
+     - The procedure starts the incremental route first, as ``flow/eco1.tcl`` does.
+     - the next change's ECO script; none has run yet
+   * - P7
+     - medium
+     - Nothing shows that a metal-only change on revision B works, the plan did not say whether a used spare keeps its name, and a rebuilt start can differ from the released layout while the frozen check still passes (as P2 showed).
+     - A used spare keeps its ``spare_*`` name. Release 1.3 records the hashes of revision B's final netlists and DEFs, and the next change compares its start with them. A trial change was not made in this job.
+     - ``runs/release_1.3.sha256`` (run 024); the trial stays open for the next change
+   * - P8
+     - low
+     - At 1,125 MHz the record groups stood at the centre of each whole own record, 35 to 40 um from the bits that ECO 1 gated.
+     - Each record group is aimed at the gated bits (``groups[0].stored[0..2]`` and ``groups[1].stored[15]``).
+     - stage log, run 023
+   * - P9
+     - low
+     - The copies are clocked through the geometry clock gate, and a spare flop on the free-running clock needs a load multiplexer for each bit, which the plan did not count.
+     - The plan counts 2 AO22 and 2 AOI22 for each slot's copies and names the multiplexer in the procedure.
+     - :doc:`spares`
+   * - P10
+     - low
+     - Several figures in the plan were off: pins on a tie net, gates in a group, the expected share and the number of groups, and whether ``flow/hot_spots.txt`` holds the margin.
+     - The plan gives the measured figures of run 023.
+     - :doc:`spares`, run 023
+   * - P11
+     - low
+     - Both hot spots of run 020 lay inside areas that the stage already keeps clear, and the plan had no step for revision B's own tightest area, which is only known after the groups are fixed.
+     - Revision B's first tightest areas joined ``flow/hot_spots.txt``, the check fails on a spare in the tightest area of revision B's own global route, and the plan says to add that area and rebuild from the spare stage.
+     - spare check on each final layout, run 023
+   * - P12
+     - low
+     - The draft's tightest area rose from 119% to 122%, 7.9 um from a group in the channel between a line store and a row store, against a layout of the same netlist without spares.
+     - Measured again on the final stage against builds of the same netlist without the spare stage, in both grades.
+     - run 023
+
+Checked and found sound by the review: ECO 1's 62 cells by kind and area against ``flow/eco1.tcl``, and twice each in the port, copy and record groups; the group areas; every tie net within its group, no tie cell shared, every spare input and flop D tied and every gate output open; every spare flop on a clock leaf of its group's clock, its QN driving only the next SI, no chain ending on a spare, and the scan shift check passing every chain; the draft's 1,125 MHz sign-off with the unused spares (gatesim, equiv, rtl, structure, crossings, clocks, electrical, constrained, drc, slack and ir all passing); the spares' leakage, 0.08% of the total at TT; every spare kind's load limit against the wire to a group 90 um away; the spare flops without reset, since only the reset synchronizers have one; and the metal-only idea of rewiring with fill kept, against what ``base_layers`` compares.

@@ -1,0 +1,120 @@
+Spare cells
+===========
+
+Revision B of each speed grade carries spare cells in its base layers, so that a later change of the function can be made in metal alone. The spares are standard cells of the kit, in groups that can each make a small change on their own. They are placed and fixed after global placement, before the scan chains, the clock tree and routing, and the rest of the logic is legalized around them. Their inputs are tied low through tie cells of their own group, and the outputs of the spare gates are left open. The spare flops are clocked and sit on the scan chains, so that a metal-only change can use them as working scan registers.
+
+The sizes below come from ECO 1 (release 1.2), which added 62 cells to each grade's routed 1.1 layout (run 020). That change is the one measured example of what the block's changes need, so every area that it touched gets at least twice its cells of each kind.
+
+What ECO 1 needed
+-----------------
+
+ECO 1 touched three areas. The table counts its cells by kind and area, from the ECO script ``flow/eco1.tcl``.
+
+============================== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Area                           flop  INV   NOR2  AND2  OR2   AND3  AND4  AO22  AOI22
+============================== ===== ===== ===== ===== ===== ===== ===== ===== =====
+register port                  4     8     6           3     5     5     5     2
+geometry copies, per slot      2     2
+own records, per loader entry              4
+============================== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+The port flops are on ``pclk``, the copies on ``clk``. Each loader has two own records (entries 1 and 3), so each loader took 8 AND2 and the two loaders 16.
+
+Kinds and groups
+----------------
+
+Every spare is a regular-Vt cell of the sizes that synthesis uses for the same functions, so that a change can use it without breaking the SLVT limit or a slew limit.
+
+========== ======================== =================================================================================
+Kind       Cell                     Why it is there
+========== ======================== =================================================================================
+``dff``    ``SDFHx1_ASAP7_75t_R``   registers of a change, as the scan flops of the rest of the block (ECO 1: 8)
+``inv``    ``INVx1_ASAP7_75t_R``    polarity, and the inverted output of the scan flop (ECO 1: 12)
+``buf``    ``BUFx2_ASAP7_75t_R``    a repeater on a rerouted net
+``hold``   ``HB4xp67_ASAP7_75t_R``  a hold delay, as the flow's own hold repair uses (about 50 ps are needed into an SRAM pin)
+``nand2``  ``NAND2x1_ASAP7_75t_R``  the commonest gate of a fix, and the base of any other function
+``nor2``   ``NOR2x1_ASAP7_75t_R``   decode and clears (ECO 1: 6)
+``and2``   ``AND2x2_ASAP7_75t_R``   gating a bit (ECO 1: 16)
+``or2``    ``OR2x2_ASAP7_75t_R``    merging a new term into a register's input (ECO 1: 3)
+``and3``   ``AND3x1_ASAP7_75t_R``   decode (ECO 1: 5)
+``and4``   ``AND4x1_ASAP7_75t_R``   address decode (ECO 1: 5)
+``aoi22``  ``AOI22x1_ASAP7_75t_R``  a two-way read multiplexer (ECO 1: 2)
+``oai22``  ``OAI22x1_ASAP7_75t_R``  the dual of AOI22, for a change of polarity
+``ao22``   ``AO22x1_ASAP7_75t_R``   load or hold of a register bit (ECO 1: 5)
+``xor2``   ``XOR2x1_ASAP7_75t_R``   a parity, a compare or an inversion under control
+``tielo``  ``TIELOx1_ASAP7_75t_R``  ties the group's inputs low
+========== ======================== =================================================================================
+
+A group holds every kind, so that one group can make a small change on its own, such as ECO 1's decode for one slot. There are four kinds of group.
+
+========== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ========
+Group      dff   inv   buf   hold  nand2 nor2  and2  or2   and3  and4  aoi22 oai22 ao22  xor2  tielo Area um2
+========== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ========
+basic      1     2     1     1     1     1     2     1     1     1     1     1     1     1     2     1.939
+pair       2     2     1     1     1     1     2     1     1     1     1     1     1     1     2     2.304
+port       2     4     1     1     1     3     2     2     3     3     1     1     3     1     2     3.295
+record     2     2     1     1     1     1     8     1     1     1     1     1     1     1     2     2.829
+========== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ========
+
+The counts follow from the table of ECO 1:
+
+- Register port: four port groups beside the registers that ECO 1 connected, with their flops on ``pclk``. They hold 8 flops, 16 INV, 12 NOR2, 8 OR2, 12 AND3, 12 AND4, 12 AO22 and 4 AOI22, at least twice each of ECO 1's port cells.
+- Every other register of the port's clock (``u_port`` and ``u_port_reset``, 270 registers) must have a ``pclk`` flop within reach, because a flop on ``clk`` cannot serve it. Pair groups with their flops on ``pclk`` (``pclk0`` upwards) are added until each of those registers is within 26 um of a port or pclk group.
+- Geometry copies: two pair groups beside each slot's copies, with 4 flops and 4 INV for each slot, twice ECO 1's. The copies are clocked through the geometry clock gate and a spare flop hangs on the free-running clock, so each copied bit also needs a load multiplexer (an AO22, or an AOI22 with an INV). The two groups hold 2 AO22 and 2 AOI22 for each slot, again twice ECO 1's two bits.
+- Own records: one record group beside the bits that ECO 1 gated in each own record of each loader (``groups[0].stored[0..2]`` and ``groups[1].stored[15]``), with 8 AND2 for each record and 16 for each loader, twice ECO 1's.
+- Every other group is a basic group, for changes that nobody can foresee. It has one flop, because ECO 1 placed its registers in the areas above, where the groups hold two, and a change elsewhere that needs a second register takes it from the next group. Its two INV serve the scan flop's inverted output and one polarity change.
+
+Names say what each cell is: ``spare_<group>_<kind>_<index>``, for example ``spare_port2_and4_1`` or ``spare_grid17_dff_0``. The group names are ``port0`` to ``port3``, ``copy0`` to ``copy3`` (two for each slot), ``record0`` to ``record3`` (picture 0 entry 1, picture 0 entry 3, picture 1 entry 1, picture 1 entry 3), ``pclk0`` upwards and ``grid0`` upwards. A spare keeps its name when a later change uses it.
+
+Where the groups stand
+----------------------
+
+The spare stage (``flow/spares.tcl``, with the places computed by ``flow/spare_plan.py``) reads the globally placed layout and places the groups in this order:
+
+1. The area groups, each at the free place nearest to the centre of the registers that ECO 1 connected in that area: the port registers that the CONTROL decode reads and writes (address, write, state, error and read data, and the CONTROL registers themselves), each slot's geometry copies, and the gated bits of each own record.
+2. Pclk groups, one at a time where the most registers of the port's clock are still farther than 26 um (Manhattan) from every port or pclk group, until none is.
+3. Basic groups on the rest of the standard-cell area in the same way, until every placed logic cell is within 26 um of a group. The stage also reaches the places where cells appear after it: each pin, moved 3 um into the core and out of any macro, for its port buffer, and a point every 4 um along each macro's pin edge, 3 um out, for the hold buffers of the SRAM inputs. Then it drops each basic group, last first, whose points all stay within reach of the others.
+
+The target is 30 um from every placed logic cell of the final layout to a complete group. The stage works to 26 um, because the clock tree and repair add cells and legalization moves them.
+
+A group is a block of four rows, two to three microns wide, with its cells side by side. It is placed on free sites only: never over a tap cell, in the keep-out, in a macro's 2 um halo (which has no rows), within 5 um of a macro's pin edge, within 8 um of the core's edge, where the port registers and buffers stand by their pins, or within 5 um of a hot spot. The hot spots, in ``flow/hot_spots.txt``, are the tightest areas that the global routes of run 020 and of revision B's first build named. The tightest areas of every layout so far lay on row store pin edges (runs 013 and 020), which is why the pin edges are kept clear. The spare check fails if a spare stands in the tightest area that revision B's own global route names. If it does, that area joins ``flow/hot_spots.txt`` and the layout is built again from the spare stage.
+
+The stage sets every spare FIXED and marks the gates, the tie cells and the tie nets as not to be touched, so that no later repair resizes, moves or removes them. It then legalizes the logic around the groups. The spare flops are left free for the clock tree builder, which cannot connect a sink that is marked so.
+
+How the spares sit
+------------------
+
+- Every input of a spare gate is on a tie net of its group. Each group has two tie cells, which share its inputs between them (17 to 36 pins each), so that no tie net leaves its group and a change that takes inputs off one tie keeps the other.
+- The outputs of the spare gates are open: no net.
+- A spare flop's D is on a tie net of its group, SE on ``scan_en``, CLK on the core clock (the port groups' flops on ``pclk``), and the flop is stitched into the chain of its clock by location, like every other scan flop. It therefore has a leaf of the clock tree, a place in a chain and a QN that drives the next flop's SI.
+
+The flops are clocked and on the chains for these reasons:
+
+- A metal-only change then rewires only D and the loads of QN. Hanging a flop on a clock leaf after tape-out would change that leaf's load, its skew and the hold slack of every other register on it, none of which was signed off. Cutting it into a chain would change the chain's length and shift timing.
+- Its clock arrival, its shift paths and its hold repair are part of revision B's sign-off, and the scan shift check flushes it with its chain.
+- With D tied low, capture loads 0, so the flop never puts an unknown value into its chain, and it has no functional setup path. With ``scan_en`` at 0 its QN reaches only the next SI, so no output of the block depends on it, and equivalence and the gate-level runs see a register that nothing reads.
+- The cost is the clock pin's switching power and one more sink on a leaf, for each spare flop. Revision B's record gives both, measured.
+
+A clocked flop without a chain, or an unclocked one, was not chosen. The first has an SI that must be tied and a QN that nothing reads, and a later change must still cut it into a chain. The second saves the clock power but needs a clock change after tape-out.
+
+Cost
+----
+
+The budget is 2% of the standard-cell area, about 155 um2 for the 7,700 um2 of release 1.1 (run 021). The area groups take 33.7 um2 (four port groups, four pair groups beside the copies and four record groups), each pclk group 2.3 um2 and each basic group 1.9 um2. The spare check measures the share on the placed and on the final layout. Revision B's record (run 023) gives the count of each group, the share, the distances, the spares' leakage and clock power, and their effect on the tightest areas and on timing, measured against a build of the same netlist without the spare stage.
+
+Using a spare in a metal-only change
+------------------------------------
+
+A change after tape-out keeps every cell of revision B where it is, fill included, and changes only the wires and vias. Its sign-off configuration keeps ``base_layers`` in its ``[frozen]`` table, with the ports, pins, pin order and outline, and holds ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0. Before it runs, the rebuilt revision B layout that it starts from is compared with the hashes recorded at release 1.3 (``runs/release_1.3.sha256``). The ECO script on revision B's routed database does this:
+
+1. Synthesize the patched RTL and find the logic to add, as ECO 1 did. Take each cell from the nearest group that holds its kind, the spare check's table giving each group's place and contents. A change at the register port takes the port groups, and a register on ``pclk`` can only be a flop of a port or pclk group. A used spare keeps its ``spare_*`` name.
+2. Start an incremental global route, so that the router follows every edit.
+3. Take the spare's inputs off the tie net: disconnect each input pin from its group's tie net and connect it to the new logic. The tie cell stays and keeps its other pins.
+4. Connect the spare gate's output, which has no net yet, to its loads.
+5. For a flop, move D from the tie net to the new logic and add the new loads to the net of QN, which already drives the next flop's SI. Its clock, SE and place in the chain stay. QN is the inverted output, so a change that needs the true output uses a spare INV. A register that the RTL loads through a clock gate takes a load multiplexer on D instead (an AO22, or an AOI22 and the inverted output).
+6. Remove the wires of every net whose pins changed (the tie nets that lost pins included), end the incremental route and route those nets in detail. Do not remove or insert fill.
+7. Sign off against the patched RTL synthesized whole, in which the used spares are ordinary gates and the unused ones are not.
+
+A change that needs more cells of one kind than the nearest group holds takes the rest from the next groups. Most kinds have one cell in a basic group, so the second cell of a kind can be farther away than 30 um. The spare check prints, for each kind, the largest distance at which every logic cell finds two and four cells of that kind (run 023). Timing of the new paths, with the wire to the group, is checked by the ECO's sign-off like any other.
+
+No metal-only change has been tried on revision B yet. The next change is the first.
