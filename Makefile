@@ -26,7 +26,6 @@ SDC_SHIFT = constraints/celle_alf_shift.sdc
 NETLIST = $(BUILD)/synth/celle_alf.v
 PYTHON_EXE ?= python3
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
-export BUILD NETLIST SDC_FUNC SDC_SHIFT
 
 # ECO=1 selects ECO 1 on the grade's frozen layout for eco, signoff, views, bench and picture.
 ECO ?=
@@ -37,9 +36,40 @@ ECO_CONFIG = signoff/$(LEVEL)_$(ECO_NAME).toml
 ECO_TREE = $(ECO_BUILD)/tree
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)_*.patch))
 ECO_RTL = $(addprefix $(ECO_TREE)/,$(RTL))
-tree_parts = Makefile design.json designs constraints rtl tb tests model checks tools
 export ECO_BUILD
 endif
+tree_parts = Makefile design.json designs constraints rtl tb tests model checks tools
+
+# REV=B selects revision B: ECO 1's function synthesized whole from a patched copy of the sources and
+# laid out anew, with spare cells in its base layers, in the grade's revb folder. Sign-off takes the
+# grade's folder, because the frozen table compares revision B with the grade's 1.1 final layout.
+REV ?=
+SIGNOFF_BUILD = $(BUILD)
+ifneq ($(REV),)
+ifneq ($(REV),B)
+$(error REV must be B)
+endif
+ifneq ($(ECO),)
+$(error REV and ECO do not combine)
+endif
+REV_NAME = revb
+GRADE_BUILD := $(BUILD)
+SIGNOFF_BUILD = $(GRADE_BUILD)
+override BUILD := $(GRADE_BUILD)/$(REV_NAME)
+override NETLIST := $(BUILD)/synth/celle_alf.v
+REV_TREE = $(BUILD)/tree
+REV_PATCHES = eco/eco1_rtl.patch eco/eco1_tests.patch
+override RTL := $(addprefix $(REV_TREE)/,$(RTL))
+CONFIG = signoff/$(LEVEL)_$(REV_NAME).toml
+SPARES = 1
+endif
+
+# Spare cells join the base layers between global placement and scan stitching, in revision B alone.
+SPARES ?=
+STITCH_START = $(BUILD)/place/$(if $(SPARES),7_spares,7_global).odb
+export STITCH_START
+
+export BUILD NETLIST SDC_FUNC SDC_SHIFT
 
 include tools/tools.mk
 
@@ -47,7 +77,8 @@ include tools/tools.mk
 .PHONY: all synth floorplan place image picture check test ci-flow signoff signoff-early clean FORCE \
 	clock_tree route eco gds views congestion \
 	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
-	check-scan check-bad-inputs own-checks ci ci-grade drc-draws
+	check-scan check-bad-inputs own-checks ci ci-grade ci-revb drc-draws \
+	frozen-start rev-signoff check-spares check-spares-final rev-equivalence spare-power
 
 all: place image
 
@@ -61,6 +92,9 @@ $(BUILD)/stamps/%: FORCE
 # synthesis
 synth_inputs = $(RTL) tools/synth.tcl $(SDC_FUNC)
 synth: $(NETLIST)
+ifneq ($(REV),)
+$(BUILD)/stamps/synth: $(BUILD)/design.json
+endif
 $(NETLIST): $(BUILD)/stamps/synth
 	mkdir -p $(BUILD)/synth $(BUILD)/logs
 	$(SYNTH) $(BUILD)/synth $(RTL) 2>&1 | tee $(BUILD)/logs/synth.log
@@ -103,7 +137,8 @@ $(BUILD)/floorplan/6_scan.odb: $(BUILD)/stamps/scan_swap
 # placement: global, scan chains, repair and detailed placement
 constraints = flow/constraints.tcl $(SDC_FUNC)
 global_inputs = flow/global_place.tcl flow/libraries.tcl $(constraints) $(BUILD)/floorplan/6_scan.odb
-stitch_inputs = flow/scan_stitch.tcl flow/libraries.tcl $(BUILD)/place/7_global.odb
+spares_inputs = flow/spares.tcl flow/spare_plan.py flow/hot_spots.txt flow/libraries.tcl $(BUILD)/place/7_global.odb
+stitch_inputs = flow/scan_stitch.tcl flow/libraries.tcl $(STITCH_START)
 repair_inputs = flow/repair.tcl flow/libraries.tcl $(constraints) $(BUILD)/place/8_stitched.odb
 
 place: $(BUILD)/place/celle_alf.def
@@ -113,7 +148,12 @@ $(BUILD)/place/7_global.odb: $(BUILD)/stamps/global
 	mkdir -p $(@D)
 	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/7_global.log
 
-$(BUILD)/stamps/stitch: $(BUILD)/place/7_global.odb
+# spare groups, placed and fixed, with the logic legalized around them
+$(BUILD)/stamps/spares: $(BUILD)/place/7_global.odb
+$(BUILD)/place/7_spares.odb: $(BUILD)/stamps/spares
+	$(LAYOUT) flow/spares.tcl 2>&1 | tee $(BUILD)/logs/7_spares.log
+
+$(BUILD)/stamps/stitch: $(STITCH_START)
 $(BUILD)/place/8_stitched.odb: $(BUILD)/stamps/stitch
 	$(LAYOUT) flow/scan_stitch.tcl 2>&1 | tee $(BUILD)/logs/8_stitch.log
 
@@ -228,13 +268,13 @@ $(BUILD)/views/celle_alf_%.lib: $(BUILD)/final/celle_alf.def $(BUILD)/views/mode
 
 # README picture of the final layout: the cells of each picture, the macros, keep-out and pins
 PICTURE = $(if $(filter 1125,$(GRADE)),doc/layout.png,doc/layout_$(GRADE).png)
-ifeq ($(ECO),)
-picture: $(PICTURE)
-else
+ifneq ($(ECO),)
 picture: eco-picture
-endif
+else ifeq ($(REV),)
+picture: $(PICTURE)
 $(PICTURE): $(BUILD)/final/celle_alf.def flow/layout_picture.py
 	$(PYTHON_EXE) flow/layout_picture.py $< $@
+endif
 
 # picture of the placed layout
 image: $(BUILD)/place/celle_alf.png
@@ -267,7 +307,7 @@ ci-flow: $(BUILD)/place/8_stitched.odb
 # sign-off, early on a placed layout (CI gives the stitched one), and whole
 EARLY_DEF ?= $(BUILD)/place/celle_alf.def
 signoff-early: $(EARLY_DEF)
-	signoff run $(CONFIG) -D build=$(BUILD) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
+	signoff run $(CONFIG) -D build=$(SIGNOFF_BUILD) --early $(EARLY_DEF) --out $(BUILD)/signoff/early
 
 # Rebuild to GDS and the hand-off views, run the whole sign-off and then every one of the project's
 # own checks on the final views. All run even when one fails. SIGNOFF_ARGS=--record renews
@@ -275,9 +315,11 @@ signoff-early: $(EARLY_DEF)
 SIGNOFF_ARGS ?=
 ifneq ($(ECO),)
 signoff: eco-signoff
+else ifneq ($(REV),)
+signoff: rev-signoff
 else
 signoff: $(BUILD)/final/celle_alf.gds views
-	signoff run $(CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
+	signoff run $(CONFIG) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	result=$$?; \
 	$(MAKE) -k own-checks CHECK_NETLIST=$(BUILD)/final/celle_alf.v CHECK_DEF=$(BUILD)/final/celle_alf.def || result=1; \
 	exit $$result
@@ -292,7 +334,7 @@ drc-draws: $(DRC_BUILD)/final/celle_alf.gds
 	@mkdir -p $(DRC_BUILD)/logs
 	@for seed in $(DRC_SEEDS); do \
 	    echo "drc draws: seed $$seed"; \
-	    signoff run $(DRC_CONFIG) -D build=$(BUILD) -j 2 --only drc --seed $$seed --out $(DRC_BUILD)/signoff/drc_seed$$seed \
+	    signoff run $(DRC_CONFIG) -D build=$(SIGNOFF_BUILD) -j 2 --only drc --seed $$seed --out $(DRC_BUILD)/signoff/drc_seed$$seed \
 	        > $(DRC_BUILD)/logs/drc_seed$$seed.log 2>&1 & \
 	done; \
 	wait; \
@@ -312,8 +354,8 @@ test-units:
 
 BENCH_CHECKS ?= lock,design,bench,mutants,coverage
 ifeq ($(ECO),)
-bench:
-	signoff run $(CONFIG) -D build=$(BUILD) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
+bench: $(if $(REV),$(BUILD)/design.json)
+	signoff run $(CONFIG) -D build=$(SIGNOFF_BUILD) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 else
 bench: $(ECO_BUILD)/design.json
 	signoff run $(ECO_CONFIG) -D build=$(BUILD) --only $(BENCH_CHECKS) --out $(ECO_BUILD)/signoff/bench
@@ -321,11 +363,13 @@ endif
 
 # equivalence of the stitched netlist with the RTL
 EQ_NETLIST ?= $(BUILD)/place/celle_alf_stitched.v
-ifeq ($(ECO),)
+ifneq ($(ECO),)
+equivalence: eco-equivalence
+else ifneq ($(REV),)
+equivalence: rev-equivalence
+else
 equivalence: $(EQ_NETLIST)
 	$(EQUIVALENCE) $(EQ_NETLIST) $(BUILD)/equivalence
-else
-equivalence: eco-equivalence
 endif
 
 # own checks of the targets that sign-off does not measure
@@ -351,16 +395,23 @@ check-bad-inputs:
 
 own-checks: check-fanout check-slvt check-four-state check-gate-latency check-scan check-bad-inputs
 
-# landing checks, with the bench of ECO 1's patched copy in both grades
+# landing checks of both grades, and of revision B in both grades
 ci: test-model test-units bench ci-flow equivalence
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 	$(MAKE) ci-grade GRADE=1250 BUILD=$(BUILD)/1250
-	$(MAKE) bench ECO=1 BENCH_CHECKS=lock,design,bench
-	$(MAKE) bench ECO=1 GRADE=1250 BUILD=$(BUILD)/1250 BENCH_CHECKS=lock,design,bench
+	$(MAKE) ci-revb REV=B
+	$(MAKE) ci-revb REV=B GRADE=1250 BUILD=$(BUILD)/1250 BENCH_CHECKS=lock,design,bench
 
 # The faster grade shares the RTL, so its landing checks leave out mutants and coverage.
 ci-grade:
 	$(MAKE) bench ci-flow equivalence BENCH_CHECKS=lock,design,bench
+	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
+
+# Revision B's landing checks: its bench on the patched copy, the flow through the spare stage and
+# scan stitching with the spare check, equivalence of the stitched netlist and the early sign-off.
+ci-revb:
+	$(MAKE) bench ci-flow check-spares
+	$(MAKE) equivalence REV_EQ_NETLIST=$(BUILD)/place/celle_alf_stitched.v
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 
 # ECO: a patched copy of the frozen sources, its synthesis, the ECO script on the grade's final
@@ -423,6 +474,67 @@ ECO_PICTURE = doc/layout$(if $(filter 1250,$(GRADE)),_1250)_$(ECO_NAME).png
 eco-picture: $(ECO_PICTURE)
 $(ECO_PICTURE): $(ECO_BUILD)/final/celle_alf.def $(BUILD)/final/celle_alf.def flow/eco_picture.py flow/layout_picture.py
 	$(PYTHON_EXE) flow/eco_picture.py $(BUILD)/final/celle_alf.def $< $@
+endif
+
+# Revision B: a patched copy of the frozen sources, the whole flow with the spare stage on it, and its
+# own sign-off, equivalence, spare check and picture
+ifneq ($(REV),)
+
+# Copy the frozen sources and apply ECO 1's patches, as ECO 1 does.
+tree_inputs = $(REV_PATCHES) eco/design_paths.py $(shell find $(tree_parts) -type f | sort)
+$(BUILD)/design.json: $(BUILD)/stamps/tree
+	rm -rf $(REV_TREE)
+	mkdir -p $(REV_TREE)
+	rsync -a $(tree_parts) $(REV_TREE)/
+	for patch in $(REV_PATCHES); do \
+	    echo "revision B: applying $$patch"; \
+	    patch -d $(REV_TREE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
+	done
+	find $(REV_TREE) -exec touch -h -d @0 {} +
+	python3 eco/design_paths.py $(REV_TREE) $(REV_TREE)/$(DESIGN) $@
+
+# The grade's 1.1 final layout, which the frozen table compares with. Check it against the hashes of
+# release 1.2 first, so that the comparison is with the released layout.
+frozen-start:
+	$(MAKE) eco REV= BUILD=$(GRADE_BUILD) NETLIST=$(GRADE_BUILD)/synth/celle_alf.v
+	grep ' $(GRADE_BUILD)/final/' runs/release_1.2.sha256 | sha256sum -c -
+
+# The whole sign-off, then the own checks in the patched copy and the spare check, all on the final
+# layout.
+rev-signoff: $(BUILD)/final/celle_alf.gds views frozen-start $(BUILD)/route/hot_spots.txt
+	signoff run $(CONFIG) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
+	result=$$?; \
+	$(MAKE) -C $(REV_TREE) -k own-checks REV= GRADE=$(GRADE) BUILD=$(abspath $(BUILD)) \
+	    CHECK_NETLIST=$(abspath $(BUILD))/final/celle_alf.v CHECK_DEF=$(abspath $(BUILD))/final/celle_alf.def \
+	    || result=1; \
+	python3 checks/spares.py --final --hot-spots flow/hot_spots.txt --hot-spots $(BUILD)/route/hot_spots.txt \
+	    $(BUILD)/final/celle_alf.def || result=1; \
+	exit $$result
+
+# the spare check on the placed layout, as CI runs it, and on the final layout
+check-spares: $(BUILD)/place/7_spares.odb
+	python3 checks/spares.py --hot-spots flow/hot_spots.txt $(BUILD)/place/7_spares.def
+
+check-spares-final: $(BUILD)/final/celle_alf.def $(BUILD)/route/hot_spots.txt
+	python3 checks/spares.py --final --hot-spots flow/hot_spots.txt --hot-spots $(BUILD)/route/hot_spots.txt \
+	    $(BUILD)/final/celle_alf.def
+
+# power of the spare cells at the typical corner, on the final layout's typical parasitics
+spare-power: $(BUILD)/views/celle_alf_typical.spef
+	CORNER=typical openroad -no_init -no_splash -exit flow/spare_power.tcl 2>&1 | tee $(BUILD)/logs/spare_power.log
+
+# Equivalence of the final netlist with the patched RTL, in the copy, whose design description names
+# that RTL and whose synthesis stages are revision B's.
+REV_EQ_NETLIST ?= $(BUILD)/final/celle_alf.v
+rev-equivalence: $(REV_EQ_NETLIST)
+	$(MAKE) -C $(realpath $(REV_TREE)) equivalence REV= BUILD=$(realpath $(BUILD)) \
+	    EQ_NETLIST=$(realpath $(REV_EQ_NETLIST))
+
+# README picture of the final layout with the spare groups marked
+REV_PICTURE = doc/layout$(if $(filter 1250,$(GRADE)),_1250)_$(REV_NAME).png
+picture: $(REV_PICTURE)
+$(REV_PICTURE): $(BUILD)/final/celle_alf.def flow/spare_picture.py flow/layout_picture.py
+	$(PYTHON_EXE) flow/spare_picture.py $< $@
 endif
 
 clean:

@@ -1,7 +1,8 @@
 # Scan chains by location
 
 source flow/libraries.tcl
-read_db $build/place/7_global.odb
+# Start from global placement, or from the spare stage where the layout has one.
+read_db [expr {[info exists ::env(STITCH_START)] ? $::env(STITCH_START) : "$build/place/7_global.odb"}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
