@@ -52,5 +52,9 @@ expect_failure scan_broken_link "chain 5 ends after 1 flops" \
 expect_failure scan_dead_enable "chain 5, [0-9]+ of 256 bits wrong" \
     checks/scan_shift tests/cases/bad/scan_dead_enable.v
 
+# logic cell 40 um from the only complete spare group
+expect_failure spares_far "largest distance 39.69 um from u_port.ack_buffer" \
+    checks/spares.py tests/cases/bad/spares_far.def
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
