@@ -369,3 +369,24 @@ ECO 1 folder         Contents                                    Made by
 ``eco1/views``       hand-off views of the ECO layout            ``make views ECO=1``
 ``eco1/signoff``     sign-off reports                            ``make signoff ECO=1``
 ==================== =========================================== =========================================
+
+Revision B
+----------
+
+Revision B is the next full layout of each grade, with ECO 1's function synthesized in and spare cells in its base layers (:doc:`spares`). ``REV=B`` selects it, alone or with ``GRADE=1250``. Make copies the frozen sources into the grade's ``revb`` folder and applies ``eco/eco1_rtl.patch`` and ``eco/eco1_tests.patch``, as ECO 1 does, and then runs every stage of the flow on that copy's RTL in that folder, with one stage more. The frozen sources, ``flow/`` and the constraints are those of release 1.1, so revision B has the same outline, keep-out, macros, pins and grid.
+
+The spare stage comes between global placement and scan stitching. ``flow/spares.tcl`` runs ``flow/spare_plan.py`` on the globally placed DEF, which writes the place of every spare cell to ``place/spare_plan.txt``. The stage adds the cells under their own names, places them fixed, ties their inputs to their groups' tie nets, hangs the flops on the root of their clock with their enable on ``scan_en``, marks the gates, tie cells and tie nets as not to be touched, and legalizes the logic around the groups. Scan stitching then takes the spare flops into the chains by location like every other flop, and the clock tree builder gives them leaves. ``STITCH_START`` tells the stitching stage which database to start from, and the builds of the released configurations keep starting from global placement, so their final netlists and DEFs stay byte-identical (run 024).
+
+=================== ============================================ ==================================
+Revision B folder   Contents                                     Made by
+=================== ============================================ ==================================
+``revb/tree``       the patched copy, where the own checks run   ``make synth REV=B``
+``revb/synth``      synthesis of the patched RTL                 ``make synth REV=B``
+``revb/place``      global placement, the spare plan and stage,  ``make place REV=B``
+                    stitching and repair
+``revb/final``      final database, DEF, netlist and GDS         ``make gds REV=B``
+``revb/views``      hand-off views                               ``make views REV=B``
+``revb/signoff``    sign-off reports                             ``make signoff REV=B``
+=================== ============================================ ==================================
+
+The sign-off configurations ``signoff/celle_alf_revb.toml`` and ``signoff/celle_alf_1250_revb.toml`` take the grade's build folder and read revision B's files from its ``revb`` folder. Their ``[frozen]`` table compares revision B with the grade's 1.1 final DEF and keeps its ports, pin shapes, pin edges and order, and outline, so that revision B drops into the chip's floorplan where 1.1 sat. ``make signoff REV=B`` first rebuilds that 1.1 layout from its own netlist and checks it against the hashes of release 1.2 (``runs/release_1.2.sha256``). Its goals hold the latency to exactly 11 cycles. After the sign-off, the own checks run in the patched copy, and the spare check (``checks/spares.py``) runs on the final layout with the tightest areas of ``flow/hot_spots.txt`` and of revision B's own global route.
