@@ -53,7 +53,8 @@ ifneq ($(ECO),)
 $(error REV and ECO do not combine)
 endif
 REV_NAME = revb
-GRADE_BUILD := $(BUILD)
+# A sub-make inherits the revision's folder as BUILD, so take the grade's folder back from it.
+GRADE_BUILD := $(patsubst %/$(REV_NAME),%,$(BUILD))
 SIGNOFF_BUILD = $(GRADE_BUILD)
 override BUILD := $(GRADE_BUILD)/$(REV_NAME)
 override NETLIST := $(BUILD)/synth/celle_alf.v
@@ -395,8 +396,10 @@ check-bad-inputs:
 
 own-checks: check-fanout check-slvt check-four-state check-gate-latency check-scan check-bad-inputs
 
-# landing checks of both grades, and of revision B in both grades
-ci: test-model test-units bench ci-flow equivalence
+# Landing checks of both grades, and of revision B in both grades. The mutants and coverage run on
+# revision B's patched RTL and bench, the newest, since the frozen 1.1 RTL and bench cannot change.
+ci: test-model test-units
+	$(MAKE) bench ci-flow equivalence BENCH_CHECKS=lock,design,bench
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 	$(MAKE) ci-grade GRADE=1250 BUILD=$(BUILD)/1250
 	$(MAKE) ci-revb REV=B
