@@ -84,7 +84,7 @@ The stage sets every spare FIXED and marks the gates, the tie cells and the tie 
 How the spares sit
 ------------------
 
-- Every input of a spare gate is on a tie net of its group. Each group has two tie cells, which share its inputs between them (17 to 36 pins each), so that no tie net leaves its group and a change that takes inputs off one tie keeps the other.
+- Every input of a spare gate is on a tie net of its group. Each group has two tie cells, which share its inputs between them (17 to 34 pins each), so that no tie net leaves its group and a change that takes inputs off one tie keeps the other.
 - The outputs of the spare gates are open: no net.
 - A spare flop's D is on a tie net of its group, SE on ``scan_en``, CLK on the core clock (the port groups' flops on ``pclk``), and the flop is stitched into the chain of its clock by location, like every other scan flop. It therefore has a leaf of the clock tree, a place in a chain and a QN that drives the next flop's SI.
 

@@ -25,3 +25,7 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 021,release_celle_alf_1250,GDS and views; whole sign-off,sign-off,19.3,0,15.1,1,0,7725.8
 021,release_celle_alf_eco1,ECO and views; whole sign-off and release run,sign-off,39.5,0,15.7,,0,7688.6
 021,release_celle_alf_1250_eco1,ECO and views; whole sign-off and release run,sign-off,19.4,0,14.0,,0,7733.3
+023,revb_celle_alf,GDS and views; whole sign-off (record not yet),sign-off,24.4,0,16.4,1,0,7731.4
+023,revb_celle_alf_1250,GDS and views; whole sign-off (record not yet),sign-off,24.0,0,15.1,1,0,7883.4
+023,revb_nospares_celle_alf,revision B without the spare stage; flow's last stage,extracted at the ECO stage,19.7,0,15.2,1,0,
+023,revb_nospares_celle_alf_1250,revision B without the spare stage; flow's last stage,extracted at the ECO stage,15.9,0,17.3,1,0,
