@@ -235,3 +235,21 @@ Supplies
 The block has one supply, VDD, and its ground, VSS. Its pins are the vertical M7 straps, 0.544 um wide, in VDD and VSS pairs every 8.64 um across the core. Over the keep-out the straps stop at its north edge. The block's drop analysis feeds each rail where an M8 pair every 50 um crosses its M7 straps, at every strap (96 points a rail), so your M8 straps must be at most 50 um apart and joined to every M7 strap that they cross. The block uses no layer above M7, so M8 and M9 over it are free for the chip's supply.
 
 The block's limit for static drop is 3% of the supply, 21 mV at 0.7 V, from its M7 pins to the rails. Its drop at the workload is 1.62% on VDD and 1.64% on VSS in the 1,125 MHz grade, and 1.81% on VDD and 1.76% on VSS in the 1,250 MHz grade (run 018, an estimate, since it rests on the SRAMs' typical views). The drop in the chip's grid down to those pins adds to it, so it must come out of the chip's own share.
+
+Revision B (release 1.3)
+------------------------
+
+Release 1.3 adds revision B of each grade: a new layout with the function of release 1.2, including CONTROL, synthesized whole and with spare cells in its base layers, so that a later change of the function can be made in metal alone (:doc:`spares`). For the chip it is a new block in the same place. Its pins, their shapes, edges and order, the outline and the keep-out are those of release 1.1, which sign-off compares with the grade's 1.1 layout, so it drops into the floorplan where 1.1 sat. The register map, the start sequence and the latency of 11 cycles are those of release 1.2.
+
+Everything else is new and must be taken from revision B's own views: ``make views REV=B`` (with ``GRADE=1250`` for the faster grade) writes GDS, LEF, netlist, Liberty and SPEF for each corner, the view SDCs and the clock figures into ``build/revb/views`` (``build/1250/revb/views``). The new tree moves the mean clock arrivals of the tables above (``clock_figures.txt`` of each build in run 023), so take the port delays from revision B's view SDCs:
+
+======================== ===================== =====================
+Mean arrival (ps)        1,125 MHz, 1.1 to B   1,250 MHz, 1.1 to B
+======================== ===================== =====================
+``clk`` at SS            229.6 to 233.8        234.6 to 241.5
+``clk`` at FF            141.3 to 144.4        145.7 to 150.1
+``pclk`` at SS           111.2 to 106.1        111.7 to 117.8
+``pclk`` at FF           65.9 to 62.6          65.0 to 69.5
+======================== ===================== =====================
+
+The spare inventory is in run 023: 56 groups at 1,125 MHz and 57 at 1,250 MHz, with their kinds and places, 1.56% of the cell area. The spare check on the final layout prints the same table. A later change takes its cells from there, keeps every cell and the fill where they are, and changes only wires and vias, so a metal-only change of the block leaves your base layers untouched.

@@ -114,3 +114,12 @@ Every new check was seen to fail on a bad input: copies of the RTL with SAO_OFF 
 
 On the patched RTL the mutant draws keep the frozen RTL's outcome: 29 of 30 and 20 of 20 (survivor 30), 30 of 30 and 19 of 20 with ``--seed 2`` (survivor 92), and 29 of 30 and 20 of 20 with ``--seed 3`` (survivor 13), all three in logic that the ECO does not touch and explained above. Two mutants of the new logic were drawn, ``control_load`` and ``control_copy[0]`` stuck at 0, and both were caught. Coverage of the patched RTL is 100% of lines and branches. A draw on the patched RTL with the frozen bench left ``control_load`` stuck at 0 as a survivor, which is why the ECO needed its own tests (design review E1).
 
+
+Revision B
+----------
+
+Revision B's bench is the patched bench of ECO 1, in the copy of the sources that make builds in ``build/revb/tree`` (``build/1250/revb/tree``), with the patched RTL. It keeps the twelve runs, and its CONTROL checks above are now the tests of a signed-off level: the whole sign-off of each revision B configuration runs the bench, gatesim on its synthesized and final netlists, the mutants and coverage on that RTL and bench (run 023). CI runs the mutants and coverage on revision B's sources, and only the bench on the frozen 1.1 sources, whose RTL and bench cannot change.
+
+The spare cells are checked by ``checks/spares.py`` on the placed layout after the spare stage (CI, ``make check-spares REV=B``) and on the final layout (``make signoff REV=B``). It counts the spares by kind and group, measures their share of the standard-cell area and the largest distance from a logic cell to a complete group and from a register of the port to a group with ``pclk`` flops, and checks their ties, open outputs, flop pins, FIXED status and places. It fails on ``tests/cases/bad/spares_far.def``, a small layout written by hand with an incomplete group, a tie net that reaches another group and a cell 39.7 um from the only complete group, which the bad-input script runs with the other checks' bad inputs.
+
+The spares do not enter the function. With ``scan_en`` at 0 no output depends on them, so equivalence and the rtl check compare the block without them, and gatesim starts them at random like any other register. The scan shift check flushes the spare flops with their chains.
