@@ -79,7 +79,7 @@ include tools/tools.mk
 	clock_tree route eco gds views congestion \
 	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
 	check-scan check-bad-inputs own-checks ci ci-grade ci-revb drc-draws \
-	frozen-start rev-signoff check-spares check-spares-final rev-equivalence spare-power
+	frozen-start rev-signoff check-spares check-spares-final rev-equivalence spare-power metal-trial
 
 all: place image
 
@@ -525,6 +525,12 @@ check-spares-final: $(BUILD)/final/celle_alf.def $(BUILD)/route/hot_spots.txt
 # power of the spare cells at the typical corner, on the final layout's typical parasitics
 spare-power: $(BUILD)/views/celle_alf_typical.spef
 	CORNER=typical openroad -no_init -no_splash -exit flow/spare_power.tcl 2>&1 | tee $(BUILD)/logs/spare_power.log
+
+# One-time trial of a metal-only change with the spares, outside the flow (runs/metal_trial)
+metal-trial: $(BUILD)/final/celle_alf.def
+	mkdir -p $(BUILD)/metal_trial
+	TRIAL_OUT=$(BUILD)/metal_trial $(LAYOUT) runs/metal_trial/trial.tcl 2>&1 | tee $(BUILD)/logs/metal_trial.log
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/metal_trial/celle_alf.def $(BUILD)/metal_trial/celle_alf.gds
 
 # Equivalence of the final netlist with the patched RTL, in the copy, whose design description names
 # that RTL and whose synthesis stages are revision B's.

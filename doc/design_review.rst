@@ -254,8 +254,8 @@ The spare-cell plan of revision B (:doc:`spares`) was reviewed by a reviewer wit
    * - P7
      - medium
      - Nothing shows that a metal-only change on revision B works, the plan did not say whether a used spare keeps its name, and a rebuilt start can differ from the released layout while the frozen check still passes (as P2 showed).
-     - A used spare keeps its ``spare_*`` name. Release 1.3 records the hashes of revision B's final netlists and DEFs, and the next change compares its start with them. A trial change was not made in this job.
-     - ``runs/release_1.3.sha256`` (run 024); the trial stays open for the next change
+     - A used spare keeps its ``spare_*`` name. Release 1.3 records the hashes of revision B's final netlists and DEFs, and the next change compares its start with them. A trial change of wiring with no change of function used a BUF, two INV, a flop and a NAND2 of revision B, and kept every cell and the fill in place. A change of function is left to the next job.
+     - ``runs/release_1.3.sha256`` (run 024); the trial (run 025): frozen with ``base_layers``, equiv, rtl, slack, drc and lvs pass
    * - P8
      - low
      - At 1,125 MHz the record groups stood at the centre of each whole own record, 35 to 40 um from the bits that ECO 1 gated.

@@ -109,7 +109,7 @@ A change after tape-out keeps every cell of revision B where it is, fill include
 
 1. Synthesize the patched RTL and find the logic to add, as ECO 1 did. Take each cell from the nearest group that holds its kind, the spare check's table giving each group's place and contents. A change at the register port takes the port groups, and a register on ``pclk`` can only be a flop of a port or pclk group. A used spare keeps its ``spare_*`` name.
 2. Start an incremental global route, so that the router follows every edit.
-3. Take the spare's inputs off the tie net: disconnect each input pin from its group's tie net and connect it to the new logic. The tie cell stays and keeps its other pins.
+3. Clear the not-to-be-touched marks of the spares and tie nets that the change uses. Take each spare's inputs off the tie net: disconnect each input pin from its group's tie net and connect it to the new logic. The tie cell stays and keeps its other pins.
 4. Connect the spare gate's output, which has no net yet, to its loads.
 5. For a flop, move D from the tie net to the new logic and add the new loads to the net of QN, which already drives the next flop's SI. Its clock, SE and place in the chain stay. QN is the inverted output, so a change that needs the true output uses a spare INV. A register that the RTL loads through a clock gate takes a load multiplexer on D instead (an AO22, or an AOI22 and the inverted output).
 6. Remove the wires of every net whose pins changed (the tie nets that lost pins included), end the incremental route and route those nets in detail. Do not remove or insert fill.
@@ -117,4 +117,4 @@ A change after tape-out keeps every cell of revision B where it is, fill include
 
 A change that needs more cells of one kind than the nearest group holds takes the rest from the next groups. Most kinds have one cell in a basic group, so the second cell of a kind can be farther away than 30 um. The spare check prints, for each kind, the largest distance at which every logic cell finds two and four cells of that kind (run 023). Timing of the new paths, with the wire to the group, is checked by the ECO's sign-off like any other.
 
-No metal-only change has been tried on revision B yet. The next change is the first.
+A trial change of wiring on revision B's 1,125 MHz layout, with no change of function, took spares of four kinds off their ties and into the logic and kept every cell and the fill in place (run 025). It showed one more step that the procedure needs: clear the marks that the spare stage set on each spare and tie net that the change touches, because the database refuses to connect or disconnect a marked pin. No change of function has been made with the spares yet.
