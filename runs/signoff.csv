@@ -50,6 +50,23 @@ celle_alf_1250_eco1,setup_slack_ns,0.01936
 celle_alf_1250_eco1,synth_cells,37182
 celle_alf_1250_eco1,timed_endpoints,48126
 celle_alf_1250_eco1,wire_length_um,525707
+celle_alf_1250_revb,bench_cycles,35547
+celle_alf_1250_revb,bench_latency_cycles,11
+celle_alf_1250_revb,bench_samples_per_cycle,1.752
+celle_alf_1250_revb,cell_area_um2,7883.45
+celle_alf_1250_revb,core_area_um2,49980.2
+celle_alf_1250_revb,die_area_um2,51970.3
+celle_alf_1250_revb,excepted_endpoints,716
+celle_alf_1250_revb,exceptions,16
+celle_alf_1250_revb,hold_slack_ns,0.015102
+celle_alf_1250_revb,latency_spread_cycles,0
+celle_alf_1250_revb,max_delays_ns,14.8
+celle_alf_1250_revb,period_ns,0.8
+celle_alf_1250_revb,power_mw,101.56
+celle_alf_1250_revb,setup_slack_ns,0.023963
+celle_alf_1250_revb,synth_cells,37182
+celle_alf_1250_revb,timed_endpoints,48274
+celle_alf_1250_revb,wire_length_um,534320
 celle_alf_eco1,bench_cycles,34975
 celle_alf_eco1,bench_latency_cycles,11
 celle_alf_eco1,bench_samples_per_cycle,1.752
@@ -67,3 +84,20 @@ celle_alf_eco1,setup_slack_ns,0.039544
 celle_alf_eco1,synth_cells,35903
 celle_alf_eco1,timed_endpoints,48126
 celle_alf_eco1,wire_length_um,527972
+celle_alf_revb,bench_cycles,34975
+celle_alf_revb,bench_latency_cycles,11
+celle_alf_revb,bench_samples_per_cycle,1.752
+celle_alf_revb,cell_area_um2,7731.38
+celle_alf_revb,core_area_um2,49980.2
+celle_alf_revb,die_area_um2,51970.3
+celle_alf_revb,excepted_endpoints,716
+celle_alf_revb,exceptions,16
+celle_alf_revb,hold_slack_ns,0.016443
+celle_alf_revb,latency_spread_cycles,0
+celle_alf_revb,max_delays_ns,14.889
+celle_alf_revb,period_ns,0.889
+celle_alf_revb,power_mw,95.2364
+celle_alf_revb,setup_slack_ns,0.024434
+celle_alf_revb,synth_cells,35903
+celle_alf_revb,timed_endpoints,48270
+celle_alf_revb,wire_length_um,495592
