@@ -23,17 +23,19 @@ It removes the wires of the 11 nets whose pins changed, the tie nets of ``port0`
     PASS  drc          3 of 3 items passed, 605 s
     SIGNOFF PARTIAL trial (not signed off): 9 passed; not run: lock, design, bench, ...
 
-================================ ============= =============
-Figure                           revision B    trial
-================================ ============= =============
-cells added, removed, resized    (start)       0, 0, 0
-cells moved                      (start)       0
-nets rerouted                    (start)       11
-func setup SS, TT, FF (ps)       +24.4, +174.4, +24.4, +173.9,
-                                 +221.0        +221.4
-func hold SS, TT, FF (ps)        +37.7, +23.0, +37.7, +23.0,
-                                 +16.4         +16.4
-================================ ============= =============
+================================ ================ ================
+Figure                           revision B       trial
+================================ ================ ================
+cells added, removed, resized    (start)          0, 0, 0
+cells moved                      (start)          0
+nets rerouted                    (start)          11
+func setup SS (ps)               +24.4            +24.4
+func setup TT (ps)               +174.4           +173.9
+func setup FF (ps)               +221.0           +221.4
+func hold SS (ps)                +37.7            +37.7
+func hold TT (ps)                +23.0            +23.0
+func hold FF (ps)                +16.4            +16.4
+================================ ================ ================
 
 The frozen check kept ``base_layers``, ``ports``, ``pins``, ``pin_order`` and ``outline``, so the change is one of metal and vias alone. On the flow's extracted wires the buffered register has +3,118 ps of setup and +93 ps of hold, and the register behind the two inverters +2,962 ps and +74 ps, both on ``pclk``.
 

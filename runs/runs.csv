@@ -30,3 +30,5 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 023,revb_nospares_celle_alf,revision B without the spare stage; flow's last stage,extracted at the ECO stage,19.7,0,15.2,1,0,
 023,revb_nospares_celle_alf_1250,revision B without the spare stage; flow's last stage,extracted at the ECO stage,15.9,0,17.3,1,0,
 025,revb_metal_trial,metal-only trial on revision B (1,125 MHz); frozen base_layers and 8 more checks,sign-off --only,24.4,0,16.4,,0,
+024,release_celle_alf_revb,GDS and views; whole sign-off and release run,sign-off,24.4,0,16.4,1,0,7731.4
+024,release_celle_alf_1250_revb,GDS and views; whole sign-off and release run,sign-off,24.0,0,15.1,1,0,7883.4
