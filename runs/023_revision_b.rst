@@ -3,7 +3,7 @@ Run 023: revision B with spare cells
 
 Revision B is the function of release 1.2 synthesized whole from the patched copy of the frozen sources and laid out anew in both grades, with the spare stage between global placement and scan stitching (``doc/spares.rst``). The figures come from development builds with the files of commit 186974d, made with ``make signoff REV=B`` and ``make signoff REV=B GRADE=1250``, and from ``make equivalence REV=B``, ``make spare-power REV=B``, ``make congestion REV=B`` and the spare check on each final layout. Release 1.3 rebuilds them from a clean clone (run 024). To measure what the spares cost, the same netlists were also laid out without the spare stage, with ``make gds REV=B SPARES= BUILD=build/nospares`` (and ``GRADE=1250 BUILD=build/nospares/1250``).
 
-Both whole sign-offs passed every check but record, which had no rows for the new levels yet: 29 passed, and antenna, rebuilt, levels and faults not applicable. Every own check passed in the patched copy (fan-out, SLVT, four-state, gate-level latency, scan shift through 17 chains, and the bad inputs, 7 of 7), and so did the spare check on each final layout. The project's own equivalence proof, with the tool that ``tools/README.rst`` names, decided on both final netlists: EQUIVALENT (exit 0), with scan_en held at 0 and the fill, tap, decap and spare cells of the netlist left out as cells that drive no compared point. It took 18 s at 1,125 MHz and 9 s at 1,250 MHz, against the undecided proof of the ECO 1 netlists (run 020), because revision B's netlist comes from one synthesis whose stages serve as hints.
+Both whole sign-offs passed every check but record, which had no rows for the new levels yet: 29 passed, and antenna, rebuilt, levels and faults not applicable. Every own check passed in the patched copy (fan-out, SLVT, four-state, gate-level latency, scan shift through 17 chains, and the bad inputs, 7 of 7), and so did the spare check on each final layout. The project's own equivalence proof, with the tool that ``tools/README.rst`` names, decided on both final netlists: EQUIVALENT (exit 0), with ``scan_en`` held at 0. At 1,125 MHz it set aside 99,372 cells of the netlist that drive no compared point, the fill, tap and decap cells and the spares among them. It took 18 s at 1,125 MHz and 9 s at 1,250 MHz, against the undecided proof of the ECO 1 netlists (run 020), because revision B's netlist comes from one synthesis whose stages serve as hints.
 
 Spare inventory
 ---------------
