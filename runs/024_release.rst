@@ -73,4 +73,4 @@ TNS is 0 everywhere. The drc check passed the default draw in each sign-off and 
 
 Each draw sees 107 of the die's 532 windows, so the deck has still not seen the whole die. LVS passed in each sign-off, by tracing the metal to the cells' pins, since the kit has no LVS deck. The largest step took 10.1 GB of memory, so two sign-offs could have run side by side, but the release kept to one step at a time.
 
-CI (``.ci/run`` with ``CI=true`` and an empty ``HOME``, in a fresh clone of 186974d, whose code the release commit keeps) passed in 12 minutes 32 seconds: model tests, unit benches, the bench of both 1.1 grades, the flow through scan stitching with equivalence (EQUIVALENT) and early sign-off in both grades, and for revision B in both grades the bench (with mutants and coverage at 1,125 MHz), the flow through the spare stage and stitching, the spare check (PASS), equivalence (EQUIVALENT) and early sign-off. That clone had no locked specification beside it, so its lock check was not applicable.
+CI (``.ci/run`` with ``CI=true`` and an empty ``HOME``, in a fresh clone of 186974d, whose code the release commit keeps) passed in 12 minutes 32 seconds: model tests, unit benches, the bench of both 1.1 grades, the flow through scan stitching with equivalence (EQUIVALENT) and early sign-off in both grades, and for revision B in both grades the bench (with mutants and coverage at 1,125 MHz), the flow through the spare stage and stitching, the spare check (PASS), equivalence (EQUIVALENT) and early sign-off. That clone had no locked specification beside it, so its lock check was not applicable. The same run on 76fbc87, the last commit with a change to make (the one-time trial's target), beside the locked specification, passed in 11 minutes 43 seconds with the lock compared.
