@@ -120,7 +120,7 @@ Address         Name                    Access Description
 0x103 + 8s      REGION_X[s]             RW     CTU column bounds bx0, bx1, bx2 in bits 5:0, 13:8, 21:16
 0x104 + 8s      REGION_Y[s]             RW     CTU row bounds by0, by1, by2 in bits 6:0, 14:8, 22:16
 0x105 + 8s      START[s]                W      bit 0 starts slot s, bit 1 is the picture's parity
-0x106 + 8s      CONTROL[s]              RW     bit 0 SAO_OFF, bit 1 ALF_OFF for the slot's next picture (release 1.2, ECO 1)
+0x106 + 8s      CONTROL[s]              RW     bit 0 SAO_OFF, bit 1 ALF_OFF (release 1.2, ECO 1), bit 2 WHOLE (release 1.4, ECO 2)
 0x110           STATUS                  R/W1C  see below
 =============== ======================= ====== ==========================================================
 
@@ -159,10 +159,30 @@ Bit   Name            Access Description
 ===== =============== ====== ==============================================================
 0     SAO_OFF         RW     every CTU of the next picture acts as ``sao_mode`` 0, carried rows included
 1     ALF_OFF         RW     every CTU of the next picture acts as ``alf_on`` 0
-31:2  unused          R      read as 0
+2     WHOLE           RW     the gate grants the next picture's requests only once the other picture ends
+31:3  unused          R      read as 0
 ===== =============== ====== ==============================================================
 
-CONTROL is written like the geometry registers. A write while the slot is busy in the port's view is refused, sets ERR_WRITE and leaves CONTROL unchanged. CONTROL resets to 0, and ``prst_n`` clears it as it clears the geometry. The core copies it with the geometry when it takes the start, so a change of CONTROL never reaches a running picture. With both bits set, the results are the deblocked samples.
+CONTROL is written like the geometry registers. A write while the slot is busy in the port's view is refused, sets ERR_WRITE and leaves all three bits unchanged. CONTROL resets to 0, and ``prst_n`` clears it as it clears the geometry. The core copies it with the geometry when it takes the start, so a change of CONTROL never reaches a running picture. With SAO_OFF and ALF_OFF both set, the results are the deblocked samples.
+
+WHOLE was added by ECO 2 in release 1.4, on revision B. With it set, a gate request for the slot's picture is granted only when the slot no longer holds the later picture or the other slot is idle, and the other slot's final-row counter no longer grants it (see the specification's whole-picture rule). It changes no sample and no other pin. Set it before the START write, together with the other CONTROL bits: write CONTROL with bit 2 set, then START. A slot that holds the earlier picture is not affected by its own WHOLE. In releases 1.0 to 1.3, bit 2 of CONTROL is unused and reads as 0.
+
+=============================================== =====================================================================================
+Case, with WHOLE                                Outcome
+=============================================== =====================================================================================
+Request for the later slot, counter above row   not granted while the other picture runs; granted by the decision in the cycle after
+                                                the transfer of the other picture's last result
+Request in the cycle of the slot's own start    decided with the start's copy of WHOLE
+Request in the cycle of the other slot's start  granted if the parity matches, because the slot no longer holds the later picture
+Request as the other slot sends its last result the cycle of the transfer still waits; the decision in the next cycle grants
+Both slots with WHOLE set                       each request is judged by its own slot's copy: the later slot waits for the earlier
+                                                picture to end, the earlier slot's requests are granted as before
+Earlier slot alone with WHOLE set               no effect; every decision is the counter rule's
+Port reset alone with a picture running         CONTROL reads 0 in the port; the gate keeps its copy, so the running picture's
+                                                requests still wait for the other picture
+Core reset alone with a picture running         both pictures abandoned and the gate's copies cleared; no request is granted until a
+                                                start, which copies the port's CONTROL again
+=============================================== =====================================================================================
 
 STATUS
 ~~~~~~
@@ -197,6 +217,7 @@ COEF or geometry write to a busy slot              refused, ERR_WRITE set, the r
 CONTROL write to a busy slot                       refused, ERR_WRITE set, CONTROL unchanged; the running picture keeps the core's copy
 Port reset with a picture running                  CONTROL and the geometry cleared in the port; the core finishes the picture with its copy of both
 Core reset with a picture running                  the picture is abandoned; CONTROL keeps its value in the port and is copied again at the next start
+Gate request with WHOLE set on its slot            see the table under CONTROL
 START of a busy slot                               refused, ERR_START set
 START while CORE_READY is 0                        refused, ERR_START set
 COEF write against a core read of the store        cannot meet on one set, because the core reads only the sets of busy slots
