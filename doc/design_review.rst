@@ -283,3 +283,45 @@ The spare-cell plan of revision B (:doc:`spares`) was reviewed by a reviewer wit
      - run 023
 
 Checked and found sound by the review: ECO 1's 62 cells by kind and area against ``flow/eco1.tcl``, and twice each in the port, copy and record groups; the group areas; every tie net within its group, no tie cell shared, every spare input and flop D tied and every gate output open; every spare flop on a clock leaf of its group's clock, its QN driving only the next SI, no chain ending on a spare, and the scan shift check passing every chain; the draft's 1,125 MHz sign-off with the unused spares (gatesim, equiv, rtl, structure, crossings, clocks, electrical, constrained, drc, slack and ir all passing); the spares' leakage, 0.08% of the total at TT; every spare kind's load limit against the wire to a group 90 um away; the spare flops without reset, since only the reset synchronizers have one; and the metal-only idea of rewiring with fill kept, against what ``base_layers`` compares.
+
+ECO 2 review
+------------
+
+The ECO 2 plan (:doc:`eco2`), the specification with the whole-picture rule, :doc:`spares` and the requirements were reviewed by a reviewer with no part in the plan, who worked requests against starts, ends of pictures, both slots with WHOLE set, each reset alone, the crossing, ECO 1's bits, timing at 800 ps, hold at FF, scan, equivalence and stuck-at faults through the plan, the RTL patch and revision B's netlists of both grades. A draft of the stage had already run in a scratch folder and in one 1,125 MHz sign-off, so the reviewer also read its logs and netlists, read-only. The findings below changed the stage, the sign-off configurations, the plan and the specification before any of them was committed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - Q1
+     - high
+     - Each core copy flop drove the gate's OAI22 over 155 to 190 um from its own x1 output. The slew at the far end was 0.55 to 0.57 ns at SS against a limit of 0.32 ns in both grades, and the draft's 1,125 MHz sign-off failed ``electrical`` with 8 pins over in each mode. The stage reported the violators and still ended well, and the plan set no slew budget.
+     - Each copy reaches the gate through two spare BUFs, one beside the copy and one halfway. The stage fails when any slew or capacitance limit is broken. The plan's tables, counts and net bound come from the run with the BUFs.
+     - the stage's own check (0 violations in both grades) and sign-off ``electrical`` of both ECO 2 configurations, run 026
+   * - Q2
+     - medium
+     - The 1,125 MHz configuration listed the crossing from ``spare_port*_dff_*``, but the stage takes ``spare_pclk0_dff_0`` and ``spare_pclk0_dff_1`` in both grades. The draft's sign-off failed ``crossings``, with 2 unlisted crossings and an entry that matched nothing.
+     - Both configurations name the two flops that the change uses.
+     - sign-off ``crossings`` of both ECO 2 configurations, run 026
+   * - Q3
+     - low
+     - With a request for slot 1 waiting and both slots started in one cycle, slot 1 with WHOLE set, the idle condition reads slot 0 before its start and grants at the next edge, although the specification says that the decision uses the state after any start. Release 1.3's counter rule behaves the same. The register port cannot start both slots in one cycle, because two START writes are two accesses at least five ``pclk`` edges apart.
+     - No gate changes. The specification states that the idle condition reads the other slot before a start in the same cycle, as in release 1.3, and that the register port never starts both slots in one cycle.
+     - reasoning; a unit bench of the patched gate in the review showed the grant at the next edge
+   * - Q4
+     - low
+     - The plan counted 4 INV at 1,125 MHz where its table listed 5, and gave the copy-to-gate wire as about 145 um, where the Manhattan distances are 155 to 190 um.
+     - Corrected, with the counts and tables taken from the run with the BUFs.
+     - :doc:`eco2`
+   * - Q5
+     - low
+     - :doc:`spares` says that a change at the register port takes the port groups, but the stage takes the nearest spare of each kind, and ECO 2's port logic came from the pclk and copy groups.
+     - The procedure now says that each cell comes from the nearest group with an unused cell of its kind, a ``pclk`` flop only from a port or pclk group.
+     - :doc:`spares`
+
+Checked and found sound by the review: the gate equations against the patched RTL over all 2^15 values of the registers and inputs that they read, including reset and ``wait_low`` high; ``later_slot``'s D as ``rst_n & later_next`` in both grades, whose reset term matters only while both registers load 0; every cut point of the plan traced in both netlists to the stated register and polarity; the port's bit loading ``wdata[2]`` on a write to an idle slot and 0 in a port reset; the read decode against STATUS and every other slot register; ECO 1's bits unchanged; the copy multiplexer selected by the geometry clock gate's enable, the copy loaded one edge before ``start_pulse``, and a start out of range reloading the copy but leaving ``picture_whole``; a request in the cycle of either start, the end of the earlier picture in the deciding cycle and the grant in the next, both slots with WHOLE set, and each reset alone; the used flops keeping their clock, SE and chain place; the draft's sign-off passing ``equiv`` and the bench; and no stuck-at fault made untestable beyond the reset input of ``picture_whole``'s AND2, of the same kind as ``picture_parity``'s. Motion fetch sends requests only for the later picture, so a request that waits for the whole earlier picture holds back no request that the earlier picture needs.

@@ -107,7 +107,7 @@ Using a spare in a metal-only change
 
 A change after tape-out keeps every cell of revision B where it is, fill included, and changes only the wires and vias. Its sign-off configuration keeps ``base_layers`` in its ``[frozen]`` table, with the ports, pins, pin order and outline, and holds ``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` at 0. Before it runs, the rebuilt revision B layout that it starts from is compared with the hashes recorded at release 1.3 (``runs/release_1.3.sha256``). The ECO script on revision B's routed database does this:
 
-1. Synthesize the patched RTL and find the logic to add, as ECO 1 did. Take each cell from the nearest group that holds its kind, the spare check's table giving each group's place and contents. A change at the register port takes the port groups, and a register on ``pclk`` can only be a flop of a port or pclk group. A used spare keeps its ``spare_*`` name.
+1. Synthesize the patched RTL and find the logic to add, as ECO 1 did. Take each cell from the nearest group that holds an unused cell of its kind, the spare check's table giving each group's place and contents. A register on ``pclk`` can only be a flop of a port or pclk group, and a register on ``clk`` a flop of any other group. A change at the register port therefore takes its flops from the port and pclk groups, and its gates from whichever groups are nearest (ECO 2 took them from the pclk and copy groups). A used spare keeps its ``spare_*`` name.
 2. Start an incremental global route, so that the router follows every edit.
 3. Clear the not-to-be-touched marks of the spares and tie nets that the change uses. Take each spare's inputs off the tie net: disconnect each input pin from its group's tie net and connect it to the new logic. The tie cell stays and keeps its other pins.
 4. Connect the spare gate's output, which has no net yet, to its loads.
