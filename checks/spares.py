@@ -226,6 +226,9 @@ def main():
     parser.add_argument("--hot-spots", action="append", default=[], metavar="FILE", help="boxes in um to keep spares out of")
     parser.add_argument("--max-share", type=float, default=2.0, metavar="PCT", help="largest spare area share in percent")
     parser.add_argument("--max-distance", type=float, default=30.0, metavar="UM", help="largest distance to a complete group")
+    parser.add_argument("--used-allowed", action="store_true",
+                        help="let spares that a metal-only change wired in pass the tie and open-output items")
+    parser.add_argument("--inventory", action="store_true", help="print the unused and used spares of each group and kind")
     parser.add_argument("def_file", metavar="DEF")
     arguments = parser.parse_args()
     start = time.time()
@@ -268,6 +271,35 @@ def main():
         return any(component != "PIN" and component in components and components[component][0].startswith("TIE")
                    and drives(component, pin) for component, pin in nets[net])
 
+    def tied_in_group(net, group):
+        return any(spares.get(component) == (group, "tielo") and drives(component, pin) for component, pin in nets[net])
+
+    # Return why a spare counts as used: an input or flop D off its group's tie, a gate output on a
+    # net, or a flop QN that reaches more than its chain.
+    def usage(name):
+        group, kind = spares[name]
+        master = components[name][0]
+        if kind == "tielo":
+            return []
+        reasons = []
+        for pin in ["D"] if kind == "dff" else inputs[master]:
+            net = pin_net.get((name, pin))
+            if net is None:
+                reasons.append(f"{pin} unconnected")
+            elif not tied_in_group(net, group):
+                reasons.append(f"{pin} on {net}")
+        for pin in outputs[master]:
+            net = pin_net.get((name, pin))
+            if net is None or (kind == "dff" and tied(net)):
+                continue
+            if kind != "dff":
+                reasons.append(f"{pin} on {net}")
+            else:
+                other = scan_loads(net, nets, pin_net, components, drives)[1]
+                if other:
+                    reasons.append(f"{pin} drives {', '.join(other[:3])}")
+        return reasons
+
     # sort the spares into groups
     print("spares: sorting the spare cells into groups")
     spares, groups, misnamed = {}, {}, []
@@ -287,6 +319,10 @@ def main():
         check(False, f"no spare cells in {arguments.def_file}")
         print("spares: FAIL, 1 failed item")
         return 1
+    if arguments.inventory:
+        return inventory(spares, groups, misnamed, usage)
+    used = {name: usage(name) for name in sorted(spares)} if arguments.used_allowed else {}
+    used = {name: reasons for name, reasons in used.items() if reasons}
 
     # count by group and kind
     centres = {}
@@ -416,6 +452,10 @@ def main():
 
     # check the ties
     print("spares: checking ties and outputs")
+    if arguments.used_allowed:
+        print(f"spares: {len(used)} used spares, allowed off their ties and with outputs in use")
+        for name, reasons in used.items():
+            print(f"  used  {name}: {', '.join(reasons)}")
     untied, strays, open_faults, flop_faults = [], [], [], []
     for name, (group, kind) in sorted(spares.items()):
         master = components[name][0]
@@ -435,12 +475,12 @@ def main():
             net = pin_net.get((name, pin))
             if net is None:
                 fault(untied, name, pin, f"{name} {pin} is unconnected")
-            elif not any(spares.get(component) == (group, "tielo") and drives(component, other) for component, other in nets[net]):
+            elif name not in used and not tied_in_group(net, group):
                 fault(untied, name, pin, f"{name} {pin} is on {net}, which no tie cell of group {group} drives")
 
         # check the open outputs
         if kind != "dff":
-            for pin in outputs[master]:
+            for pin in outputs[master] if name not in used else []:
                 net = pin_net.get((name, pin))
                 loads = [f"port {other}" if component == "PIN" else f"{component} {other}"
                          for component, other in nets.get(net, []) if (component, other) != (name, pin)]
@@ -464,13 +504,14 @@ def main():
         net = pin_net.get((name, "QN"))
         if net is not None and not tied(net):
             scan, other = scan_loads(net, nets, pin_net, components, drives)
-            if other:
+            if other and name not in used:
                 fault(flop_faults, name, "QN", f"{name} QN drives {', '.join(other[:3])} besides the chain")
             elif arguments.final and not scan:
                 fault(flop_faults, name, "QN", f"{name} QN on {net} reaches no scan input or scan_out port")
-    report(untied, "every spare input and flop D is tied within its group", "spare pins are not tied within their group")
+    aside = f", {len(used)} used spares aside" if arguments.used_allowed else ""
+    report(untied, f"every spare input and flop D is tied within its group{aside}", "spare pins are not tied within their group")
     report(strays, "every tie net stays within its group", "tie nets reach pins outside their group")
-    report(open_faults, "every spare gate output is open", "spare gate outputs are not open")
+    report(open_faults, f"every spare gate output is open{aside}", "spare gate outputs are not open")
     stage = "final" if arguments.final else "placed"
     report(flop_faults, f"every spare flop is clocked and fits the {stage} scan chains", "spare flop pins are wrongly connected")
 
@@ -504,6 +545,39 @@ def main():
 
     print(f"spares: checked in {time.time() - start:.1f} s")
     print(f"spares: FAIL, {failed} failed item{'s' if failed > 1 else ''}" if failed else "spares: PASS")
+    return 1 if failed else 0
+
+
+# Print what a change can still take from each group, and what it has used.
+def inventory(spares, groups, misnamed, usage):
+    print("spares: sorting the spares into unused and used")
+    order = sorted(groups, key=natural)
+    used = {name: usage(name) for name in sorted(spares, key=lambda name: natural(name[6:]))}
+    used = {name: reasons for name, reasons in used.items() if reasons}
+    width = max(len(group) for group in order + ["unused"])
+    print()
+    print("unused spares")
+    print(f"{'group':<{width}} " + " ".join(f"{kind:>5}" for kind in LOGIC_KINDS))
+    for group in order:
+        print(f"{group:<{width}} " + " ".join(f"{sum(name not in used for name in groups[group][kind]):>5}"
+                                             for kind in LOGIC_KINDS))
+    for label, chosen in (("unused", lambda name: name not in used), ("used", lambda name: name in used),
+                          ("all", lambda name: True)):
+        print(f"{label:<{width}} " + " ".join(f"{sum(chosen(name) for group in order for name in groups[group][kind]):>5}"
+                                             for kind in LOGIC_KINDS))
+    print()
+    print(f"used spares ({len(used)})")
+    if used:
+        size = max(len(name) for name in used)
+        print(f"{'group':<{width}} {'kind':<6} {'cell':<{size}} pins off the tie or output net")
+        for name, reasons in used.items():
+            group, kind = spares[name]
+            print(f"{group:<{width}} {kind:<6} {name:<{size}} {', '.join(reasons)}")
+    print()
+    report(misnamed, "every spare follows the naming and master conventions", "spares break the naming or master conventions")
+    unused = sum(len(groups[group][kind]) for group in order for kind in LOGIC_KINDS) - len(used)
+    print(f"spares: FAIL, {failed} failed item{'s' if failed > 1 else ''}" if failed else
+          f"spares: inventory done, {unused} unused and {len(used)} used spares in {len(order)} groups")
     return 1 if failed else 0
 
 

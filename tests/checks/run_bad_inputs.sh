@@ -56,5 +56,13 @@ expect_failure scan_dead_enable "chain 5, [0-9]+ of 256 bits wrong" \
 expect_failure spares_far "largest distance 39.69 um from u_port.ack_buffer" \
     checks/spares.py tests/cases/bad/spares_far.def
 
+# used spare renamed by a metal-only change
+expect_failure spares_used_renamed "spare_port0_inv_0_eco does not follow" \
+    checks/spares.py --inventory tests/cases/bad/spares_used.def
+
+# used spare flop whose output left its chain
+expect_failure spares_used_chain "spare_port0_dff_0 QN on spare_port0_dff_0_scan reaches no scan input" \
+    checks/spares.py --final --used-allowed tests/cases/bad/spares_used.def
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
