@@ -26,31 +26,22 @@ SDC_SHIFT = constraints/celle_alf_shift.sdc
 NETLIST = $(BUILD)/synth/celle_alf.v
 PYTHON_EXE ?= python3
 RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+FROZEN_RTL := $(RTL)
 
-# ECO=1 selects ECO 1 on the grade's frozen layout for eco, signoff, views, bench and picture.
-ECO ?=
-ifneq ($(ECO),)
-ECO_NAME = eco$(ECO)
-ECO_BUILD = $(BUILD)/$(ECO_NAME)
-ECO_CONFIG = signoff/$(LEVEL)_$(ECO_NAME).toml
-ECO_TREE = $(ECO_BUILD)/tree
-ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)_*.patch))
-ECO_RTL = $(addprefix $(ECO_TREE)/,$(RTL))
-export ECO_BUILD
-endif
 tree_parts = Makefile design.json designs constraints rtl tb tests model checks tools
 
 # REV=B selects revision B: ECO 1's function synthesized whole from a patched copy of the sources and
 # laid out anew, with spare cells in its base layers, in the grade's revb folder. Sign-off takes the
 # grade's folder, because the frozen table compares revision B with the grade's 1.1 final layout.
+# With ECO=2, the ECO runs on revision B's final layout.
 REV ?=
 SIGNOFF_BUILD = $(BUILD)
 ifneq ($(REV),)
 ifneq ($(REV),B)
 $(error REV must be B)
 endif
-ifneq ($(ECO),)
-$(error REV and ECO do not combine)
+ifneq ($(filter-out 2,$(ECO)),)
+$(error revision B takes ECO=2 alone)
 endif
 REV_NAME = revb
 # A sub-make inherits the revision's folder as BUILD, so take the grade's folder back from it.
@@ -65,6 +56,26 @@ CONFIG = signoff/$(LEVEL)_$(REV_NAME).toml
 SPARES = 1
 endif
 
+# ECO=1 selects ECO 1 on the grade's frozen layout, and ECO=2 REV=B ECO 2 on revision B's, for eco,
+# signoff, views, bench and picture. ECO 2's copy takes revision B's patches first.
+ECO ?=
+ifneq ($(ECO),)
+ifneq ($(filter-out 1 2,$(ECO)),)
+$(error ECO must be 1 or 2)
+endif
+ifneq ($(if $(filter 2,$(ECO)),B),$(REV))
+$(error ECO 1 is on the 1.1 layout and ECO 2 on revision B: give ECO=1, or ECO=2 REV=B)
+endif
+ECO_NAME = eco$(ECO)
+ECO_BUILD = $(BUILD)/$(ECO_NAME)
+ECO_LEVEL = $(LEVEL)$(if $(REV),_$(REV_NAME))_$(ECO_NAME)
+ECO_CONFIG = signoff/$(ECO_LEVEL).toml
+ECO_TREE = $(ECO_BUILD)/tree
+ECO_PATCHES = $(REV_PATCHES) $(sort $(wildcard eco/$(ECO_NAME)_*.patch))
+ECO_RTL = $(addprefix $(ECO_TREE)/,$(FROZEN_RTL))
+export ECO_BUILD
+endif
+
 # Spare cells join the base layers between global placement and scan stitching, in revision B alone.
 SPARES ?=
 STITCH_START = $(BUILD)/place/$(if $(SPARES),7_spares,7_global).odb
@@ -74,7 +85,7 @@ export BUILD NETLIST SDC_FUNC SDC_SHIFT
 
 include tools/tools.mk
 
-.PHONY: eco-views eco-signoff eco-picture eco-equivalence
+.PHONY: eco-views eco-signoff eco-spares eco-picture eco-equivalence
 .PHONY: all synth floorplan place image picture check test ci-flow signoff signoff-early clean FORCE \
 	clock_tree route eco gds views congestion \
 	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
@@ -359,7 +370,7 @@ bench: $(if $(REV),$(BUILD)/design.json)
 	signoff run $(CONFIG) -D build=$(SIGNOFF_BUILD) --only $(BENCH_CHECKS) --out $(BUILD)/signoff/bench
 else
 bench: $(ECO_BUILD)/design.json
-	signoff run $(ECO_CONFIG) -D build=$(BUILD) --only $(BENCH_CHECKS) --out $(ECO_BUILD)/signoff/bench
+	signoff run $(ECO_CONFIG) -D build=$(SIGNOFF_BUILD) --only $(BENCH_CHECKS) --out $(ECO_BUILD)/signoff/bench
 endif
 
 # equivalence of the stitched netlist with the RTL
@@ -396,14 +407,17 @@ check-bad-inputs:
 
 own-checks: check-fanout check-slvt check-four-state check-gate-latency check-scan check-bad-inputs
 
-# Landing checks of both grades, and of revision B in both grades. The mutants and coverage run on
-# revision B's patched RTL and bench, the newest, since the frozen 1.1 RTL and bench cannot change.
+# Landing checks of both grades, of revision B in both grades, and ECO 2's bench in both grades. The
+# mutants and coverage run on ECO 2's patched RTL and bench, the newest, since the frozen RTL and
+# benches cannot change.
 ci: test-model test-units
 	$(MAKE) bench ci-flow equivalence BENCH_CHECKS=lock,design,bench
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 	$(MAKE) ci-grade GRADE=1250 BUILD=$(BUILD)/1250
-	$(MAKE) ci-revb REV=B
+	$(MAKE) ci-revb REV=B BENCH_CHECKS=lock,design,bench
 	$(MAKE) ci-revb REV=B GRADE=1250 BUILD=$(BUILD)/1250 BENCH_CHECKS=lock,design,bench
+	$(MAKE) bench ECO=2 REV=B
+	$(MAKE) bench ECO=2 REV=B GRADE=1250 BUILD=$(BUILD)/1250 BENCH_CHECKS=lock,design,bench
 
 # The faster grade shares the RTL, so its landing checks leave out mutants and coverage.
 ci-grade:
@@ -417,8 +431,8 @@ ci-revb:
 	$(MAKE) equivalence REV_EQ_NETLIST=$(BUILD)/place/celle_alf_stitched.v
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 
-# ECO: a patched copy of the frozen sources, its synthesis, the ECO script on the grade's final
-# layout, and its own sign-off, views and picture
+# ECO: a patched copy of the frozen sources, its synthesis, the ECO script on the final layout that
+# it starts from, and its own sign-off, views and picture
 ifneq ($(ECO),)
 
 # Copy the frozen sources and apply the patches in order. The copy's files all get one date, so
@@ -442,11 +456,13 @@ $(ECO_BUILD)/synth/celle_alf.v: $(BUILD)/stamps/$(ECO_NAME)_synth
 	mkdir -p $(ECO_BUILD)/synth $(ECO_BUILD)/logs
 	$(ECO_SYNTH) $(ECO_BUILD)/synth $(ECO_RTL) 2>&1 | tee $(ECO_BUILD)/logs/synth.log
 
-# the ECO script on the grade's final layout
+# The ECO script on the final layout that it starts from. A start on revision B is first compared
+# with the hashes of release 1.3, so that the ECO edits the released layout.
 $(ECO_NAME)_layout_inputs = flow/$(ECO_NAME).tcl $(corners) $(BUILD)/final/celle_alf.odb $(ECO_RTL)
 $(BUILD)/stamps/$(ECO_NAME)_layout: $(BUILD)/final/celle_alf.def $(ECO_BUILD)/design.json
 $(ECO_BUILD)/final/celle_alf.def: $(BUILD)/stamps/$(ECO_NAME)_layout
 	mkdir -p $(@D) $(ECO_BUILD)/logs
+	$(if $(REV),grep ' $(BUILD)/final/' runs/release_1.3.sha256 | sha256sum -c -)
 	$(LAYOUT) flow/$(ECO_NAME).tcl 2>&1 | tee $(ECO_BUILD)/logs/eco.log
 
 $(ECO_BUILD)/final/celle_alf.gds: $(ECO_BUILD)/final/celle_alf.def flow/gds.py
@@ -454,26 +470,37 @@ $(ECO_BUILD)/final/celle_alf.gds: $(ECO_BUILD)/final/celle_alf.def flow/gds.py
 
 # hand-off views of the ECO layout, by the frozen rules on the ECO's folder
 eco-views: $(ECO_BUILD)/final/celle_alf.gds
-	$(MAKE) views ECO= BUILD=$(ECO_BUILD) NETLIST=$(ECO_BUILD)/synth/celle_alf.v \
+	$(MAKE) views ECO= REV= BUILD=$(ECO_BUILD) NETLIST=$(ECO_BUILD)/synth/celle_alf.v \
 	    -o $(ECO_BUILD)/final/celle_alf.def -o $(ECO_BUILD)/final/celle_alf.gds
 
-# the whole sign-off of the ECO, then the own checks in the patched copy on the ECO layout
-eco-signoff: $(ECO_BUILD)/synth/celle_alf.v eco-views
-	signoff run $(ECO_CONFIG) -D build=$(BUILD) $(SIGNOFF_ARGS) --out $(ECO_BUILD)/signoff/full; \
+# The whole sign-off of the ECO, then the own checks in the patched copy on the ECO layout. On
+# revision B, the spare check follows, with the spares that the ECO used allowed off their ties, and
+# the inventory of the spares left.
+ECO_SPARE_CHECKS = $(if $(REV), \
+	python3 checks/spares.py --final --used-allowed --hot-spots flow/hot_spots.txt --hot-spots $(BUILD)/route/hot_spots.txt \
+	    $(ECO_BUILD)/final/celle_alf.def || result=1; \
+	python3 checks/spares.py --inventory $(ECO_BUILD)/final/celle_alf.def || result=1;)
+eco-signoff: $(ECO_BUILD)/synth/celle_alf.v eco-views $(if $(REV),$(BUILD)/route/hot_spots.txt)
+	signoff run $(ECO_CONFIG) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS) --out $(ECO_BUILD)/signoff/full; \
 	result=$$?; \
-	$(MAKE) -C $(ECO_TREE) -k own-checks ECO= GRADE=$(GRADE) BUILD=$(abspath $(ECO_BUILD)) \
+	$(MAKE) -C $(ECO_TREE) -k own-checks ECO= REV= GRADE=$(GRADE) BUILD=$(abspath $(ECO_BUILD)) \
 	    CHECK_NETLIST=$(abspath $(ECO_BUILD))/final/celle_alf.v CHECK_DEF=$(abspath $(ECO_BUILD))/final/celle_alf.def \
 	    || result=1; \
+	$(ECO_SPARE_CHECKS) \
 	exit $$result
+
+# the spare check and inventory alone, on ECO 2's layout
+eco-spares: $(ECO_BUILD)/final/celle_alf.def $(BUILD)/route/hot_spots.txt
+	result=0; $(ECO_SPARE_CHECKS) exit $$result
 
 # equivalence of the ECO netlist with the patched RTL, in the copy, where the design description
 # names the patched RTL and the synthesis stages are the ECO's
 eco-equivalence: $(ECO_BUILD)/synth/celle_alf.v $(ECO_BUILD)/final/celle_alf.def
-	$(MAKE) -C $(realpath $(ECO_TREE)) equivalence ECO= BUILD=$(realpath $(ECO_BUILD)) \
+	$(MAKE) -C $(realpath $(ECO_TREE)) equivalence ECO= REV= BUILD=$(realpath $(ECO_BUILD)) \
 	    EQ_NETLIST=$(realpath $(ECO_BUILD))/final/celle_alf.v
 
-# README picture of the ECO layout with the added cells marked
-ECO_PICTURE = doc/layout$(if $(filter 1250,$(GRADE)),_1250)_$(ECO_NAME).png
+# README picture of the ECO layout with the added cells, or with the spares that it used, marked
+ECO_PICTURE = doc/layout$(if $(filter 1250,$(GRADE)),_1250)$(if $(REV),_$(REV_NAME))_$(ECO_NAME).png
 eco-picture: $(ECO_PICTURE)
 $(ECO_PICTURE): $(ECO_BUILD)/final/celle_alf.def $(BUILD)/final/celle_alf.def flow/eco_picture.py flow/layout_picture.py
 	$(PYTHON_EXE) flow/eco_picture.py $(BUILD)/final/celle_alf.def $< $@
@@ -541,7 +568,9 @@ rev-equivalence: $(REV_EQ_NETLIST)
 
 # README picture of the final layout with the spare groups marked
 REV_PICTURE = doc/layout$(if $(filter 1250,$(GRADE)),_1250)_$(REV_NAME).png
+ifeq ($(ECO),)
 picture: $(REV_PICTURE)
+endif
 $(REV_PICTURE): $(BUILD)/final/celle_alf.def flow/spare_picture.py flow/layout_picture.py
 	$(PYTHON_EXE) flow/spare_picture.py $< $@
 endif
