@@ -68,7 +68,7 @@ Every other input is a register's QN: the address bits, ``state``, ``write_pin``
 Spares taken
 ------------
 
-The stage takes each cell from the nearest unused spare of its kind, by the Manhattan distance from the centre of the registers that the logic serves: the two ``control_value[s][0]`` for the port's bits, those and ``csr_rdata[2]`` for the read-back, the slot's geometry clock gate for the copies, and ``gate_grant``, ``wait_low`` and ``later_slot`` for the gate. The halfway BUF of each copy is measured from the middle of the line between the clock gate and that centre. A flop on ``pclk`` comes from a port or pclk group only, one on ``clk`` from the other groups, and the stage checks the clock of each. The list below is what the stage takes, from its dry run (``ECO2_DRY_RUN=1``), which stops before routing.
+The stage takes each cell from the nearest unused spare of its kind, by the Manhattan distance from the centre of the registers that the logic serves: the two ``control_value[s][0]`` for the port's bits, those and ``csr_rdata[2]`` for the read-back, the slot's geometry clock gate for the copies, and ``gate_grant``, ``wait_low`` and ``later_slot`` for the gate. The halfway BUF of each copy is measured from the middle of the line between the clock gate and that centre, and comes from a basic group, so that the record groups stay with the own records that they stand beside. A flop on ``pclk`` comes from a port or pclk group only, one on ``clk`` from the other groups, and the stage checks the clock of each. The list below is what the stage takes, from its dry run (``ECO2_DRY_RUN=1``), which stops before routing.
 
 ====================== ====== ========================= ===== ========================= =====
 Function               Kind   1,125 MHz                 um    1,250 MHz                 um
@@ -93,9 +93,9 @@ copy, slot 1           dff    spare_copy2_dff_1          5.3  spare_copy3_dff_1 
 capture inverted       inv    spare_copy2_inv_0          3.2  spare_copy3_inv_0          3.9
 copy load or hold      aoi22  spare_copy3_aoi22_0        5.9  spare_copy1_aoi22_0       20.1
 copy 0 out, beside it  buf    spare_copy1_buf_0          2.9  spare_pclk0_buf_0          1.2
-copy 0 out, halfway    buf    spare_record0_buf_0       29.2  spare_record0_buf_0       16.3
+copy 0 out, halfway    buf    spare_grid31_buf_0        31.4  spare_grid16_buf_0        36.6
 copy 1 out, beside it  buf    spare_copy2_buf_0          3.0  spare_copy3_buf_0          3.7
-copy 1 out, halfway    buf    spare_record1_buf_0       20.6  spare_record1_buf_0       17.9
+copy 1 out, halfway    buf    spare_grid38_buf_0        40.9  spare_grid10_buf_0        54.3
 pass, by later_next    aoi22  spare_grid3_aoi22_0       18.0  spare_grid21_aoi22_0       6.7
 picture_whole, slot 0  dff    spare_grid3_dff_0         18.5  spare_grid21_dff_0         6.1
 W0                     oai22  spare_grid3_oai22_0       17.7  spare_grid21_oai22_0       6.9
@@ -112,9 +112,9 @@ grant D                and2   spare_grid27_and2_1       20.5  spare_grid3_and2_0
 wait D                 and2   spare_grid27_and2_0       21.2  spare_grid3_and2_1        14.2
 ====================== ====== ========================= ===== ========================= =====
 
-That is 37 spares at 1,125 MHz (6 flops, 5 INV, 4 BUF, 6 AOI22, 2 OAI22, 2 NOR2, 5 AND4, 1 AND3, 4 AND2, 1 NAND2, 1 OR2) and 35 at 1,250 MHz, where both ``active`` registers already have a true copy near the gate. Every spare is within 22.1 um of the point that it is measured from, except the halfway BUFs, which are up to 29.2 um off the line between the copy and the gate.
+That is 37 spares at 1,125 MHz (6 flops, 5 INV, 4 BUF, 6 AOI22, 2 OAI22, 2 NOR2, 5 AND4, 1 AND3, 4 AND2, 1 NAND2, 1 OR2) and 35 at 1,250 MHz, where both ``active`` registers already have a true copy near the gate. Every spare is within 22.1 um of the point that it is measured from, except the halfway BUFs, which are 31.4 to 54.3 um from the middle of the line between the copy and the gate.
 
-Each copy reaches the gate, 155 to 190 um away (Manhattan), through two spare BUFs, one beside the copy flop and one halfway. The copy flop's own output gave 0.57 ns of slew at the end of that wire in a first run, against the limit of 0.32 ns, so the stage now carries it through the BUFs and fails when any slew or capacitance limit is broken.
+Each copy reaches the gate, 155 to 190 um away (Manhattan), through two spare BUFs, one beside the copy flop and one halfway. The copy flop's own output gave 0.57 ns of slew at the end of that wire in a first run, against the limit of 0.32 ns, so the stage now carries it through the BUFs and fails when any slew or capacitance limit is broken. The first halfway BUFs came from the record groups, and at 1,250 MHz the router then rerouted 100 neighbouring nets near the gate as well (186 in all, over the bound below). Taken from basic groups, they leave 2 neighbours rerouted at 1,250 MHz and 1 at 1,125 MHz.
 
 Paths and budgets
 -----------------
@@ -124,16 +124,16 @@ The table gives the endpoints of the added paths at 1,250 MHz (800 ps, 27 ps of 
 ======================= =========================== =========== =========== ==========
 Endpoint                Start of the worst path     Clock       Setup SS ps Hold FF ps
 ======================= =========================== =========== =========== ==========
-``u_gate.gate_grant``   ``u_gate.request_slot``     clk         +79.4       +87.3
-``u_gate.wait_low``     ``u_gate.request_slot``     clk         +58.1       +91.5
-``picture_whole`` flops ``start_pulse`` of slot 1   clk         +246.6      +63.5
-copy flops              the copy itself             clk         above 500   +45.2
-port WHOLE flops        address and data registers  pclk        above 3,000 +66.8
-``u_port.csr_rdata[2]`` ``u_port.address_pin[0]``   pclk        +2,764.5    +79.8
-copy flops              port WHOLE flops (crossing) pclk to clk +559.4      not timed
+``u_gate.gate_grant``   ``u_gate.request_slot``     clk         +85.0       +85.7
+``u_gate.wait_low``     ``u_gate.request_slot``     clk         +62.1       +87.9
+``picture_whole`` flops ``start_pulse`` of slot 1   clk         +248.9      +63.1
+copy flops              the copy itself             clk         above 500   +45.7
+port WHOLE flops        address and data registers  pclk        above 3,000 +64.8
+``u_port.csr_rdata[2]`` ``u_port.address_pin[0]``   pclk        +2,763.8    +79.3
+copy flops              port WHOLE flops (crossing) pclk to clk +559.2      not timed
 ======================= =========================== =========== =========== ==========
 
-At 1,125 MHz the same endpoints have +55.7 ps (grant) and +54.8 ps (wait) of setup at SS, both from ``later_next``, and at least +40.0 ps of hold at FF (the copy flops). A path that misses its margin at sign-off is repaired by a spare BUF or HB4 on its net, within the same bounds. The sign-off's own timing, on its own extraction, is in the run record.
+At 1,125 MHz the same endpoints have +56.9 ps (grant) and +56.8 ps (wait) of setup at SS, both from ``later_next``, and at least +40.0 ps of hold at FF (the copy flops). A path that misses its margin at sign-off is repaired by a spare BUF or HB4 on its net, within the same bounds. The sign-off's own timing, on its own extraction, is in the run record.
 
 The copies take the port's bits like the other CONTROL bits: the port refuses a write to a busy slot, so the bits stand still while a start request is up, and ``capture`` follows from the synchronized request. The sign-off configurations list the two spare pclk flops that the change uses (``spare_pclk0_dff_0`` and ``spare_pclk0_dff_1`` in both grades) as a qualified crossing, beside the geometry.
 

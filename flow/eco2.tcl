@@ -333,13 +333,18 @@ set gate_cells [list [register u_gate.gate_grant] [register u_gate.wait_low] [re
 set gate_point [centre $gate_cells]
 
 # Carry each copy to the gate through a spare BUF beside it and one halfway, because a copy flop's
-# output alone gave 0.57 ns of slew at the end of the 145 um wire.
+# output alone gave 0.57 ns of slew at the end of the 160 um wire. The halfway BUF comes from a basic
+# group, which leaves the record groups to the own records. Taken from a record group at 1,250 MHz,
+# it also made the router reroute 100 neighbouring nets near the gate.
 for {set slot 0} {$slot < 2} {incr slot} {
     set copy_point [place_of [cell "u_slots.g_slot\[$slot\].u_geometry_gate.u_cell"]]
     set halfway [list [expr {([lindex $copy_point 0] + [lindex $gate_point 0]) / 2}] \
         [expr {([lindex $copy_point 1] + [lindex $gate_point 1]) / 2}]]
     set near [gate buf whole_copy_out$slot $copy_point A $whole_copy_n($slot)]
-    set whole_copy_far($slot) [gate buf whole_copy_far$slot $halfway A $near]
+    set far [take buf $halfway whole_copy_far$slot grid]
+    move_pin $far A $near
+    set whole_copy_far($slot) [odb::dbNet_create $block eco2_whole_copy_far$slot]
+    move_pin $far Y $whole_copy_far($slot)
 }
 
 # The later slot's next value arrives last, so it selects in the last gate before the registers, which
