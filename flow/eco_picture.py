@@ -201,20 +201,49 @@ if keepout:
 regions["die"].insert(die.to_itype(layout.dbu))
 generator = db.TextGenerator.default_generator()
 
-# Mark each used spare by a square of 2.4 um in its group's outline, and name the group beside it,
-# on the side towards the die's centre so that the label stays inside the picture.
+# Mark each used spare by a square of 2.4 um in its group's outline. The groups can lie a few um
+# apart, so their names go in a column beside the die, on the side nearer the group, with a leader
+# line to the outline. Each column is sorted by height so that the leaders do not cross.
+columns = {"west": [], "east": []}
 for group, box in groups.items():
     outline = box.enlarged(3.0)
     regions["spare groups"].insert(db.Region(outline.to_itype(layout.dbu))
                                    - db.Region(outline.enlarged(-0.6).to_itype(layout.dbu)))
-    kinds = collections.Counter(kind for name, (other, kind, _) in used.items() if other == group)
-    text = f"{group}: " + ", ".join(f"{kind} x{count}" if count > 1 else kind for kind, count in sorted(kinds.items()))
-    label = generator.text(text, layout.dbu, 4.0 / (generator.height() * generator.dbu()))
-    left = outline.right + 1.5
-    if outline.center().x > die.center().x:
-        left = outline.left - 1.5 - label.bbox().width() * layout.dbu
-    label.move(db.Vector(int(left / layout.dbu), int((outline.center().y - 2.0) / layout.dbu)))
-    regions["text"].insert(label)
+    side = "west" if outline.center().x < die.center().x else "east"
+    columns[side].append((outline.center().y, group, outline))
+row_pitch = 6.0
+for side, entries in columns.items():
+    entries.sort(key=lambda entry: (-entry[0], entry[1]))
+
+    # spread the rows apart, then centre them on their groups
+    rows = []
+    for wanted, _, _ in entries:
+        rows.append(min(wanted, rows[-1] - row_pitch) if rows else wanted)
+    if rows:
+        shift = sum(wanted - row for (wanted, _, _), row in zip(entries, rows)) / len(rows)
+        shift = min(shift, die.top - 2.0 - rows[0])
+        shift = max(shift, die.bottom + 2.0 - rows[-1])
+        rows = [row + shift for row in rows]
+
+    # write each label and draw its leader
+    for (_, group, outline), row in zip(entries, rows):
+        kinds = collections.Counter(kind for name, (other, kind, _) in used.items() if other == group)
+        text = f"{group}: " + ", ".join(f"{kind} x{count}" if count > 1 else kind
+                                         for kind, count in sorted(kinds.items()))
+        label = generator.text(text, layout.dbu, 4.0 / (generator.height() * generator.dbu()))
+        if side == "west":
+            anchor = db.DPoint(die.left - 4.0, row)
+            left = anchor.x - 1.5 - label.bbox().width() * layout.dbu
+            start = db.DPoint(outline.left, min(max(row, outline.bottom + 1.0), outline.top - 1.0))
+        else:
+            anchor = db.DPoint(die.right + 4.0, row)
+            left = anchor.x + 1.5
+            start = db.DPoint(outline.right, min(max(row, outline.bottom + 1.0), outline.top - 1.0))
+        label.move(db.Vector(int(left / layout.dbu), int((row - 2.0) / layout.dbu)))
+        regions["text"].insert(label)
+        leader = db.DPath([start, anchor], 0.5)
+        regions["text"].insert(leader.polygon().to_itype(layout.dbu))
+
 for name in used:
     master, x, y, orient = final[name]
     width, height = sizes[master]
@@ -225,6 +254,7 @@ for name in used:
 # legend below the die
 x = die.left
 y = die.bottom - 16.0
+legend_box = db.DBox(die)
 legend = {"added cells": f"added cells ({len(added)})",
           "spare groups": f"their groups ({len(groups)})",
           "used spares": f"spares used by {change} ({len(used)})"}
@@ -233,6 +263,7 @@ for key in ("logic", "SRAM macros", "keep-out") + marked:
     label = generator.text(legend.get(key, key), layout.dbu, 5.0 / (generator.height() * generator.dbu()))
     label.move(db.Vector(int((x + 8.0) / layout.dbu), int(y / layout.dbu)))
     regions["text"].insert(label)
+    legend_box += label.bbox().to_dtype(layout.dbu)
     x += 10.0 + label.bbox().width() * layout.dbu + 6.0
 for key, region in regions.items():
     top.shapes(layers[key]).insert(region if key == "SRAM macros" else region.merged())
@@ -256,6 +287,10 @@ for key in ("die", "logic", "SRAM macros", "keep-out") + marked + ("text",):
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 frame = top.dbbox().enlarged(4.0)
+
+# widen the image for the label columns and keep the die at the scale it has without them
+if groups:
+    width_px = round(width_px * frame.width() / legend_box.enlarged(4.0).width())
 height_px = round(width_px * frame.height() / frame.width())
 view.save_image_with_options(png_file, width_px, height_px, 0, 1, 0, frame, False)
 print(f"eco picture: wrote {png_file}, {width_px} x {height_px} px")
