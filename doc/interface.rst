@@ -165,7 +165,7 @@ Bit   Name            Access Description
 
 CONTROL is written like the geometry registers. A write while the slot is busy in the port's view is refused, sets ERR_WRITE and leaves all three bits unchanged. CONTROL resets to 0, and ``prst_n`` clears it as it clears the geometry. The core copies it with the geometry when it takes the start, so a change of CONTROL never reaches a running picture. With SAO_OFF and ALF_OFF both set, the results are the deblocked samples.
 
-WHOLE was added by ECO 2 in release 1.4, on revision B. With it set, a gate request for the slot's picture is granted only when the slot no longer holds the later picture or the other slot is idle, and the other slot's final-row counter no longer grants it (see the specification's whole-picture rule). It changes no sample and no other pin. Set it before the START write, together with the other CONTROL bits: write CONTROL with bit 2 set, then START. A slot that holds the earlier picture is not affected by its own WHOLE. In releases 1.0 to 1.3, bit 2 of CONTROL is unused and reads as 0.
+WHOLE was added by ECO 2 in release 1.4, on revision B. With it set, a gate request for the slot's picture is granted only when the slot no longer holds the later picture or the other slot is idle, and the other slot's final-row counter no longer grants it (see the specification's whole-picture rule). It changes no sample and no other pin. Set it before the START write, together with the other CONTROL bits: write CONTROL with bit 2 set, then START. A slot that holds the earlier picture is not affected by its own WHOLE. The gate's copy cannot be read: after a port reset CONTROL reads 0, while the running picture keeps the WHOLE of its start. In releases 1.0 to 1.3, bit 2 of CONTROL is unused and reads as 0.
 
 =============================================== =====================================================================================
 Case, with WHOLE                                Outcome

@@ -153,7 +153,7 @@ Release 1.4 adds bit 2 of CONTROL, WHOLE, by ECO 2 on revision B. It is a fallba
 
 With the copy of slot ``s`` set, the third condition above no longer grants a request for slot ``s``. The gate then grants when ``s`` has started a picture with ``gate_parity`` and either ``s`` no longer holds the later picture or ``o`` is idle. The other slot's final-row counter is still shown on its pins and still counts as before, but it does not decide the request. With the copy clear, every decision is the one above, cycle for cycle.
 
-The rule reads the copy of the requesting slot only. Set on the slot that holds the earlier picture, WHOLE has no effect, because the first condition grants that slot's requests. The decision uses the state after any start in the same cycle, the start's copy of WHOLE included, and the state after any completion, so a request that waits for the other picture is granted by the decision in the cycle after the transfer of that picture's last result. The idle condition reads the other slot before a start in the same cycle, as in release 1.3. Both slots can start in one cycle only if two starts reach the core together, which the register port never does, because two START writes are two accesses at least five ``pclk`` edges apart. For example, slot 0 filters picture 0 and its counter is 120, and slot 1 was started with parity 1 and WHOLE set. A request for slot 1, row 100, is not granted, although 120 is above 100. The transfer of slot 0's last result sets its counter to ``H`` and makes slot 0 idle, and the decision in the next cycle grants.
+The rule reads the copy of the requesting slot only, and a slot holds the later picture until the other slot starts, so a request for a later picture that has already ended still waits for the earlier one to end. Set on the slot that holds the earlier picture, WHOLE has no effect, because the first condition grants that slot's requests. The decision uses the state after any start in the same cycle, the start's copy of WHOLE included, and the state after any completion, so a request that waits for the other picture is granted by the decision in the cycle after the transfer of that picture's last result. The idle condition reads the other slot before a start in the same cycle, as in release 1.3. Both slots can start in one cycle only if two starts reach the core together, which the register port never does, because two START writes are two accesses at least five ``pclk`` edges apart. For example, slot 0 filters picture 0 and its counter is 120, and slot 1 was started with parity 1 and WHOLE set. A request for slot 1, row 100, is not granted, although 120 is above 100. The transfer of slot 0's last result sets its counter to ``H`` and makes slot 0 idle, and the decision in the next cycle grants.
 
 Releases 1.0 to 1.3 have no WHOLE bit, and their gate grants on the counter rule alone.
 

@@ -123,3 +123,31 @@ Revision B's bench is the patched bench of ECO 1, in the copy of the sources tha
 The spare cells are checked by ``checks/spares.py`` on the placed layout after the spare stage (CI, ``make check-spares REV=B``) and on the final layout (``make signoff REV=B``). It counts the spares by kind and group, measures their share of the standard-cell area and the largest distance from a logic cell to a complete group and from a register of the port to a group with ``pclk`` flops, and checks their ties, open outputs, flop pins, FIXED status and places. It fails on ``tests/cases/bad/spares_far.def``, a small layout written by hand with an incomplete group, a tie net that reaches another group and a cell 39.7 um from the only complete group, which the bad-input script runs with the other checks' bad inputs.
 
 The spares do not enter the function. With ``scan_en`` at 0 no output depends on them, so equivalence and the rtl check compare the block without them, and gatesim starts them at random like any other register. The scan shift check flushes the spare flops with their chains.
+
+ECO 2
+-----
+
+ECO 2's bench is revision B's bench with ``eco/eco2_tests.patch``, in the copy that make builds in ``build/revb/eco2/tree`` (``build/1250/revb/eco2/tree``). It keeps the twelve runs. The bench's gate model holds each slot's WHOLE copy from its start and clears it in a core reset, so every grant and every refusal of every run is checked against the whole-picture rule, and each targeted phase fails unless the rule held back at least one decision that the counter rule alone would have granted.
+
+============ =====================================================================================
+Run          ECO 2 checks
+============ =====================================================================================
+workload     unchanged, with WHOLE clear: 1.752 samples a cycle for each picture
+csr          WHOLE reads back, bits 31:3 read 0; a CONTROL write to a busy slot that sets or clears
+             WHOLE is refused with ERR_WRITE and leaves it
+gate         release 1.3's phases with their grants on the same edges; then WHOLE on the later slot
+             (no grant with the counter at 56 and 120 above row 40, a grant two edges after the
+             other picture's last result), on the earlier slot alone (no effect), requests waiting
+             at the slot's own start with WHOLE clear, set and clear again, requests across the
+             other slot's start, both slots set with the request one cycle before the last result,
+             a start out of range that keeps the copy, and the workload with WHOLE
+core_reset   a core reset while a request waits under WHOLE: CONTROL still reads 4 in the first port
+             cycle, no grant in the first core cycle or after a start of slot 0 alone, and the grant
+             two edges after slot 0's last result once slot 1 starts again with WHOLE
+port_reset   a port reset while a request waits under WHOLE: CONTROL reads 0 in the first cycle after
+             it, a write of WHOLE to the busy slot is refused, and the gate keeps its copy
+============ =====================================================================================
+
+With WHOLE on the later picture, the workload's two pictures run one after the other: 104,448 samples in 59,625 cycles, each picture at 1.752 samples a cycle while it runs and the first grant 29,812 cycles after the first input. The gate run prints this as ``whole workload``, outside the figures that sign-off reads.
+
+The draws of the mutants check placed no mutant in the new logic, so thirteen mutants of it were made by hand in a scratch copy of the RTL. Twelve were caught. The survivor leaves the gate's copies uncleared in a core reset, which no pin can show, because a slot's copy is read only after a start of that slot, and that start loads it again. A mutant that makes a set copy delay the grant by one cycle at the slot's own start was not run.
