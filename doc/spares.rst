@@ -118,3 +118,51 @@ A change after tape-out keeps every cell of revision B where it is, fill include
 A change that needs more cells of one kind than the nearest group holds takes the rest from the next groups. Most kinds have one cell in a basic group, so the second cell of a kind can be farther away than 30 um. The spare check prints, for each kind, the largest distance at which every logic cell finds two and four cells of that kind (run 023). Timing of the new paths, with the wire to the group, is checked by the ECO's sign-off like any other.
 
 A trial change of wiring on revision B's 1,125 MHz layout, with no change of function, took spares of four kinds off their ties and into the logic and kept every cell and the fill in place (run 025). It showed one more step that the procedure needs: clear the marks that the spare stage set on each spare and tie net that the change touches, because the database refuses to connect or disconnect a marked pin. No change of function has been made with the spares yet.
+
+What is left after ECO 2
+------------------------
+
+ECO 2 (release 1.4, :doc:`eco2`) is the first change of function made with the spares. It took 37 spares at 1,125 MHz and 35 at 1,250 MHz, from nine groups in each grade, and kept every cell and the fill in place (run 026). ``make eco-spares ECO=2 REV=B`` prints the inventory of the ECO 2 layout, and the tables below are its output for the groups that ECO 2 used. Every other group is still complete, as in revision B. The port and pclk groups beside the register port have lost both flops of ``pclk0`` in each grade, so the next change on ``pclk`` takes its flops from the port groups or the other pclk groups.
+
+Unused spares of the groups that ECO 2 used, 1,125 MHz:
+
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Group   dff   inv   buf   hold  nand2 nor2  and2  or2   and3  and4  aoi22 oai22 ao22  xor2
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+copy0   2     2     1     1     1     0     2     1     1     0     0     1     1     1
+copy1   1     1     0     1     1     1     2     1     1     0     0     1     1     1
+copy2   1     1     0     1     0     1     2     1     1     1     0     1     1     1
+copy3   2     2     1     1     1     1     2     1     1     1     0     1     1     1
+grid3   0     0     1     1     1     1     0     1     1     0     0     0     1     1
+grid27  0     1     1     1     1     1     0     1     1     0     1     0     1     1
+grid31  1     2     0     1     1     1     2     1     1     1     1     1     1     1
+grid38  1     2     0     1     1     1     2     1     1     1     1     1     1     1
+pclk0   0     2     1     1     1     0     2     0     0     0     0     1     1     1
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Unused spares of the groups that ECO 2 used, 1,250 MHz:
+
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+Group   dff   inv   buf   hold  nand2 nor2  and2  or2   and3  and4  aoi22 oai22 ao22  xor2
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+copy0   1     2     1     1     1     0     2     0     0     0     0     1     1     1
+copy1   2     2     1     1     1     1     2     1     1     0     0     1     1     1
+copy2   2     2     1     1     1     1     2     1     1     1     0     1     1     1
+copy3   1     1     0     1     0     1     2     1     1     1     0     1     1     1
+grid3   0     2     1     1     1     1     0     1     1     0     1     0     1     1
+grid10  1     2     0     1     1     1     2     1     1     1     1     1     1     1
+grid16  1     2     0     1     1     1     2     1     1     1     1     1     1     1
+grid21  0     1     1     1     1     1     0     1     1     0     0     0     1     1
+pclk0   0     1     0     1     1     0     2     1     1     0     0     1     1     1
+======= ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Totals by kind, unused of all:
+
+========= ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ========
+Grade     dff      inv      buf      hold     nand2    nor2     and2     or2      and3     and4     aoi22    oai22    ao22     xor2
+========= ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ========
+1,125 MHz 66/72    115/120  52/56    56/56    55/56    62/64    132/136  59/60    63/64    59/64    50/56    54/56    64/64    56/56
+1,250 MHz 68/74    119/122  53/57    57/57    56/57    63/65    134/138  60/61    64/65    60/65    51/57    55/57    65/65    57/57
+========= ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ========
+
+The spare check on each ECO 2 layout (``make signoff ECO=2 REV=B``) lets the used spares off their ties, checks every unused one as before, and prints the used ones. Its distance to a complete group still counts the groups that ECO 2 used as complete, so for the kinds used up in a group, the distance of the next group holding them applies. The gate's two groups (``grid3`` and ``grid27`` at 1,125 MHz, ``grid21`` and ``grid3`` at 1,250 MHz) have no flop, AND2 or AND4 left, so the next change at the gate takes those kinds from the groups around them.
