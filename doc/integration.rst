@@ -253,3 +253,21 @@ Mean arrival (ps)        1,125 MHz, 1.1 to B   1,250 MHz, 1.1 to B
 ======================== ===================== =====================
 
 The spare inventory is in run 023: 56 groups at 1,125 MHz and 57 at 1,250 MHz, with their kinds and places, 1.56% of the cell area. The spare check on the final layout prints the same table. A later change takes its cells from there, keeps every cell and the fill where they are, and changes only wires and vias, so a metal-only change of the block leaves your base layers untouched.
+
+ECO 2 on revision B (release 1.4)
+---------------------------------
+
+Release 1.4 adds WHOLE, bit 2 of CONTROL at 0x106 + 8s, to revision B of both grades by ECO 2 (:doc:`interface`, CONTROL). It is a change of metal and vias alone: every cell of revision B, fill included, stays where it is, and the spare cells that the change uses keep their names (:doc:`eco2`). For the chip, only the masks of M1 to M7 and the vias V1 to V6 (VIA12 to VIA67) change, on the 90 (1,125 MHz) and 87 (1,250 MHz) rerouted nets. The base layers, M8, M9, the power grid, the pins, their order and shapes, the outline and the keep-out are those of revision B.
+
+To make the later picture's motion fetch wait for the whole earlier picture, write CONTROL of the later picture's slot with bit 2 set, together with SAO_OFF and ALF_OFF as you want them, before its START, in the sequence above. The gate then grants that picture's requests only once the other slot's picture has ended, or once the other slot starts a newer picture. Write CONTROL with bit 2 clear before a start to return to the counter rule, which is then exactly that of release 1.3. The bit takes effect at the slot's next start, never in a running picture, and a port reset clears it in the port but not in a running picture. Expect the two pictures to run one after the other with WHOLE set: in the bench's workload, each at 1.752 samples a cycle while it runs, which halves the block's throughput against overlapped pictures.
+
+ECO 2 builds into ``build/revb/eco2/`` and ``build/1250/revb/eco2/``, and ``make views ECO=2 REV=B`` (with ``GRADE=1250`` for the faster grade) writes its views into the ``views`` folder there. Take those views for a release 1.4 block. The LEF abstracts differ from revision B's only in the obstruction shapes of the rerouted wires. The views of release 1.4's run (run 027) moved the timing figures of revision B's views by these amounts:
+
+========================================= ================== ==================
+Figure                                    1,125 MHz          1,250 MHz
+========================================= ================== ==================
+port delays of the view SDCs              at most 0.5 ps     at most 0.1 ps
+``clk`` mean arrival at SS and FF         +0.1 ps, 0.0 ps    0.0 ps, 0.0 ps
+``pclk`` mean arrival at SS and FF        +0.1 ps, 0.0 ps    +0.1 ps, +0.1 ps
+registers on ``clk`` and ``pclk``         unchanged          unchanged
+========================================= ================== ==================
