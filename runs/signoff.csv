@@ -67,6 +67,23 @@ celle_alf_1250_revb,setup_slack_ns,0.023963
 celle_alf_1250_revb,synth_cells,37182
 celle_alf_1250_revb,timed_endpoints,48274
 celle_alf_1250_revb,wire_length_um,534320
+celle_alf_1250_revb_eco2,bench_cycles,35547
+celle_alf_1250_revb_eco2,bench_latency_cycles,11
+celle_alf_1250_revb_eco2,bench_samples_per_cycle,1.752
+celle_alf_1250_revb_eco2,cell_area_um2,7883.45
+celle_alf_1250_revb_eco2,core_area_um2,49980.2
+celle_alf_1250_revb_eco2,die_area_um2,51970.3
+celle_alf_1250_revb_eco2,excepted_endpoints,724
+celle_alf_1250_revb_eco2,exceptions,16
+celle_alf_1250_revb_eco2,hold_slack_ns,0.01514
+celle_alf_1250_revb_eco2,latency_spread_cycles,0
+celle_alf_1250_revb_eco2,max_delays_ns,14.8
+celle_alf_1250_revb_eco2,period_ns,0.8
+celle_alf_1250_revb_eco2,power_mw,101.561
+celle_alf_1250_revb_eco2,setup_slack_ns,0.023949
+celle_alf_1250_revb_eco2,synth_cells,37091
+celle_alf_1250_revb_eco2,timed_endpoints,48286
+celle_alf_1250_revb_eco2,wire_length_um,535564
 celle_alf_eco1,bench_cycles,34975
 celle_alf_eco1,bench_latency_cycles,11
 celle_alf_eco1,bench_samples_per_cycle,1.752
@@ -101,3 +118,20 @@ celle_alf_revb,setup_slack_ns,0.024434
 celle_alf_revb,synth_cells,35903
 celle_alf_revb,timed_endpoints,48270
 celle_alf_revb,wire_length_um,495592
+celle_alf_revb_eco2,bench_cycles,34975
+celle_alf_revb_eco2,bench_latency_cycles,11
+celle_alf_revb_eco2,bench_samples_per_cycle,1.752
+celle_alf_revb_eco2,cell_area_um2,7731.38
+celle_alf_revb_eco2,core_area_um2,49980.2
+celle_alf_revb_eco2,die_area_um2,51970.3
+celle_alf_revb_eco2,excepted_endpoints,724
+celle_alf_revb_eco2,exceptions,16
+celle_alf_revb_eco2,hold_slack_ns,0.016443
+celle_alf_revb_eco2,latency_spread_cycles,0
+celle_alf_revb_eco2,max_delays_ns,14.889
+celle_alf_revb_eco2,period_ns,0.889
+celle_alf_revb_eco2,power_mw,95.2375
+celle_alf_revb_eco2,setup_slack_ns,0.024451
+celle_alf_revb_eco2,synth_cells,36132
+celle_alf_revb_eco2,timed_endpoints,48282
+celle_alf_revb_eco2,wire_length_um,497016
