@@ -32,3 +32,9 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 025,revb_metal_trial,metal-only trial on revision B (1,125 MHz); frozen base_layers and 8 more checks,sign-off --only,24.4,0,16.4,,0,
 024,release_celle_alf_revb,GDS and views; whole sign-off and release run,sign-off,24.4,0,16.4,1,0,7731.4
 024,release_celle_alf_1250_revb,GDS and views; whole sign-off and release run,sign-off,24.0,0,15.1,1,0,7883.4
+026,eco2_draft_celle_alf_revb,ECO 2 draft (no BUFs on the copies); whole sign-off FAIL: crossings and electrical (slew),sign-off,24.4,0,16.4,,0,7731.4
+026,eco2_draft_celle_alf_1250_revb,ECO 2 with halfway BUFs from record groups; whole sign-off FAIL: goals (186 nets rerouted),sign-off,23.5,0,15.5,,0,7883.4
+026,eco2_celle_alf_revb,ECO 2 metal-only stage on revision B; sign-off --only (9 checks),sign-off --only,24.5,0,16.4,,0,7731.4
+026,eco2_celle_alf_1250_revb,ECO 2 metal-only stage on revision B; sign-off --only (9 checks),sign-off --only,23.9,0,15.1,,0,7883.4
+027,release_celle_alf_revb_eco2,ECO 2 layout; whole sign-off and release run,sign-off,24.5,0,16.4,,0,7731.4
+027,release_celle_alf_1250_revb_eco2,ECO 2 layout; whole sign-off and release run,sign-off,23.9,0,15.1,,0,7883.4
