@@ -34,23 +34,42 @@ tree_parts = Makefile design.json designs constraints rtl tb tests model checks 
 # laid out anew, with spare cells in its base layers, in the grade's revb folder. Sign-off takes the
 # grade's folder, because the frozen table compares revision B with the grade's 1.1 final layout.
 # With ECO=2, the ECO runs on revision B's final layout.
+# REV=C selects revision C: release 1.4's function, ECO 2 included, synthesized whole and laid out in
+# the compact outline with the floorplan stages of flow/revc, at 1,125 MHz alone, in build/revc.
 REV ?=
 SIGNOFF_BUILD = $(BUILD)
+FLOORPLAN_FLOW = flow
+HOT_SPOTS = flow/hot_spots.txt
 ifneq ($(REV),)
-ifneq ($(REV),B)
-$(error REV must be B)
+ifeq ($(REV),C)
+ifneq ($(GRADE),1125)
+$(error revision C is built at 1,125 MHz alone)
 endif
+ifneq ($(ECO),)
+$(error revision C takes no ECO)
+endif
+REV_NAME = revc
+FLOORPLAN_FLOW = flow/revc
+HOT_SPOTS = flow/revc/hot_spots.txt
+# Each row store channel takes two pin edges, so spare groups stand 2 um clear of them, not 5 um.
+export SPARE_PIN_EDGE_CLEARANCE = 2.0
+# ECO 2's gate logic used up its groups' flops, AND2 and AND4, so the gate gets two groups of its own.
+export SPARE_GATE_GROUPS = 2
+else ifeq ($(REV),B)
 ifneq ($(filter-out 2,$(ECO)),)
 $(error revision B takes ECO=2 alone)
 endif
 REV_NAME = revb
+else
+$(error REV must be B or C)
+endif
 # A sub-make inherits the revision's folder as BUILD, so take the grade's folder back from it.
 GRADE_BUILD := $(patsubst %/$(REV_NAME),%,$(BUILD))
 SIGNOFF_BUILD = $(GRADE_BUILD)
 override BUILD := $(GRADE_BUILD)/$(REV_NAME)
 override NETLIST := $(BUILD)/synth/celle_alf.v
 REV_TREE = $(BUILD)/tree
-REV_PATCHES = eco/eco1_rtl.patch eco/eco1_tests.patch
+REV_PATCHES = eco/eco1_rtl.patch eco/eco1_tests.patch $(if $(filter C,$(REV)),eco/eco2_rtl.patch eco/eco2_tests.patch)
 override RTL := $(addprefix $(REV_TREE)/,$(RTL))
 CONFIG = signoff/$(LEVEL)_$(REV_NAME).toml
 SPARES = 1
@@ -81,7 +100,7 @@ SPARES ?=
 STITCH_START = $(BUILD)/place/$(if $(SPARES),7_spares,7_global).odb
 export STITCH_START
 
-export BUILD NETLIST SDC_FUNC SDC_SHIFT
+export BUILD NETLIST SDC_FUNC SDC_SHIFT HOT_SPOTS
 
 include tools/tools.mk
 
@@ -112,9 +131,9 @@ $(NETLIST): $(BUILD)/stamps/synth
 	$(SYNTH) $(BUILD)/synth $(RTL) 2>&1 | tee $(BUILD)/logs/synth.log
 
 # floorplan: outline, macros, pins, taps, grid and scan flops
-floorplan_inputs = flow/floorplan.tcl flow/libraries.tcl $(NETLIST)
-macros_inputs = flow/macros.tcl flow/libraries.tcl $(BUILD)/floorplan/1_floorplan.odb
-pins_inputs = flow/pins.tcl flow/pin_order.txt flow/libraries.tcl $(BUILD)/floorplan/2_macros.odb
+floorplan_inputs = $(FLOORPLAN_FLOW)/floorplan.tcl flow/libraries.tcl $(NETLIST)
+macros_inputs = $(FLOORPLAN_FLOW)/macros.tcl flow/libraries.tcl $(BUILD)/floorplan/1_floorplan.odb
+pins_inputs = $(FLOORPLAN_FLOW)/pins.tcl $(FLOORPLAN_FLOW)/pin_order.txt flow/libraries.tcl $(BUILD)/floorplan/2_macros.odb
 taps_inputs = flow/taps.tcl flow/libraries.tcl $(BUILD)/floorplan/3_pins.odb
 grid_inputs = flow/grid.tcl flow/libraries.tcl $(BUILD)/floorplan/4_taps.odb
 scan_swap_inputs = flow/scan_swap.tcl flow/libraries.tcl $(BUILD)/floorplan/5_grid.odb
@@ -124,15 +143,15 @@ floorplan: $(BUILD)/floorplan/6_scan.odb
 $(BUILD)/stamps/floorplan: $(NETLIST)
 $(BUILD)/floorplan/1_floorplan.odb: $(BUILD)/stamps/floorplan
 	mkdir -p $(@D) $(BUILD)/logs
-	$(LAYOUT) flow/floorplan.tcl 2>&1 | tee $(BUILD)/logs/1_floorplan.log
+	$(LAYOUT) $(FLOORPLAN_FLOW)/floorplan.tcl 2>&1 | tee $(BUILD)/logs/1_floorplan.log
 
 $(BUILD)/stamps/macros: $(BUILD)/floorplan/1_floorplan.odb
 $(BUILD)/floorplan/2_macros.odb: $(BUILD)/stamps/macros
-	$(LAYOUT) flow/macros.tcl 2>&1 | tee $(BUILD)/logs/2_macros.log
+	$(LAYOUT) $(FLOORPLAN_FLOW)/macros.tcl 2>&1 | tee $(BUILD)/logs/2_macros.log
 
 $(BUILD)/stamps/pins: $(BUILD)/floorplan/2_macros.odb
 $(BUILD)/floorplan/3_pins.odb: $(BUILD)/stamps/pins
-	$(LAYOUT) flow/pins.tcl 2>&1 | tee $(BUILD)/logs/3_pins.log
+	$(LAYOUT) $(FLOORPLAN_FLOW)/pins.tcl 2>&1 | tee $(BUILD)/logs/3_pins.log
 
 $(BUILD)/stamps/taps: $(BUILD)/floorplan/3_pins.odb
 $(BUILD)/floorplan/4_taps.odb: $(BUILD)/stamps/taps
@@ -148,8 +167,8 @@ $(BUILD)/floorplan/6_scan.odb: $(BUILD)/stamps/scan_swap
 
 # placement: global, scan chains, repair and detailed placement
 constraints = flow/constraints.tcl $(SDC_FUNC)
-global_inputs = flow/global_place.tcl flow/libraries.tcl $(constraints) $(BUILD)/floorplan/6_scan.odb
-spares_inputs = flow/spares.tcl flow/spare_plan.py flow/hot_spots.txt flow/libraries.tcl $(BUILD)/place/7_global.odb
+global_inputs = $(FLOORPLAN_FLOW)/global_place.tcl flow/libraries.tcl $(constraints) $(BUILD)/floorplan/6_scan.odb
+spares_inputs = flow/spares.tcl flow/spare_plan.py $(HOT_SPOTS) flow/libraries.tcl $(BUILD)/place/7_global.odb
 stitch_inputs = flow/scan_stitch.tcl flow/libraries.tcl $(STITCH_START)
 repair_inputs = flow/repair.tcl flow/libraries.tcl $(constraints) $(BUILD)/place/8_stitched.odb
 
@@ -158,7 +177,7 @@ place: $(BUILD)/place/celle_alf.def
 $(BUILD)/stamps/global: $(BUILD)/floorplan/6_scan.odb
 $(BUILD)/place/7_global.odb: $(BUILD)/stamps/global
 	mkdir -p $(@D)
-	$(LAYOUT) flow/global_place.tcl 2>&1 | tee $(BUILD)/logs/7_global.log
+	$(LAYOUT) $(FLOORPLAN_FLOW)/global_place.tcl 2>&1 | tee $(BUILD)/logs/7_global.log
 
 # spare groups, placed and fixed, with the logic legalized around them
 $(BUILD)/stamps/spares: $(BUILD)/place/7_global.odb
@@ -302,9 +321,10 @@ congestion:
 		$(wildcard $(lefs)/asap7sc7p5t_28_*_1x_220121a.lef) \
 		$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64,$(lefs)/$(macro).lef)
 
-# floorplan and scan targets on the placed layout
+# floorplan and scan targets on the placed layout, the compact outline's for revision C
+TARGETS_ARGS = $(if $(filter C,$(REV)),--compact)
 check: $(BUILD)/place/celle_alf.def
-	python3 checks/layout_targets.py $(BUILD)/place/celle_alf.def
+	python3 checks/layout_targets.py $(TARGETS_ARGS) $(BUILD)/place/celle_alf.def
 
 test: check
 
@@ -314,7 +334,7 @@ test: check
 ci-flow: $(BUILD)/place/8_stitched.odb
 	MODE=func $(LAYOUT) flow/ci_check.tcl 2>&1 | tee $(BUILD)/logs/ci_check_func.log
 	MODE=shift $(LAYOUT) flow/ci_check.tcl 2>&1 | tee $(BUILD)/logs/ci_check_shift.log
-	python3 checks/layout_targets.py $(BUILD)/place/8_stitched.def
+	python3 checks/layout_targets.py $(TARGETS_ARGS) $(BUILD)/place/8_stitched.def
 
 # sign-off, early on a placed layout (CI gives the stitched one), and whole
 EARLY_DEF ?= $(BUILD)/place/celle_alf.def
@@ -517,7 +537,7 @@ $(BUILD)/design.json: $(BUILD)/stamps/tree
 	mkdir -p $(REV_TREE)
 	rsync -a $(tree_parts) $(REV_TREE)/
 	for patch in $(REV_PATCHES); do \
-	    echo "revision B: applying $$patch"; \
+	    echo "revision $(REV): applying $$patch"; \
 	    patch -d $(REV_TREE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
 	find $(REV_TREE) -exec touch -h -d @0 {} +
@@ -531,22 +551,22 @@ frozen-start:
 
 # The whole sign-off, then the own checks in the patched copy and the spare check, all on the final
 # layout.
-rev-signoff: $(BUILD)/final/celle_alf.gds views frozen-start $(BUILD)/route/hot_spots.txt
+rev-signoff: $(BUILD)/final/celle_alf.gds views $(if $(filter B,$(REV)),frozen-start) $(BUILD)/route/hot_spots.txt
 	signoff run $(CONFIG) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	result=$$?; \
 	$(MAKE) -C $(REV_TREE) -k own-checks REV= GRADE=$(GRADE) BUILD=$(abspath $(BUILD)) \
 	    CHECK_NETLIST=$(abspath $(BUILD))/final/celle_alf.v CHECK_DEF=$(abspath $(BUILD))/final/celle_alf.def \
 	    || result=1; \
-	python3 checks/spares.py --final --hot-spots flow/hot_spots.txt --hot-spots $(BUILD)/route/hot_spots.txt \
+	python3 checks/spares.py --final --hot-spots $(HOT_SPOTS) --hot-spots $(BUILD)/route/hot_spots.txt \
 	    $(BUILD)/final/celle_alf.def || result=1; \
 	exit $$result
 
 # the spare check on the placed layout, as CI runs it, and on the final layout
 check-spares: $(BUILD)/place/7_spares.odb
-	python3 checks/spares.py --hot-spots flow/hot_spots.txt $(BUILD)/place/7_spares.def
+	python3 checks/spares.py --hot-spots $(HOT_SPOTS) $(BUILD)/place/7_spares.def
 
 check-spares-final: $(BUILD)/final/celle_alf.def $(BUILD)/route/hot_spots.txt
-	python3 checks/spares.py --final --hot-spots flow/hot_spots.txt --hot-spots $(BUILD)/route/hot_spots.txt \
+	python3 checks/spares.py --final --hot-spots $(HOT_SPOTS) --hot-spots $(BUILD)/route/hot_spots.txt \
 	    $(BUILD)/final/celle_alf.def
 
 # power of the spare cells at the typical corner, on the final layout's typical parasitics

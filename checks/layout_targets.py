@@ -8,6 +8,10 @@ import sys
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 CHANNEL = 15.0
+CHANNEL_COMPACT = 14.7
+COMPACT_DIE_AREA = 41577.0
+COMPACT_UTILIZATION = 0.75
+KEEPOUT = (36.504, 36.72)
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 THROUGH = re.compile(r"^(BUF|INV|HB|ICG)")
 
@@ -93,12 +97,8 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
-def main(path):
-    sizes, outputs = read_lef()
-    design = read_def(path)
+def released_floorplan(design, sizes):
     components = design["components"]
-    print(f"layout targets: {path}")
-
     # outline and keep-out
     core = [min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
             max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 0.27]
@@ -182,6 +182,128 @@ def main(path):
             gap = min(gap, keepout[0] - edge)
         check(gap >= CHANNEL - 0.01, f"{name} ({orientation}) faces a channel of {gap:.2f} um")
 
+
+def compact_floorplan(design, sizes):
+    components = design["components"]
+
+    # outline and keep-out
+    core = [min(r[0] for r in design["rows"]), min(r[1] for r in design["rows"]),
+            max(r[2] for r in design["rows"]), max(r[1] for r in design["rows"]) + 0.27]
+    die = design["die"]
+    width, height = die[2] - die[0] - 4.32, die[3] - die[1] - 4.32
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    check(abs(width / height - 1.5) < 0.01, f"core {width:.2f} x {height:.2f} um is 3:2 wide")
+    check(die_area <= COMPACT_DIE_AREA, f"die {die[2] - die[0]:.2f} x {die[3] - die[1]:.2f} um, {die_area:.1f} um2, "
+          f"at most {COMPACT_DIE_AREA:.0f} um2")
+    placement = [box for layer, box in design["blockages"] if layer == "PLACEMENT"]
+    check(len(placement) == 1, "one placement blockage holds the keep-out")
+    keepout = placement[0] if placement else [0, 0, 0, 0]
+    core_east, core_south = die[2] - 2.16, die[1] + 2.16
+    check(abs(keepout[2] - core_east) < 0.01 and abs(keepout[1] - core_south) < 0.01,
+          "the keep-out is at the core's south-east corner")
+    check(keepout[2] - keepout[0] >= KEEPOUT[0] - 0.001 and keepout[3] - keepout[1] >= KEEPOUT[1] - 0.001,
+          f"the keep-out is {keepout[2] - keepout[0]:.3f} x {keepout[3] - keepout[1]:.3f} um, "
+          f"at least the monitor's {KEEPOUT[0]} x {KEEPOUT[1]} um")
+    blocked = {layer for layer, box in design["blockages"] if layer != "PLACEMENT" and box[0] <= keepout[0] and box[1] <= keepout[1]
+               and box[2] >= keepout[2] and box[3] >= keepout[3]}
+    check(SIGNAL_LAYERS <= blocked, "every signal layer is blocked over the keep-out")
+    inside = []
+    for name, (master, x, y, orientation) in components.items():
+        w, h = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        if overlaps([x, y, x + w, y + h], keepout):
+            inside.append(name)
+    check(not inside, f"no cell or macro in the keep-out {' '.join(inside[:5])}")
+    special = {"VDD", "VSS"}
+    crossing = [net for net, layer, *box in design["wires"] if net not in special and overlaps(box, keepout)]
+    check(not crossing, f"no signal wire in the keep-out {' '.join(crossing[:5])}")
+
+    # utilization over the core less the keep-out, without taps
+    area = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values() if not m.startswith("TAPCELL"))
+    free = width * height - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
+    utilization = area / free
+    check(utilization <= COMPACT_UTILIZATION, f"utilization {100 * utilization:.1f}% is at most {100 * COMPACT_UTILIZATION:.0f}%")
+
+    # macros: one row of row stores flush north in back-to-back pairs, each pin edge facing a channel
+    macros = {n: c for n, c in components.items() if c[0].startswith("fake")}
+    boxes = {n: [x, y, x + sizes[m][0], y + sizes[m][1]] for n, (m, x, y, o) in macros.items()}
+    middle = (die[0] + die[2]) / 2
+    stores = sorted((boxes[n][0], n) for n, c in macros.items() if c[0] == "fakeram7_256x256")
+    check(len(stores) == 6, f"six row stores ({len(stores)} read)")
+    band_top = min((boxes[n][1] for _, n in stores), default=core[3])
+    for index, (x, name) in enumerate(stores):
+        master, _, y, orientation = macros[name]
+        expected = "FN" if index % 2 == 0 else "N"
+        check(abs(boxes[name][3] - (die[3] - 2.16)) < 0.1, f"{name} is flush with the north edge")
+        check(orientation == expected, f"{name} is {orientation}, its pins facing {'east' if expected == 'FN' else 'west'}")
+        check((boxes[name][0] < middle) == name.startswith("u_picture0"), f"{name} is in its picture's half")
+    for index in range(0, 6, 2):
+        if index + 1 < len(stores):
+            east_face = boxes[stores[index][1]][2]
+            west_face = boxes[stores[index + 1][1]][0]
+            check(west_face - east_face >= CHANNEL_COMPACT - 0.01,
+                  f"channel between {stores[index][1]} and {stores[index + 1][1]} is {west_face - east_face:.3f} um")
+    for name, (master, x, y, orientation) in macros.items():
+        box = boxes[name]
+        if master == "fakeram7_64x256":
+            check(abs(box[1] - core_south) < 0.1 and orientation in ("N", "FS"), f"{name} is flush south and faces west")
+            check((box[0] < middle) == name.startswith("u_picture0"), f"{name} is in its picture's half")
+            check(box[3] < band_top, f"{name} is in the band below the row stores")
+        elif master == "fakeregfile_128x64":
+            check(box[0] < (boxes[stores[2][1]][2] + boxes[stores[3][1]][0]) / 2 < box[2] + 0.1 and orientation == "N",
+                  f"{name} stands on the boundary of the halves and faces west")
+
+    # pin sides: west and east pins within the band, north and south as released
+    keepout_top = keepout[3]
+    band_centre = (die[1] + band_top) / 2
+    east_centre = (keepout_top + band_top) / 2
+    last_channel = max(boxes[n][2] for _, n in stores if macros[n][3] == "FN") if stores else die[2]
+    rules = [(r"in0_", "W", lambda x, y: band_centre < y < band_top), (r"in1_", "W", lambda x, y: y < band_centre),
+             (r"(clk|rst_n)$", "W", lambda x, y: abs(y - band_centre) < 5),
+             (r"out0_", "E", lambda x, y: east_centre < y < band_top), (r"out1_", "E", lambda x, y: keepout_top < y < east_centre),
+             (r"(csr_|pclk|prst_n)", "N", lambda x, y: x < middle),
+             (r"gate_", "N", lambda x, y: x > last_channel), (r"scan_", "S", lambda x, y: True)]
+    wrong = []
+    for name, (direction, layer, x, y) in design["pins"].items():
+        if name in special:
+            continue
+        edge = "W" if x <= die[0] + 0.1 else "E" if x >= die[2] - 0.1 else "S" if y <= die[1] + 0.1 else "N" if y >= die[3] - 0.1 else "?"
+        rule = [(side, where) for pattern, side, where in rules if re.match(pattern, name)]
+        if not rule or rule[0][0] != edge or not rule[0][1](x, y) or layer not in SIGNAL_LAYERS:
+            wrong.append(name)
+    check(len(design["pins"]) >= 300 and not wrong, f"every pin on its side and layer ({len(design['pins'])} read) {' '.join(wrong[:5])}")
+
+    # local density of each region
+    regions = {"picture 0 band": [core[0], core_south, boxes[stores[2][1]][2] + CHANNEL_COMPACT / 2, band_top],
+               "picture 1 band": [boxes[stores[2][1]][2] + CHANNEL_COMPACT / 2, core_south, core_east, band_top]}
+    for index in range(0, 6, 2):
+        regions[f"channel {index // 2 + 1}"] = [boxes[stores[index][1]][2], band_top, boxes[stores[index + 1][1]][0], die[3] - 2.16]
+    for region, box in regions.items():
+        blocked_area = sum(max(0, min(box[2], b[2]) - max(box[0], b[0])) * max(0, min(box[3], b[3]) - max(box[1], b[1]))
+                           for b in list(boxes.values()) + [keepout])
+        cells = 0.0
+        for name, (master, x, y, orientation) in components.items():
+            if master.startswith(("fake", "TAPCELL", "FILLER", "DECAP")):
+                continue
+            w, h = sizes[master]
+            if box[0] <= x + w / 2 < box[2] and box[1] <= y + h / 2 < box[3]:
+                cells += w * h
+        room = (box[2] - box[0]) * (box[3] - box[1]) - blocked_area
+        print(f"  note  {region}: {cells:.0f} um2 of cells in {room:.0f} um2, density {100 * cells / room:.1f}%")
+
+
+def main(path, compact=False):
+    sizes, outputs = read_lef()
+    design = read_def(path)
+    components = design["components"]
+    print(f"layout targets: {path}")
+
+    if compact:
+        compact_floorplan(design, sizes)
+    else:
+        released_floorplan(design, sizes)
+
     # scan chains
     driver = {}
     readers = {}
@@ -260,6 +382,7 @@ def main(path):
     check(spread <= 0.1 * max(lengths["clk"] or [1]), f"the 16 core chains hold {min(lengths['clk'] or [0])} to {max(lengths['clk'] or [0])} flops")
 
     # routing layers
+    special = {"VDD", "VSS"}
     check(not [w for w in design["wires"] if w[0] not in special and w[1] not in SIGNAL_LAYERS and not w[1].startswith("V")],
           "signal wires stay on M1 to M7")
     settings = open(os.path.join(os.path.dirname(__file__), "..", "flow", "constraints.tcl")).read()
@@ -272,4 +395,7 @@ def main(path):
 
 
 if __name__ == "__main__":
-    sys.exit(main(sys.argv[1]))
+    arguments = sys.argv[1:]
+    compact = "--compact" in arguments
+    arguments = [a for a in arguments if a != "--compact"]
+    sys.exit(main(arguments[0], compact))

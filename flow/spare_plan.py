@@ -12,7 +12,8 @@ import sys
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 MACROS = {"fakeram7_256x256", "fakeram7_64x256", "fakeregfile_128x64"}
 HALO = 2.0
-PIN_EDGE_CLEARANCE = 5.0
+# A channel that takes two pin edges has room for a group only with less clearance.
+PIN_EDGE_CLEARANCE = float(os.environ.get("SPARE_PIN_EDGE_CLEARANCE", "5.0"))
 HOT_SPOT_MARGIN = 5.0
 REACH = 26.0
 CORE_EDGE_CLEARANCE = 8.0
@@ -57,6 +58,13 @@ AREAS = [
     ("record", RECORD, "clk", 1, [r"^u_picture1\.u_loader\.entries\[1\]" + RECORD_BITS]),
     ("record", RECORD, "clk", 1, [r"^u_picture1\.u_loader\.entries\[3\]" + RECORD_BITS]),
 ]
+
+# Revision C carries ECO 2's gate logic, the only area that ECO 2 emptied of flops, AND2 and AND4,
+# so it asks for gate groups with SPARE_GATE_GROUPS.
+GATE = dict(PAIR, and2=4, and4=3, aoi22=3)
+GATE_GROUPS = int(os.environ.get("SPARE_GATE_GROUPS", "0"))
+if GATE_GROUPS:
+    AREAS.append(("gate", GATE, "clk", GATE_GROUPS, [r"^u_gate\.(later_slot|wait_low|picture_whole|request_slot)"]))
 
 # registers of the register port's clock, which only a flop on pclk can serve
 PORT_REGISTERS = r"^u_port(_reset)?\."
@@ -287,6 +295,17 @@ def main(def_path, hot_spot_path, plan_path):
         for x0, y0, x1, y1 in macro_boxes:
             if x0 < x < x1 and y0 < y < y1:
                 x = x0 - inset if x - x0 < x1 - x else x1 + inset
+
+        # Over macros that stand back to back, or flush with the core's edge, the side step can land
+        # in another macro or outside the rows. Take the nearest free place below or beside them.
+        def blocked(px, py):
+            return (not (core[0] <= px <= core[2] and core[1] <= py <= core[3])
+                    or any(x0 < px < x1 and y0 < py < y1 for x0, y0, x1, y1 in macro_boxes))
+        if blocked(x, y):
+            candidates = [(bx, by) for x0, y0, x1, y1 in macro_boxes
+                          for bx, by in ((x0 - inset, y), (x1 + inset, y), (x, y0 - inset), (x, y1 + inset))
+                          if not blocked(bx, by)]
+            x, y = min(candidates, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
         logic.append((x / units, y / units))
     for name, master, status, x, y, orient in components:
         if master not in MACROS:
@@ -362,7 +381,7 @@ def main(def_path, hot_spot_path, plan_path):
     cover(port_registers, "pclk", PAIR, "pclk", ("port", "pclk"))
 
     # Reach every other place with basic groups.
-    cover(logic, "grid", BASIC, "clk", ("port", "pclk", "copy", "record", "grid"))
+    cover(logic, "grid", BASIC, "clk", ("port", "pclk", "copy", "record", "gate", "grid"))
 
     # Drop each grid group, last first, whose cells all stay within reach of the others.
     for name, role, centre, aim in list(reversed(groups)):

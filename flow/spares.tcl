@@ -6,7 +6,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # find the groups' places on the placed layout
-exec python3 flow/spare_plan.py $build/place/7_global.def flow/hot_spots.txt $build/place/spare_plan.txt >@ stdout 2>@ stderr
+set hot_spots flow/hot_spots.txt
+if {[info exists ::env(HOT_SPOTS)]} {
+    set hot_spots $::env(HOT_SPOTS)
+}
+exec python3 flow/spare_plan.py $build/place/7_global.def $hot_spots $build/place/spare_plan.txt >@ stdout 2>@ stderr
 
 set cells {}
 set plan [open $build/place/spare_plan.txt]

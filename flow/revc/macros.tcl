@@ -1,0 +1,105 @@
+# Macro placement in the compact outline
+
+source flow/libraries.tcl
+read_db $build/floorplan/1_floorplan.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set keepout [[lindex [$block getBlockages] 0] getBBox]
+
+# find the macros of each picture and the coefficient store
+set row_stores {}
+set delay_lines {}
+set coefficient_store {}
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    set master [[$inst getMaster] getName]
+    set picture [lindex [split [$inst getName] .] 0]
+    switch $master {
+        fakeram7_256x256   {dict lappend row_stores $picture $inst}
+        fakeram7_64x256    {dict set delay_lines $picture $inst}
+        fakeregfile_128x64 {lappend coefficient_store $inst}
+    }
+}
+set pictures [lsort [dict keys $row_stores]]
+if {[llength $pictures] != 2 || [llength $coefficient_store] != 1
+    || [llength [dict get $row_stores [lindex $pictures 0]]] != 3 || [llength [dict get $row_stores [lindex $pictures 1]]] != 3
+    || [dict size $delay_lines] != 2} {
+    error "macros: expected three row stores and a delay line in each of two pictures and one coefficient store"
+}
+
+# Shift a placed macro by less than a track so that its M4 pins lie on the M4 tracks, downwards
+# where it is flush with the north edge and upwards otherwise, so that it stays inside the core.
+set m4 [[$block getTech] findLayer M4]
+lassign [[$block findTrackGrid $m4] getGridPatternY 0] track_origin track_count track_step
+proc place_on_tracks {inst x y orientation upwards} {
+    global dbu track_origin track_step
+    place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -orientation $orientation -exact
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} break
+    }
+    set box [$iterm getBBox]
+    set off [expr {(([$box yMin] + [$box yMax]) / 2 - $track_origin) % $track_step}]
+    if {$off != 0} {
+        set y [expr {$upwards ? $y + $track_step - $off : $y - $off}]
+        $inst setPlacementStatus PLACED
+        place_macro -macro_name [$inst getName] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+            -orientation $orientation -exact
+    }
+    $inst setPlacementStatus FIRM
+    puts [format "macros: %-40s %-6s at %8.3f %8.3f" [$inst getName] $orientation [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# The six row stores stand in one row flush with the north edge, picture 0's three in the west half
+# and picture 1's in the east half, in back-to-back pairs. Each channel between two pairs takes the
+# pin edges of both its neighbours, and the three channels share what the row leaves of the width.
+set row_store_width [[[lindex [dict get $row_stores [lindex $pictures 0]] 0] getMaster] getWidth]
+set row_store_height [[[lindex [dict get $row_stores [lindex $pictures 0]] 0] getMaster] getHeight]
+set site_width [[lindex [$block getRows] 0] getSpacing]
+set channel [expr {(([$core dx] - 6 * $row_store_width) / 3) / $site_width * $site_width}]
+if {$channel < round(14.0 * $dbu)} {
+    error [format "macros: channels of %.3f um are too narrow for two pin edges" [expr {$channel / double($dbu)}]]
+}
+puts [format "macros: row store channels %.3f um" [expr {$channel / double($dbu)}]]
+set y_store [expr {[$core yMax] - $row_store_height}]
+set stores [concat [dict get $row_stores [lindex $pictures 0]] [dict get $row_stores [lindex $pictures 1]]]
+set x [$core xMin]
+foreach inst $stores orientation {MY R0 MY R0 MY R0} {
+    place_on_tracks $inst $x $y_store $orientation 0
+    set x [expr {$x + $row_store_width}]
+    if {$orientation eq "MY"} {
+        set x [expr {$x + $channel}]
+    }
+}
+set band_top $y_store
+
+# Each delay line stands flush with the south edge in its picture's half, facing west towards its
+# window logic. Picture 0's window logic takes 56 um at the west end, where the inputs arrive.
+# Picture 1's half starts at the middle of the second channel, and its delay line must end 14 um
+# short of the keep-out so that the rows between them get taps, which leaves its window logic 38 um.
+set line_width [[[dict get $delay_lines [lindex $pictures 0]] getMaster] getWidth]
+set half [expr {[$core xMin] + 3 * $row_store_width + $channel + $channel / 2}]
+proc sites {um} {
+    global dbu site_width
+    return [expr {round($um * $dbu / $site_width) * $site_width}]
+}
+set x_line0 [expr {[$core xMin] + [sites 56.0]}]
+set x_line1 [expr {$half + [sites 38.0]}]
+if {$x_line1 + $line_width > [$keepout xMin] - [sites 14.0]} {
+    error "macros: picture 1's delay line reaches the keep-out"
+}
+place_on_tracks [dict get $delay_lines [lindex $pictures 0]] $x_line0 [$core yMin] R0 1
+place_on_tracks [dict get $delay_lines [lindex $pictures 1]] $x_line1 [$core yMin] MX 1
+
+# Put the coefficient store on the line between the two halves, halfway up the band below the row
+# stores, facing west.
+set store [lindex $coefficient_store 0]
+set store_master [$store getMaster]
+set x [expr {$half - [$store_master getWidth] / 2}]
+set x [expr {$x - ($x - [$core xMin]) % $site_width}]
+set y [expr {([$core yMin] + $band_top - [$store_master getHeight]) / 2}]
+place_on_tracks $store $x $y R0 1
+
+write_db $build/floorplan/2_macros.odb
+write_def $build/floorplan/2_macros.def
+puts "macros: done"
