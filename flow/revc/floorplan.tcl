@@ -28,19 +28,14 @@ set row_height [expr {[$site getHeight] / double($dbu)}]
 set site_width [expr {[$site getWidth] / double($dbu)}]
 set margin [expr {8 * $row_height}]
 
-# Take the largest even number of rows whose 3:2 die stays within the outline's area. A smaller
-# area can be asked for with DIE_AREA (um2).
-set die_limit 41577.0
-if {[info exists ::env(DIE_AREA)]} {
-    set die_limit $::env(DIE_AREA)
-}
-set rows 2
-while 1 {
-    set next [expr {$rows + 2}]
-    set next_sites [expr {int(ceil(1.5 * $next * $row_height / $site_width))}]
-    set next_die [expr {($next * $row_height + 2 * $margin) * ($next_sites * $site_width + 2 * $margin)}]
-    if {$next_die > $die_limit} break
-    set rows $next
+# Take the smallest even number of rows whose 3:2 core holds the six row stores side by side with
+# three channels of at least 14 um, each of which takes two pin edges. The die must stay within the
+# outline's area.
+set row_store [[ord::get_db] findMaster fakeram7_256x256]
+set least_width [expr {6 * [$row_store getWidth] / double($dbu) + 3 * 14.0}]
+set rows [expr {2 * int(ceil($least_width / 1.5 / $row_height / 2))}]
+while {[expr {int(ceil(1.5 * $rows * $row_height / $site_width)) * $site_width}] < $least_width} {
+    incr rows 2
 }
 set sites [expr {int(ceil(1.5 * $rows * $row_height / $site_width))}]
 initialize_floorplan -rows $rows -sites $sites -core_space $margin -site asap7sc7p5t
@@ -51,8 +46,12 @@ set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_width [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
+set die_area [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]
 puts [format "floorplan: core %.3f x %.3f um, %d rows, die %.3f x %.3f um, %.1f um2" $core_width $core_height $rows \
-    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] [expr {[$die dx] * [$die dy] / double($dbu * $dbu)}]]
+    [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}] $die_area]
+if {$die_area > 41577.0} {
+    error "floorplan: the die exceeds the outline's 41,577 um2"
+}
 
 # The monitor does not shrink with the block, so the keep-out keeps its released size of 676 sites
 # by 136 rows (36.504 x 36.72 um) at the south-east corner, more than a fifth of this core's height.

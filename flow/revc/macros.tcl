@@ -76,7 +76,8 @@ set band_top $y_store
 # Each delay line stands flush with the south edge in its picture's half, facing west towards its
 # window logic. Picture 0's window logic takes 56 um at the west end, where the inputs arrive.
 # Picture 1's half starts at the middle of the second channel, and its delay line must end 14 um
-# short of the keep-out so that the rows between them get taps, which leaves its window logic 38 um.
+# short of the keep-out so that the rows between them get taps, which leaves its window logic up to
+# 38 um, and no less than 30 um.
 set line_width [[[dict get $delay_lines [lindex $pictures 0]] getMaster] getWidth]
 set half [expr {[$core xMin] + 3 * $row_store_width + $channel + $channel / 2}]
 proc sites {um} {
@@ -84,9 +85,9 @@ proc sites {um} {
     return [expr {round($um * $dbu / $site_width) * $site_width}]
 }
 set x_line0 [expr {[$core xMin] + [sites 56.0]}]
-set x_line1 [expr {$half + [sites 38.0]}]
-if {$x_line1 + $line_width > [$keepout xMin] - [sites 14.0]} {
-    error "macros: picture 1's delay line reaches the keep-out"
+set x_line1 [expr {min($half + [sites 38.0], [$keepout xMin] - [sites 14.0] - $line_width)}]
+if {$x_line1 < $half + [sites 30.0]} {
+    error "macros: picture 1's delay line leaves its window logic less than 30 um"
 }
 place_on_tracks [dict get $delay_lines [lindex $pictures 0]] $x_line0 [$core yMin] R0 1
 place_on_tracks [dict get $delay_lines [lindex $pictures 1]] $x_line1 [$core yMin] MX 1
