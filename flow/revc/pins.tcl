@@ -6,28 +6,32 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
-# Find the band below the row stores, the free part of the east edge above the keep-out, and the
-# west edge of the macros on the south edge.
+# Find the band below the row stores, the channels between them, the free part of the east edge
+# above the keep-out, and the west edge of the macros on the south edge.
 set band_top [$die yMax]
 set macros_west [$die xMax]
-set last_channel [$die xMin]
+set channels {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
     if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
         set band_top [expr {min($band_top, [$box yMin])}]
         if {[$inst getOrient] eq "MY"} {
-            set last_channel [expr {max($last_channel, [$box xMax])}]
+            lappend channels [$box xMax]
         }
     } elseif {[$box yMin] == [[$block getCoreArea] yMin]} {
         set macros_west [expr {min($macros_west, [$box xMin])}]
     }
 }
 set keepout_top [[[lindex [$block getBlockages] 0] getBBox] yMax]
+set channels [lsort -integer $channels]
+set channel_width [expr {[lindex [lsort -integer [lmap inst [$block getInsts] {
+    expr {[[$inst getMaster] getName] eq "fakeram7_256x256" && [$inst getOrient] eq "R0" ? [[$inst getBBox] xMin] : [$die xMax]}
+}]] 0] - [lindex $channels 0]}]
 
 # Name the anchors of the runs in microns. The west and east pins stay within the band, so that no
-# port wire has to cross a row store, and the north pins lie over the row stores and channels. Pins
-# keep 4 um from the die corners, the keep-out and the band's top.
+# port wire has to cross a row store, and the north runs are centred on the channels that hold
+# their registers. Pins keep 4 um from the die corners, the keep-out and the band's top.
 set clearance 4.0
 set to_um [expr {1.0 / $dbu}]
 set anchors [dict create \
@@ -39,7 +43,8 @@ set anchors [dict create \
     west_corner   [expr {[$die xMin] * $to_um + $clearance}] \
     east_corner   [expr {[$die xMax] * $to_um - $clearance}] \
     middle        [expr {([$die xMin] + [$die xMax]) / 2.0 * $to_um}] \
-    strip         [expr {$last_channel * $to_um}] \
+    channel2      [expr {([lindex $channels 1] + $channel_width / 2.0) * $to_um}] \
+    channel3      [expr {([lindex $channels 2] + $channel_width / 2.0) * $to_um}] \
     macros        [expr {$macros_west * $to_um - $clearance}]]
 
 # Put west and east pins on M4 and north and south pins on M5, each on its layer's tracks, at the
@@ -84,6 +89,12 @@ foreach run $runs {
     set step [expr {$limit > $start ? $pitch : -$pitch}]
     if {$from in {centre east_centre}} {
         set start [expr {$start + $step / 2}]
+    }
+
+    # Centre a run that starts from a channel on that channel, so that its registers stand in the
+    # channel right below their pins.
+    if {[string match channel* $from]} {
+        set start [expr {$start - ([llength $pins] - 1) * $step / 2.0}]
     }
     lassign $tracks($side) origin count track
     set position $start
