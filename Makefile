@@ -108,7 +108,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan place image picture check test ci-flow signoff signoff-early clean FORCE \
 	clock_tree route eco gds views congestion \
 	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
-	check-scan check-bad-inputs own-checks ci ci-grade ci-revb drc-draws \
+	check-scan check-bad-inputs own-checks ci ci-grade ci-revb ci-rev drc-draws \
 	frozen-start rev-signoff check-spares check-spares-final rev-equivalence spare-power metal-trial
 
 all: place image
@@ -427,9 +427,9 @@ check-bad-inputs:
 
 own-checks: check-fanout check-slvt check-four-state check-gate-latency check-scan check-bad-inputs
 
-# Landing checks of both grades, of revision B in both grades, and ECO 2's bench in both grades. The
-# mutants and coverage run on ECO 2's patched RTL and bench, the newest, since the frozen RTL and
-# benches cannot change.
+# Landing checks of both grades, of revision B in both grades, ECO 2's bench in both grades and
+# revision C. The mutants and coverage run on ECO 2's patched RTL and bench, the newest, since the
+# frozen RTL and benches cannot change.
 ci: test-model test-units
 	$(MAKE) bench ci-flow equivalence BENCH_CHECKS=lock,design,bench
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
@@ -438,6 +438,7 @@ ci: test-model test-units
 	$(MAKE) ci-revb REV=B GRADE=1250 BUILD=$(BUILD)/1250 BENCH_CHECKS=lock,design,bench
 	$(MAKE) bench ECO=2 REV=B
 	$(MAKE) bench ECO=2 REV=B GRADE=1250 BUILD=$(BUILD)/1250 BENCH_CHECKS=lock,design,bench
+	$(MAKE) ci-rev REV=C
 
 # The faster grade shares the RTL, so its landing checks leave out mutants and coverage.
 ci-grade:
@@ -448,6 +449,14 @@ ci-grade:
 # scan stitching with the spare check, equivalence of the stitched netlist and the early sign-off.
 ci-revb:
 	$(MAKE) bench ci-flow check-spares
+	$(MAKE) equivalence REV_EQ_NETLIST=$(BUILD)/place/celle_alf_stitched.v
+	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
+
+# Revision C's landing checks: the design description of its copy, the flow through the spare stage
+# and scan stitching with the compact outline's targets and the spare check, equivalence of the
+# stitched netlist and the early sign-off. Its RTL and bench are ECO 2's, whose bench runs above.
+ci-rev:
+	$(MAKE) bench ci-flow check-spares BENCH_CHECKS=lock,design
 	$(MAKE) equivalence REV_EQ_NETLIST=$(BUILD)/place/celle_alf_stitched.v
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 
@@ -550,7 +559,7 @@ frozen-start:
 	grep ' $(GRADE_BUILD)/final/' runs/release_1.2.sha256 | sha256sum -c -
 
 # The whole sign-off, then the own checks in the patched copy and the spare check, all on the final
-# layout.
+# layout, and for revision C the compact outline's targets.
 rev-signoff: $(BUILD)/final/celle_alf.gds views $(if $(filter B,$(REV)),frozen-start) $(BUILD)/route/hot_spots.txt
 	signoff run $(CONFIG) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	result=$$?; \
@@ -559,6 +568,7 @@ rev-signoff: $(BUILD)/final/celle_alf.gds views $(if $(filter B,$(REV)),frozen-s
 	    || result=1; \
 	python3 checks/spares.py --final --hot-spots $(HOT_SPOTS) --hot-spots $(BUILD)/route/hot_spots.txt \
 	    $(BUILD)/final/celle_alf.def || result=1; \
+	$(if $(filter C,$(REV)),python3 checks/layout_targets.py --compact $(BUILD)/final/celle_alf.def || result=1;) \
 	exit $$result
 
 # the spare check on the placed layout, as CI runs it, and on the final layout

@@ -8,10 +8,12 @@ import sys
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 CHANNEL = 15.0
-CHANNEL_COMPACT = 14.7
+CHANNEL_COMPACT = 14.0
 COMPACT_DIE_AREA = 41577.0
 COMPACT_UTILIZATION = 0.75
 KEEPOUT = (36.504, 36.72)
+NORTH_RUN = 25.0
+REGION_DENSITY = 0.60
 SIGNAL_LAYERS = {"M1", "M2", "M3", "M4", "M5", "M6", "M7"}
 THROUGH = re.compile(r"^(BUF|INV|HB|ICG)")
 
@@ -219,8 +221,8 @@ def compact_floorplan(design, sizes):
     crossing = [net for net, layer, *box in design["wires"] if net not in special and overlaps(box, keepout)]
     check(not crossing, f"no signal wire in the keep-out {' '.join(crossing[:5])}")
 
-    # utilization over the core less the keep-out, without taps
-    area = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values() if not m.startswith("TAPCELL"))
+    # utilization over the core less the keep-out, without taps, fill and decaps
+    area = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values() if not m.startswith(("TAPCELL", "FILLER", "DECAP")))
     free = width * height - (keepout[2] - keepout[0]) * (keepout[3] - keepout[1])
     utilization = area / free
     check(utilization <= COMPACT_UTILIZATION, f"utilization {100 * utilization:.1f}% is at most {100 * COMPACT_UTILIZATION:.0f}%")
@@ -258,12 +260,12 @@ def compact_floorplan(design, sizes):
     keepout_top = keepout[3]
     band_centre = (die[1] + band_top) / 2
     east_centre = (keepout_top + band_top) / 2
-    last_channel = max(boxes[n][2] for _, n in stores if macros[n][3] == "FN") if stores else die[2]
+    channel_centres = [(boxes[stores[i][1]][2] + boxes[stores[i + 1][1]][0]) / 2 for i in range(0, len(stores) - 1, 2)]
     rules = [(r"in0_", "W", lambda x, y: band_centre < y < band_top), (r"in1_", "W", lambda x, y: y < band_centre),
              (r"(clk|rst_n)$", "W", lambda x, y: abs(y - band_centre) < 5),
              (r"out0_", "E", lambda x, y: east_centre < y < band_top), (r"out1_", "E", lambda x, y: keepout_top < y < east_centre),
-             (r"(csr_|pclk|prst_n)", "N", lambda x, y: x < middle),
-             (r"gate_", "N", lambda x, y: x > last_channel), (r"scan_", "S", lambda x, y: True)]
+             (r"(csr_|pclk|prst_n)", "N", lambda x, y: abs(x - channel_centres[1]) < NORTH_RUN),
+             (r"gate_", "N", lambda x, y: abs(x - channel_centres[2]) < NORTH_RUN), (r"scan_", "S", lambda x, y: True)]
     wrong = []
     for name, (direction, layer, x, y) in design["pins"].items():
         if name in special:
@@ -290,7 +292,8 @@ def compact_floorplan(design, sizes):
             if box[0] <= x + w / 2 < box[2] and box[1] <= y + h / 2 < box[3]:
                 cells += w * h
         room = (box[2] - box[0]) * (box[3] - box[1]) - blocked_area
-        print(f"  note  {region}: {cells:.0f} um2 of cells in {room:.0f} um2, density {100 * cells / room:.1f}%")
+        check(cells / room <= REGION_DENSITY, f"{region}: {cells:.0f} um2 of cells in {room:.0f} um2, density {100 * cells / room:.1f}%, "
+              f"at most {100 * REGION_DENSITY:.0f}%")
 
 
 def main(path, compact=False):

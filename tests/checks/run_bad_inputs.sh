@@ -64,5 +64,9 @@ expect_failure spares_used_renamed "spare_port0_inv_0_eco does not follow" \
 expect_failure spares_used_chain "spare_port0_dff_0 QN on spare_port0_dff_0_scan reaches no scan input" \
     checks/spares.py --final --used-allowed tests/cases/bad/spares_used.def
 
+# compact outline over the area limit
+expect_failure compact_outline "44200.0 um2, at most 41577 um2" \
+    python3 checks/layout_targets.py --compact tests/cases/bad/compact_outline.def
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
