@@ -140,7 +140,17 @@ puts "read-back: clocks [join $clocks {, }], every other pin related to its own 
 # counts up, the others down.
 set rising {north_corner middle east_corner macros}
 set runs {}
-set file [open flow/pin_order.txt]
+# Revision C has its own pin order, whose west runs start from the centre of the band below the
+# row stores: give PIN_ORDER and PIN_CENTRE (um) for it.
+set order_file flow/pin_order.txt
+if {[info exists ::env(PIN_ORDER)]} {
+    set order_file $::env(PIN_ORDER)
+}
+set centre [expr {$height / 2}]
+if {[info exists ::env(PIN_CENTRE)]} {
+    set centre $::env(PIN_CENTRE)
+}
+set file [open $order_file]
 foreach line [split [read $file] \n] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue
@@ -175,7 +185,7 @@ foreach run $runs {
         if {$previous ne "" && abs($along - $previous - $gap * $step) > $tolerance} {
             fail [format "%s lies at %.3f um, %.3f um from the pin before it, not %.3f" $name $along [expr {$along - $previous}] [expr {$gap * $step}]]
         }
-        if {$previous eq "" && $from eq "centre" && abs($along - $height / 2 - $step / 2) > $tolerance} {
+        if {$previous eq "" && $from eq "centre" && abs($along - $centre - $step / 2) > $tolerance} {
             fail [format "%s, first from the centre, lies at %.3f um" $name $along]
         }
         set previous $along
