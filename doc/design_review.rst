@@ -325,3 +325,47 @@ The ECO 2 plan (:doc:`eco2`), the specification with the whole-picture rule, :do
      - :doc:`spares`
 
 Checked and found sound by the review: the gate equations against the patched RTL over all 2^15 values of the registers and inputs that they read, including reset and ``wait_low`` high; ``later_slot``'s D as ``rst_n & later_next`` in both grades, whose reset term matters only while both registers load 0; every cut point of the plan traced in both netlists to the stated register and polarity; the port's bit loading ``wdata[2]`` on a write to an idle slot and 0 in a port reset; the read decode against STATUS and every other slot register; ECO 1's bits unchanged; the copy multiplexer selected by the geometry clock gate's enable, the copy loaded one edge before ``start_pulse``, and a start out of range reloading the copy but leaving ``picture_whole``; a request in the cycle of either start, the end of the earlier picture in the deciding cycle and the grant in the next, both slots with WHOLE set, and each reset alone; the used flops keeping their clock, SE and chain place; the draft's sign-off passing ``equiv`` and the bench; and no stuck-at fault made untestable beyond the reset input of ``picture_whole``'s AND2, of the same kind as ``picture_parity``'s. Motion fetch sends requests only for the later picture, so a request that waits for the whole earlier picture holds back no request that the earlier picture needs.
+
+Revision C review
+-----------------
+
+The plan of revision C's compact outline (:doc:`revc`) was reviewed by a reviewer with no part in it, who had the requirements, the specification, :doc:`implementation` and the plan. The first build of the plan existed (run 028), so the reviewer also read its logs and DEFs and timed its final netlist at SS and FF, read-only, and worked density and congestion in the channels and beside the keep-out, macro pin access, the longest row-store and coefficient paths, hold at FF, the north pins over the row stores, IR drop, scan and tree lengths and the spares' reach through the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - C1
+     - high
+     - The plan put every macro within 25 um of a feed row (y = 45, 95 and 145 um). Both delay lines stand flush south, so their south edges lie 42.8 um below the nearest row, under the densest logic, and revision C has 84 feeds a rail against 96 and 1.26 times the released power density. Scaled from the released worst place (10.4 mV, run 008), the drop there could reach about 21 mV, the 3% limit.
+     - Measured rather than moved: the drop is 1.95% on each rail at (142.9, 7.3) um, between the coefficient store and picture 1's delay line (run 028), and the final outline's is in run 029. The plan now gives the distance and the measured drop.
+     - sign-off ``ir``, runs 028, 029 and the release run
+   * - C2
+     - medium
+     - The plan budgeted at most 400 registers and 13% of a channel's rows. The first build's channel 2 held 712 registers and 476 um2 of cells (53% of its rows, with 547 hold buffers on the row stores' inputs, the register port and 215 spare cells). The row stores' clock pins arrive about 81 ps after the registers nearest them, so hold repair buffers their inputs.
+     - The plan's channel figures now include the hold buffers, the register port and the gate. The compact outline's check holds each channel and each picture's half of the band to at most 60% cell density, on the placed and the final layout. The macros' clock is the released tree's, which the released layouts share.
+     - ``checks/layout_targets.py --compact`` (``make check REV=C``, CI), run 029
+   * - C3
+     - medium
+     - The plan named the band west of picture 0's delay line as the densest region (47.1%). Picture 1's window strip between the coefficient store and its delay line holds 51.3%, with a 10 um bin at 80.2%, and global routing's tightest area (116%) is at its delay line's pin edge.
+     - The plan names the region. It is kept at 36 to 38 um, the width that the keep-out leaves, and holds timing and routing (run 029), and its tightest area keeps spares out.
+     - runs 028 and 029, ``flow/revc/hot_spots.txt``
+   * - C4
+     - low
+     - The register port's input registers stood at the top of channel 2, at least 115 um from ``csr_wdata[0]`` at the west end of the run that started at the west corner, against the rule that every port is registered next to its pin.
+     - The north runs are centred on the channels that hold their registers, channel 2 for the register port and channel 3 for the gate, at 0.48 um, in the written order.
+     - ``checks/layout_targets.py --compact`` pin rules, run 029
+   * - C5
+     - low
+     - The plan cited a check and a run record that did not exist, and the check printed no region density.
+     - The plan cites ``checks/layout_targets.py --compact``, which checks the densities, and runs 028 and 029.
+     - :doc:`revc`
+
+The review also found the plan's core area less the keep-out (38,288.4 um2), the coefficient store's reach to the farthest multiplier (about 150 um), the gate pins' first anchor and the west runs' positions wrong, and they were corrected from the build logs.
+
+Checked and found sound by the review: the outline, keep-out and channel widths and the macros' places and orientations against the logs; every macro's pins on their tracks and 0 routing violations; setup at SS (+15.8 ps worst, the row-store read at +392.8 ps, the coefficient store at +527.2 ps, every port group positive); hold at FF (+15.9 ps worst); every feed on a strap of its own net; the 17 chains of 665 or 666 flops on ``clk`` and 280 on ``pclk``; the farthest clock sink about 330 um from ``clk``; the spare check passing with a largest distance of 27.46 um; and ECO 2's kinds at the gate fitting in the two gate groups.

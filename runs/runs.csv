@@ -38,3 +38,6 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 026,eco2_celle_alf_1250_revb,ECO 2 metal-only stage on revision B; sign-off --only (9 checks),sign-off --only,23.9,0,15.1,,0,7883.4
 027,release_celle_alf_revb_eco2,ECO 2 layout; whole sign-off and release run,sign-off,24.5,0,16.4,,0,7731.4
 027,release_celle_alf_1250_revb_eco2,ECO 2 layout; whole sign-off and release run,sign-off,23.9,0,15.1,,0,7883.4
+028,revc_floorplan_602,routed; whole sign-off but record,sign-off,21.4,0,15.7,0,0,7499.1
+029,revc_north_runs_602,routed; sign-off slack electrical clocks ir,sign-off,35.9,0,17.2,0,0,
+029,revc_outline_598,routed; whole sign-off but record,sign-off,20.3,0,16.7,0,0,7498.7
