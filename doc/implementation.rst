@@ -390,3 +390,22 @@ Revision B folder   Contents                                     Made by
 =================== ============================================ ==================================
 
 The sign-off configurations ``signoff/celle_alf_revb.toml`` and ``signoff/celle_alf_1250_revb.toml`` take the grade's build folder and read revision B's files from its ``revb`` folder. Their ``[frozen]`` table compares revision B with the grade's 1.1 final DEF and keeps its ports, pin shapes, pin edges and order, and outline, so that revision B drops into the chip's floorplan where 1.1 sat. ``make signoff REV=B`` first rebuilds that 1.1 layout from its own netlist and checks it against the hashes of release 1.2 (``runs/release_1.2.sha256``). Its goals hold the latency to exactly 11 cycles. After the sign-off, the own checks run in the patched copy, and the spare check (``checks/spares.py``) runs on the final layout with the tightest areas of ``flow/hot_spots.txt`` and of revision B's own global route.
+
+Revision C
+----------
+
+Revision C is release 1.4's function, ECO 2 included, in a compact outline of 246.564 x 165.78 um (40,875.4 um2), at 1,125 MHz alone. ``REV=C`` selects it. Make copies the frozen sources into ``build/revc``, applies ECO 1's and ECO 2's patches in that order, and runs every stage of the flow on the copy's RTL, with the spare stage as in revision B. The outline, macro, pin and global placement stages are revision C's own, in ``flow/revc``, and read ``flow/revc/pin_order.txt`` and ``flow/revc/hot_spots.txt``. Every other stage is the released one. The floorplan and its derivation are in :doc:`revc`.
+
+=================== ============================================ ==================================
+Revision C folder   Contents                                     Made by
+=================== ============================================ ==================================
+``revc/tree``       the patched copy, where the own checks run   ``make synth REV=C``
+``revc/synth``      synthesis of the patched RTL                 ``make synth REV=C``
+``revc/floorplan``  compact outline, macros, pins, taps, grid    ``make floorplan REV=C``
+``revc/place``      global placement, spares, stitching, repair  ``make place REV=C``
+``revc/final``      final database, DEF, netlist and GDS         ``make gds REV=C``
+``revc/views``      hand-off views                               ``make views REV=C``
+``revc/signoff``    sign-off reports                             ``make signoff REV=C``
+=================== ============================================ ==================================
+
+The sign-off configuration ``signoff/celle_alf_revc.toml`` takes the build folder and reads revision C's files from its ``revc`` folder. It has no ``[frozen]`` table, because the outline, the pin positions and every layer are new. It feeds each rail at the released feed points that fall inside the smaller die, and its goals hold the latency to exactly 11 cycles. After the sign-off, the own checks run in the patched copy, then the spare check, and ``checks/layout_targets.py --compact`` holds the final layout to the compact outline. The spare stage keeps its groups 2 um from a pin edge (``SPARE_PIN_EDGE_CLEARANCE``), because each channel takes two pin edges, and adds two groups beside the gate (``SPARE_GATE_GROUPS``). Make sets both for revision C alone, so revision B's plan is unchanged.

@@ -271,3 +271,49 @@ port delays of the view SDCs              at most 0.5 ps     at most 0.1 ps
 ``pclk`` mean arrival at SS and FF        +0.1 ps, 0.0 ps    +0.1 ps, +0.1 ps
 registers on ``clk`` and ``pclk``         unchanged          unchanged
 ========================================= ================== ==================
+
+Revision C (release 1.5)
+------------------------
+
+Release 1.5 adds revision C of the 1,125 MHz design: the function of release 1.4, WHOLE included, laid out anew in a compact outline for a chip floorplan that needs area back from the four instances (:doc:`revc`). The register map, the start sequence, the latency of 11 cycles, the port budgets and the constraints are those of release 1.4. For the chip it is a different block, and everything physical is new:
+
+================================ ========================================== ==========================================
+Figure                           Released outline (1.1 to 1.4)              Revision C
+================================ ========================================== ==========================================
+Die                              278.154 x 186.84 um, 51,970.3 um2          246.564 x 165.78 um, 40,875.4 um2
+Core                             273.834 x 182.52 um                        242.244 x 161.46 um
+Keep-out at the south-east       36.504 x 36.72 um, a fifth of the core's   36.504 x 36.72 um, the same size, 22.7% of
+corner                           height                                     the core's height
+Supply pins                      M7 straps every 8.64 um                    M7 straps every 8.64 um, the released
+                                                                            x positions that fall inside the die
+================================ ========================================== ==========================================
+
+The pin sides and the order along each side are the released ones, so the nets of the chip keep their order. Their positions follow the new edges (``flow/revc/pin_order.txt``). West and east pins stay within the 77.4 um band below the row stores, and the north runs stand over the channels that hold their registers:
+
+======= ========================================================== ========= ===================
+Side    Run, in order from the first anchor                        Pitch     Span (um)
+======= ========================================================== ========= ===================
+west    ``clk``, then picture 0's pins, from the band's centre up  0.528 um  40.044 to 71.196
+west    ``rst_n``, then picture 1's pins, from the centre down     0.528 um  39.516 to 8.364
+east    picture 0's outputs, up from 59.23 um                      0.576 um  59.532 to 73.932
+east    picture 1's outputs, down towards the keep-out             0.576 um  58.956 to 44.556
+north   the register port with ``pclk`` and ``prst_n``, centred    0.48 um   103.788 to 142.668
+        on channel 2
+north   the gate, centred on channel 3                             0.48 um   193.116 to 214.716
+south   ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]``       1.2 um    3.996 to 45.996
+======= ========================================================== ========= ===================
+
+Take every view of a release 1.5 block from revision C: ``make views REV=C`` writes GDS, LEF, netlist, Liberty and SPEF for each corner, the view SDCs and the clock figures into ``build/revc/views``. The LEF's outline and pins are the compact outline's, and its obstructions leave the keep-out open for the chip's monitor as before. The view SDCs give the port delays against revision C's own clock arrivals, which the new tree moves (``clock_figures.txt``, run 029):
+
+======================== ===================== =====================
+Mean arrival (ps)        Revision B (1.3)      Revision C
+======================== ===================== =====================
+``clk`` at SS            233.8                 215.3
+``clk`` at FF            144.4                 134.4
+``pclk`` at SS           106.1                 94.0
+``pclk`` at FF           62.6                  56.0
+======================== ===================== =====================
+
+The worst static drop inside the block is 1.99% on VDD and 1.95% on VSS, with the feeds at the released crossings of the chip's M8 straps (y = 45, 95 and 145 um from the block's south edge), an estimate on the macros' specified powers. The block's own drop, added to the chip's, must stay within the chip's budget, and it lies south of the coefficient store, 37 um below the first feed row. If the chip's M8 straps cross the block elsewhere, give sign-off those feeds and measure the drop again.
+
+The spare cells are in its base layers as in revision B (:doc:`spares`, Revision C), so a later change of the function can again be made in metal alone.

@@ -166,3 +166,24 @@ Grade     dff      inv      buf      hold     nand2    nor2     and2     or2    
 ========= ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ======== ========
 
 The spare check on each ECO 2 layout (``make signoff ECO=2 REV=B``) lets the used spares off their ties, checks every unused one as before, and prints the used ones. Its distance to a complete group still counts the groups that ECO 2 used as complete, so for the kinds used up in a group, the distance of the next group holding them applies. The gate's two groups (``grid3`` and ``grid27`` at 1,125 MHz, ``grid21`` and ``grid3`` at 1,250 MHz) have no flop, AND2 or AND4 left, so the next change at the gate takes those kinds from the groups around them.
+
+Revision C
+----------
+
+Revision C (:doc:`revc`) carries spares by the same plan and check, re-derived for its floorplan from what ECO 1 and ECO 2 took. ECO 1 took port, copy and record groups, and ECO 2 took its gates from the pclk, copy and basic groups and its flops, AND2 and AND4 at the gate from the two groups beside it, which it emptied of those kinds. So revision C keeps the port, copy and record groups, and adds two gate groups beside ``u_gate``, each a pair group with four AND2, three AND4 and three AOI22. Together they hold ECO 2's cells at the gate (two flops, four AND2, two AND4, two OAI22 and three INV) twice over. ``SPARE_GATE_GROUPS`` asks the stage for them.
+
+Each row store channel of revision C takes two pin edges and is 14.2 um wide, so a group keeps 2 um from a pin edge instead of 5 um (``SPARE_PIN_EDGE_CLEARANCE``), and stands in the middle of the channel. With 5 um no group fits in a channel, and the registers and pin edges at the channels' tops, up to 84 um from the band, are out of reach (run 028). The reach points of the north pins, which lie over the row stores, are taken at the nearest free place below or beside the macros.
+
+The spare check on revision C's final layout (run 029):
+
+==================================== =====================================================
+Figure                               Value
+==================================== =====================================================
+Groups                               43: 4 port, 4 copy, 4 record, 2 gate, 2 pclk, 27 basic
+Cells                                870, tie cells included
+Area                                 96.62 um2, 1.29% of 7,498.7 um2 of standard cells
+Largest distance to a complete group 28.59 um, from the input buffer ``input2950`` at (4.00, 2.29) um
+Largest distance, port to pclk group 23.35 um, over 272 registers and 6 groups
+==================================== =====================================================
+
+``make check-spares-final REV=C`` runs the check on the final layout and prints the groups with their places.

@@ -151,3 +151,8 @@ port_reset   a port reset while a request waits under WHOLE: CONTROL reads 0 in 
 With WHOLE on the later picture, the workload's two pictures run one after the other: 104,448 samples in 59,625 cycles, each picture at 1.752 samples a cycle while it runs and the first grant 29,812 cycles after the first input. The gate run prints this as ``whole workload``, outside the figures that sign-off reads.
 
 The draws of the mutants check placed no mutant in the new logic, so thirteen mutants of it were made by hand in a scratch copy of the RTL. Twelve were caught. The survivor leaves the gate's copies uncleared in a core reset, which no pin can show, because a slot's copy is read only after a start of that slot, and that start loads it again. A mutant that makes a set copy delay the grant by one cycle at the slot's own start was not run.
+
+Revision C
+----------
+
+Revision C (:doc:`revc`) carries the RTL of ECO 2's patched copy, so its testbench is ECO 2's, in the copy that ``make synth REV=C`` writes into ``build/revc/tree``: the twelve runs with ECO 1's and ECO 2's test patches, the cases, the mutants and the coverage. ``make signoff REV=C`` runs them on revision C's RTL and final netlist, and the own checks (fan-out, SLVT, four-state, gate-level latency, scan shift and the bad inputs) in the same copy. CI runs ECO 2's bench and its mutants and coverage once, and for revision C only the lock and design checks of its copy, since the RTL and bench are the same. The compact outline's own check, ``checks/layout_targets.py --compact``, fails on ``tests/cases/bad/compact_outline.def``, an outline over the area limit with a keep-out smaller than the monitor, in the bad-input run.
