@@ -135,3 +135,20 @@ celle_alf_revb_eco2,setup_slack_ns,0.024451
 celle_alf_revb_eco2,synth_cells,36132
 celle_alf_revb_eco2,timed_endpoints,48282
 celle_alf_revb_eco2,wire_length_um,497016
+celle_alf_revc,bench_cycles,34975
+celle_alf_revc,bench_latency_cycles,11
+celle_alf_revc,bench_samples_per_cycle,1.752
+celle_alf_revc,cell_area_um2,7498.68
+celle_alf_revc,core_area_um2,39112.7
+celle_alf_revc,die_area_um2,40875.4
+celle_alf_revc,excepted_endpoints,724
+celle_alf_revc,exceptions,16
+celle_alf_revc,hold_slack_ns,0.016693
+celle_alf_revc,latency_spread_cycles,0
+celle_alf_revc,max_delays_ns,14.889
+celle_alf_revc,period_ns,0.889
+celle_alf_revc,power_mw,93.9676
+celle_alf_revc,setup_slack_ns,0.020337
+celle_alf_revc,synth_cells,36132
+celle_alf_revc,timed_endpoints,48268
+celle_alf_revc,wire_length_um,385194
