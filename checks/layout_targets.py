@@ -99,6 +99,24 @@ def overlaps(a, b):
     return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
 
 
+def keepout_clear(design, sizes, keepout):
+    """Blockage on every signal layer, and no cell, macro or signal wire inside the keep-out"""
+    components = design["components"]
+    blocked = {layer for layer, box in design["blockages"] if layer != "PLACEMENT" and box[0] <= keepout[0] and box[1] <= keepout[1]
+               and box[2] >= keepout[2] and box[3] >= keepout[3]}
+    check(SIGNAL_LAYERS <= blocked, "every signal layer is blocked over the keep-out")
+    inside = []
+    for name, (master, x, y, orientation) in components.items():
+        w, h = sizes[master]
+        if orientation in ("E", "W", "FE", "FW"):
+            w, h = h, w
+        if overlaps([x, y, x + w, y + h], keepout):
+            inside.append(name)
+    check(not inside, f"no cell or macro in the keep-out {' '.join(inside[:5])}")
+    crossing = [net for net, layer, *box in design["wires"] if net not in {"VDD", "VSS"} and overlaps(box, keepout)]
+    check(not crossing, f"no signal wire in the keep-out {' '.join(crossing[:5])}")
+
+
 def released_floorplan(design, sizes):
     components = design["components"]
     # outline and keep-out
@@ -113,20 +131,8 @@ def released_floorplan(design, sizes):
     check(abs(keepout[2] - core[2]) < 0.01 and abs(keepout[1] - core[1]) < 0.01, "the keep-out is at the core's south-east corner")
     check(abs(side - height / 5) < 0.3 and abs(keepout[3] - keepout[1] - height / 5) < 0.3,
           f"the keep-out is {side:.2f} x {keepout[3] - keepout[1]:.2f} um, a fifth of the core height")
-    blocked = {layer for layer, box in design["blockages"] if layer != "PLACEMENT" and box[0] <= keepout[0] and box[1] <= keepout[1]
-               and box[2] >= keepout[2] and box[3] >= keepout[3]}
-    check(SIGNAL_LAYERS <= blocked, "every signal layer is blocked over the keep-out")
-    inside = []
-    for name, (master, x, y, orientation) in components.items():
-        w, h = sizes[master]
-        if orientation in ("E", "W", "FE", "FW"):
-            w, h = h, w
-        if overlaps([x, y, x + w, y + h], keepout):
-            inside.append(name)
-    check(not inside, f"no cell or macro in the keep-out {' '.join(inside[:5])}")
+    keepout_clear(design, sizes, keepout)
     special = {"VDD", "VSS"}
-    crossing = [net for net, layer, *box in design["wires"] if net not in special and overlaps(box, keepout)]
-    check(not crossing, f"no signal wire in the keep-out {' '.join(crossing[:5])}")
 
     # utilization over the core less the keep-out, without taps
     area = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values() if not m.startswith("TAPCELL"))
@@ -206,20 +212,8 @@ def compact_floorplan(design, sizes):
     check(keepout[2] - keepout[0] >= KEEPOUT[0] - 0.001 and keepout[3] - keepout[1] >= KEEPOUT[1] - 0.001,
           f"the keep-out is {keepout[2] - keepout[0]:.3f} x {keepout[3] - keepout[1]:.3f} um, "
           f"at least the monitor's {KEEPOUT[0]} x {KEEPOUT[1]} um")
-    blocked = {layer for layer, box in design["blockages"] if layer != "PLACEMENT" and box[0] <= keepout[0] and box[1] <= keepout[1]
-               and box[2] >= keepout[2] and box[3] >= keepout[3]}
-    check(SIGNAL_LAYERS <= blocked, "every signal layer is blocked over the keep-out")
-    inside = []
-    for name, (master, x, y, orientation) in components.items():
-        w, h = sizes[master]
-        if orientation in ("E", "W", "FE", "FW"):
-            w, h = h, w
-        if overlaps([x, y, x + w, y + h], keepout):
-            inside.append(name)
-    check(not inside, f"no cell or macro in the keep-out {' '.join(inside[:5])}")
+    keepout_clear(design, sizes, keepout)
     special = {"VDD", "VSS"}
-    crossing = [net for net, layer, *box in design["wires"] if net not in special and overlaps(box, keepout)]
-    check(not crossing, f"no signal wire in the keep-out {' '.join(crossing[:5])}")
 
     # utilization over the core less the keep-out, without taps, fill and decaps
     area = sum(sizes[m][0] * sizes[m][1] for m, *_ in components.values() if not m.startswith(("TAPCELL", "FILLER", "DECAP")))
