@@ -41,3 +41,4 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 028,revc_floorplan_602,routed; whole sign-off but record,sign-off,21.4,0,15.7,0,0,7499.1
 029,revc_north_runs_602,routed; sign-off slack electrical clocks ir,sign-off,35.9,0,17.2,0,0,
 029,revc_outline_598,routed; whole sign-off but record,sign-off,20.3,0,16.7,0,0,7498.7
+031,release_celle_alf_revc,revision C; whole sign-off and release run,sign-off,20.3,0,16.7,0,0,7498.7
