@@ -1,5 +1,5 @@
 Run 029: revision C, north pins and the smallest outline
-======================================================
+========================================================
 
 Two changes followed run 028 and the review of the plan (``doc/design_review.rst``, C1 to C5). The north pin runs were centred on the channels that hold their registers (C4), and the outline was made as small as the row of row stores allows, since the largest outline had closed. Each build was made with ``make gds REV=C`` and timed with ``signoff run signoff/celle_alf_revc.toml --only slack,electrical,clocks,ir``, and the kept one with ``make signoff REV=C``. The kept build has the files of commit 97ecff7.
 
