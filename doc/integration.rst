@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Celle-ALF is a flat block of 278.154 x 186.84 um with its pins on all four sides, a keep-out at its south-east corner that belongs to the chip, and one supply pair on its M7 straps. The decoder carries four instances. The pins and the register map are in :doc:`interface`, and the floorplan and constraints in :doc:`implementation`.
+Celle-ALF is a flat block of 278.154 x 186.84 um (246.564 x 165.78 um in revision C, see the last section) with its pins on all four sides, a keep-out at its south-east corner that belongs to the chip, and one supply pair on its M7 straps. The decoder carries four instances. The pins and the register map are in :doc:`interface`, and the floorplan and constraints in :doc:`implementation`.
 
 The block comes in two speed grades, built from the same RTL into the same outline. Pins, keep-out, supplies, resets and the register port are the same in both. Each grade has its own netlist and layout, so its timing views, port delays and clock figures are its own, and you must take every view from the grade that you integrate.
 
