@@ -91,7 +91,7 @@ Each draw, like the one in the whole sign-off, covers a share of the die's windo
 CI
 --
 
-``.ci/run`` with ``CI=true`` and an empty ``HOME``, in a fresh clone of db768ff beside the locked specification, passed (exit 0) in 1,260 s while this run shared the machine. Revision C's landing checks in it proved the stitched netlist equivalent and passed the early sign-off.
+``.ci/run`` with ``CI=true`` and an empty ``HOME``, in a fresh clone of db768ff beside the locked specification, passed (exit 0) in 1,260 s while this run shared the machine. Revision C's landing checks in it proved the stitched netlist equivalent and passed the early sign-off. Run alone on commit db5a209, which adds the records of this run and the shared keep-out part of the layout targets check, it passed in 965 s.
 
 Hashes
 ------
