@@ -108,7 +108,7 @@ include tools/tools.mk
 .PHONY: all synth floorplan place image picture check test ci-flow signoff signoff-early clean FORCE \
 	clock_tree route eco gds views congestion \
 	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
-	check-scan check-bad-inputs own-checks ci ci-grade ci-revb ci-rev drc-draws \
+	check-scan check-bad-inputs own-checks ci ci-first ci-second ci-grade ci-revb ci-rev drc-draws \
 	frozen-start rev-signoff check-spares check-spares-final rev-equivalence spare-power metal-trial
 
 all: place image
@@ -429,16 +429,36 @@ own-checks: check-fanout check-slvt check-four-state check-gate-latency check-sc
 
 # Landing checks of both grades, of revision B in both grades, ECO 2's bench in both grades and
 # revision C. The mutants and coverage run on ECO 2's patched RTL and bench, the newest, since the
-# frozen RTL and benches cannot change.
+# frozen RTL and benches cannot change. The checks run in two halves side by side, each in its own
+# build folders and each one step at a time, so that the whole stays well within 20 minutes; each
+# half's log is printed when both have ended, a failed half's last, and the run fails if either did.
 ci: test-model test-units
+	mkdir -p $(BUILD)/logs
+	$(MAKE) ci-first > $(BUILD)/logs/ci_first.log 2>&1 & first=$$!; \
+	$(MAKE) ci-second > $(BUILD)/logs/ci_second.log 2>&1 & second=$$!; \
+	wait $$first && first=0 || first=$$?; \
+	wait $$second && second=0 || second=$$?; \
+	failed=; \
+	for half in first second; do \
+	    if [ $${!half} -eq 0 ]; then cat $(BUILD)/logs/ci_$$half.log; else failed="$$failed $$half"; fi; \
+	done; \
+	for half in $$failed; do cat $(BUILD)/logs/ci_$$half.log; done; \
+	echo "ci: first half exit $$first, second half exit $$second"; \
+	[ -z "$$failed" ]
+
+# both grades and revision C
+ci-first:
 	$(MAKE) bench ci-flow equivalence BENCH_CHECKS=lock,design,bench
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 	$(MAKE) ci-grade GRADE=1250 BUILD=$(BUILD)/1250
+	$(MAKE) ci-rev REV=C
+
+# revision B in both grades, and ECO 2's bench in both grades
+ci-second:
 	$(MAKE) ci-revb REV=B BENCH_CHECKS=lock,design,bench
 	$(MAKE) ci-revb REV=B GRADE=1250 BUILD=$(BUILD)/1250 BENCH_CHECKS=lock,design,bench
 	$(MAKE) bench ECO=2 REV=B
 	$(MAKE) bench ECO=2 REV=B GRADE=1250 BUILD=$(BUILD)/1250 BENCH_CHECKS=lock,design,bench
-	$(MAKE) ci-rev REV=C
 
 # The faster grade shares the RTL, so its landing checks leave out mutants and coverage.
 ci-grade:
