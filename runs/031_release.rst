@@ -93,6 +93,8 @@ CI
 
 ``.ci/run`` with ``CI=true`` and an empty ``HOME``, in a fresh clone of db768ff beside the locked specification, passed (exit 0) in 1,260 s while this run shared the machine. Revision C's landing checks in it proved the stitched netlist equivalent and passed the early sign-off. Run alone on commit db5a209, which adds the records of this run and the shared keep-out part of the layout targets check, it passed in 965 s.
 
+The landing CI of commit 7db1aef (the records of this run) failed after 650 s: sign-off's bench, coverage and mutants on ECO 2's copy stopped while compiling the bench's precompiled header (``Vbench__pch.h.fast.gch``, make exit 2). That CI ran on this machine's disk while its build folders left 2.5 GB free; the compile log was not kept, so a full disk is the likely cause, not a seen one. With the old build folders removed (52 GB free), ``.ci/run`` in a fresh clone of commit b42c9c6 passed in 1,162 s, close to the 20 minutes allowed. CI now prints the free space when it fails (b42c9c6) and runs its landing checks in two halves side by side (c8c4a6f): in a fresh clone of c8c4a6f, with an empty ``HOME``, it passed in 570 s, with at most 9.6 GB of memory in use. All five equivalence proofs were EQUIVALENT, the spare check passed three times, the layout targets check found 0 failures four times, and every early sign-off and bench ended SIGNOFF PARTIAL with nothing failed.
+
 Hashes
 ------
 
