@@ -33,7 +33,7 @@ max = 11
 
 # Feed each rail where the chip's M8 straps, one pair every 50 um, would cross the block's M7 straps.
 # The compact outline keeps the released grid offsets, so the feeds are the released ones that fall
-# inside its 248.13 x 166.86 um die.
+# inside its 246.564 x 165.78 um die.
 [power]
 sources.VDD = [
     ["M7", 7.344, 45.0], ["M7", 15.984, 45.0], ["M7", 24.624, 45.0], ["M7", 33.264, 45.0],
