@@ -1,0 +1,219 @@
+Releases
+========
+
+Celle-ALF comes in two speed grades that share the RTL, the outline, the pins, the floorplan and the filter latency of 11 cycles: the 1,125 MHz design of release 1.0 (889 ps) and the 1,250 MHz grade (800 ps). Release 1.2 adds a per-slot filter bypass, the register CONTROL, to both grades by ECO 1, a script on each grade's routed 1.1 database. Release 1.3 adds revision B of both grades: the function of release 1.2 synthesized whole and laid out anew, with spare cells in its base layers so that a later change can be made in metal alone. Release 1.4 adds WHOLE, a per-slot fallback of the dependency gate that makes the later picture wait for the whole earlier one, to revision B of both grades by ECO 2, a change of metal and vias alone that takes its logic from the spare cells. Release 1.5 adds revision C of the 1,125 MHz design, whose picture and table of targets stand in the README.
+
+Each release keeps the configurations of the one before it. The sections below give the pictures and the table of targets against measured results of the configurations that releases 1.0 to 1.4 added, and what each release closed. The README lists every release's commit and release run, and the items that are still open. When a new release puts its own table in the README, the table that it replaces moves here unchanged, as a section after the last one.
+
+Releases 1.0 and 1.1
+--------------------
+
++------------------------------------------+------------------------------------------+
+| |layout_1125|                            | |layout_1250|                            |
++------------------------------------------+------------------------------------------+
+| 1,125 MHz (``GRADE=1125``)               | 1,250 MHz (``GRADE=1250``)               |
++------------------------------------------+------------------------------------------+
+
+.. |layout_1125| image:: layout.png
+   :width: 420
+
+.. |layout_1250| image:: layout_1250.png
+   :width: 420
+
+The pictures show the placed standard cells of picture 0 (north) and picture 1 (south) and the shared logic, the nine SRAM macros, the keep-out at the south-east corner and the pins on all four sides. ``make picture`` and ``make picture GRADE=1250`` draw them from each grade's final layout.
+
+Every figure in this table comes from run 019 (``runs/019_release.rst``), the release run of Celle-ALF 1.1 on commit 74147ae: ``make signoff SIGNOFF_ARGS=--record`` and ``make signoff GRADE=1250 SIGNOFF_ARGS=--record`` in a fresh clone with an empty build folder, each ending in SIGNOFF PASS with every own check passing, followed by ``signoff run --release`` on each build, which passed as well. Figures marked as estimates rest on the SRAMs' typical views and the specification's macro powers.
+
+=============================================== =========================== =========================== ==============================
+Target                                          1,125 MHz, run 019          1,250 MHz, run 019          Measured by
+=============================================== =========================== =========================== ==============================
+Setup met at SS with 5% OCV (func)              +39.5 ps at 889 ps, TNS 0   +19.3 ps at 800 ps, TNS 0   sign-off slack
+Hold met at SS and FF with OCV (func)           +43.2 ps at SS,             +33.9 ps at SS,             sign-off slack
+                                                +15.7 ps at FF              +15.1 ps at FF
+Setup at TT and FF (func)                       +180.2 ps, +230.6 ps        +113.2 ps, +160.6 ps        sign-off slack
+Scan shift at 100 MHz (mode ``shift``)          setup +4,563 ps,            setup +4,573 ps,            sign-off slack
+                                                hold +15.7 ps               hold +15.1 ps
+SLVT at most 28% of cells                       7.7%                        9.0%                        ``checks/slvt_share.tcl``
+Static IR drop within 3% per rail               VDD 1.62%, VSS 1.64%        VDD 1.81%, VSS 1.76%        sign-off ir (estimate)
+Latency at most 15 cycles (1,250 MHz: exactly   11 cycles, spread 0 (RTL);  11 cycles, spread 0 (RTL);  sign-off bench and goals;
+11), the same for every sample, in RTL and      11 cycles (netlist)         11 cycles (netlist)         ``checks/gate_latency``
+netlist
+Grant in the cycle after a registered request   held in every run           held in every run           bench assertion, sign-off bench
+At most 24 loads on lane and fan-out registers  worst 23                    worst 23                    ``checks/fanout.tcl``
+At least 1.42 samples a cycle for each picture  1.752                       1.752                       sign-off bench and goals
+Outline 3:2, die area at most 51,971 um2, with  die 278.154 x 186.84 um     the same outline            floorplan stage; sign-off
+the keep-out                                    (51,970 um2), 53.4% at                                  placement and goals
+                                                floorplan                   53.6% at floorplan
+South-east keep-out, signals on M1 to M7        keep-out blocked for cells  as 1,125 MHz                ``checks/layout_targets.py``;
+                                                and every signal layer;                                 sign-off routing
+                                                0 nets above M7
+Placed cells (about 50,000 planned)             46,950 (36,024 synthesized) 47,878 (37,165 synthesized) sign-off size
+No control output unknown after reset           12 of 12 known              12 of 12 known              ``checks/four_state``
+Every scan chain shifts                         17 chains, 10,851 flops     17 chains, 10,851 flops     ``checks/scan_shift``
+Coverage at least 90% of lines and branches     100% and 100%               100% and 100%               sign-off coverage
+Mutants at least 85% (all) and 70% (control)    96.7% and 100%              96.7% and 100%              sign-off mutants
+DRC and LVS clean                               0 judged DRC errors in      0 judged DRC errors in      sign-off drc, lvs
+                                                every draw, LVS pass        every draw, LVS pass
+Clock tree                                      skew 37.7 ps, insertion     skew 36.3 ps, insertion     sign-off clocks
+                                                232 ps at SS, slew 40.7 ps  237 ps at SS, slew 47.9 ps
+Power at the workload                           95.5 mW (estimate)          101.2 mW (estimate)         sign-off power
+=============================================== =========================== =========================== ==============================
+
+Release 1.0 itself, commit e9c9b62, measured +39.9 ps of setup slack and +16.2 ps of hold slack at FF with 45,585 placed cells (run 015). Its layout differs from the 1,125 MHz column above by the second copy of each lane's SAO mode register (run 017).
+
+Closed at release 1.1:
+
+- the 1,250 MHz grade (``GRADE=1250``, level ``celle_alf_1250``): its own constraints at 800 ps, sign-off configuration, build folder, make targets, hand-off views and integration notes. Synthesized against 800 ps, the same RTL meets the grade's clock with no change to the floorplan, clock tree or flow (run 017);
+- the fan-out limit at 800 ps, which needed a second copy of each lane's SAO mode register in the RTL, because synthesis then folds the mode decode into the 20 neighbour multiplexers (run 017). The 1,125 MHz design takes the same RTL and still passes;
+- the whole sign-off of both configurations, with the die area goal of 51,971 um2 and, for the grade, the latency held to exactly 11 cycles;
+- the hand-off views of both grades, read back once as the chip will read them (run 018), with the integration notes' figures for each grade;
+- the fourth review's findings (``doc/design_review.rst``, U1 to U5): the mutant draws of seeds 2 and 3 (run 016, with the cases ``owned_right`` and ``owned_right_slot1``), the release marker, and the drc deck on four more draws of each layout;
+- every own check on both grades, and CI (``.ci/run``) with the grade's bench, flow through placement, equivalence and early sign-off.
+
+ECO 1 (release 1.2)
+-------------------
+
+ECO 1 adds CONTROL at 0x106 + 8s: bit 0 (SAO_OFF) makes every CTU of the slot's next picture act as ``sao_mode`` 0, bit 1 (ALF_OFF) as ``alf_on`` 0 (``doc/interface.rst``, CONTROL). The frozen 1.1 sources stay as they are. ``eco/eco1_rtl.patch`` and ``eco/eco1_tests.patch`` are applied to a copy of them in the build folder, and ``flow/eco1.tcl`` adds the 62 cells of the plan (``doc/eco1.rst``) to each grade's routed database without moving or removing any of its cells. ``make eco ECO=1`` builds it, ``make signoff ECO=1`` signs it off, and ``make views ECO=1`` writes its hand-off views; add ``GRADE=1250`` for the faster grade. ``doc/layout_eco1.png`` and ``doc/layout_1250_eco1.png`` mark the cells that ECO 1 added (``make picture ECO=1``). Every figure in this table comes from run 021 (``runs/021_release.rst``), the release run of 1.2 on commit 94ebc5b, and the ECO itself is recorded in run 020.
+
+=============================================== =========================== =========================== ==============================
+Target                                          1,125 MHz, run 021          1,250 MHz, run 021          Measured by
+=============================================== =========================== =========================== ==============================
+Sign-off                                        SIGNOFF PASS, 29 passed     SIGNOFF PASS, 29 passed     ``make signoff ECO=1``
+Setup at SS, TT, FF (func)                      +39.5, +178.7, +230.4 ps    +19.4, +113.5, +159.4 ps    sign-off slack
+Hold at SS, TT, FF (func)                       +43.2, +25.2, +15.7 ps      +33.6, +18.9, +14.0 ps      sign-off slack
+Scan shift at 100 MHz, setup at SS              +4,562.6 ps, hold as func   +4,573.1 ps, hold as func   sign-off slack
+Frozen: cells moved, removed, added (plan)      0, 0, 62 (bounds 0, 0, 150) 0, 0, 62                    sign-off frozen and goals
+Nets rerouted (plan at most 300)                116                         119                         sign-off frozen and goals
+Pins, pin order, outline, start placement       unchanged                   unchanged                   sign-off frozen
+Latency exactly 11 cycles, spread 0             11, RTL and netlist         11, RTL and netlist         goals; ``checks/gate_latency``
+At least 1.42 samples a cycle                   1.752                       1.752                       sign-off bench and goals
+SLVT at most 28% of cells                       7.7%                        9.0%                        ``checks/slvt_share.tcl``
+Static IR drop within 3% per rail               VDD 1.63%, VSS 1.64%        VDD 1.81%, VSS 1.76%        sign-off ir (estimate)
+At most 24 loads on lane and fan-out registers  worst 23                    worst 23                    ``checks/fanout.tcl``
+Every scan chain shifts, new registers on it    17 chains, 10,859 flops     17 chains, 10,859 flops     ``checks/scan_shift``
+DRC and LVS clean                               drc in every draw (seeds    drc in every draw (seeds    sign-off drc, lvs;
+                                                1 to 4 too), LVS pass       1 to 4 too), LVS pass       ``make drc-draws ECO=1``
+Placed cells                                    47,012 (35,903 synthesized  47,940 (37,182 synthesized  sign-off size
+                                                from the patched RTL)       from the patched RTL)
+=============================================== =========================== =========================== ==============================
+
+The ECO's tests run in the bench of the patched copy, which keeps its twelve runs: the csr, port_reset and core_reset runs cover CONTROL's reset, read-back, refusal while busy, the core's copy through both resets and an access in the first cycle after each reset, with pictures bypassed on one slot beside normal ones on the other, and three model cases join model_case (``doc/verification.rst``, ECO 1). Its review is rows E1 to E3 of ``doc/design_review.rst``.
+
+Closed at release 1.2:
+
+- ECO 1, the per-slot filter bypass, in both grades: the RTL and test patches, the ECO script on each routed 1.1 database, the ECO sign-off configurations with their ``[frozen]`` tables and bounds, and the whole sign-off and release run of each (run 021);
+- the ECO's review (E1 to E3) and its own tests, bad inputs and mutant draws;
+- the global-route hot spots measured again, on each grade's 1.1 layout and on its ECO layout (run 020): 119% and 123% at row store pin edges, with no net of ECO 1 through either;
+- the cells that ECO 1 added, by type, place and area (7.52 um2, 0.014% of the die), as a start for a spare-cell plan (run 020).
+
+Revision B (release 1.3)
+------------------------
+
+Revision B is the next full layout of each grade. Make copies the frozen 1.1 sources, applies ECO 1's two patches, as ECO 1 does, and runs every stage of the flow on that copy, with a spare stage between global placement and scan stitching. The groups of spare cells stand beside the areas that ECO 1 touched and over the rest of the standard-cell area, so that every logic cell is within 30 um of a group that holds every kind (``doc/spares.rst``). Revision B keeps the grade's 1.1 pins, pin order, outline and keep-out. ``make signoff REV=B`` builds and signs off the 1,125 MHz design (level ``celle_alf_revb``), and ``make signoff REV=B GRADE=1250`` the 1,250 MHz grade (``celle_alf_1250_revb``).
+
++------------------------------------------+------------------------------------------+
+| |layout_1125_revb|                       | |layout_1250_revb|                       |
++------------------------------------------+------------------------------------------+
+| revision B, 1,125 MHz                    | revision B, 1,250 MHz                    |
++------------------------------------------+------------------------------------------+
+
+.. |layout_1125_revb| image:: layout_revb.png
+   :width: 420
+
+.. |layout_1250_revb| image:: layout_1250_revb.png
+   :width: 420
+
+The pictures mark each spare group by a square: the groups beside the register port, the geometry copies and the own records in red, the others in blue. ``make picture REV=B`` draws them. Every figure in this table comes from run 023 (``runs/023_revision_b.rst``), the development builds, whose final netlists and DEFs the release run of 1.3 rebuilt byte for byte from a clean clone of 4af01d1 and signed off again (run 024).
+
+=============================================== =========================== =========================== ==============================
+Target                                          1,125 MHz, run 023          1,250 MHz, run 023          Measured by
+=============================================== =========================== =========================== ==============================
+Sign-off                                        SIGNOFF PASS, 29 passed;    SIGNOFF PASS, 29 passed;    ``make signoff REV=B``;
+                                                release run 30 passed       release run 30 passed       ``signoff run --release``
+Setup at SS, TT, FF (func)                      +24.4, +174.4, +221.0 ps    +24.0, +112.5, +156.5 ps    sign-off slack
+Hold at SS, TT, FF (func)                       +37.7, +23.0, +16.4 ps      +33.3, +21.5, +15.1 ps      sign-off slack
+Scan shift at 100 MHz, setup at SS              +4,563.8 ps, hold as func   +4,554.0 ps, hold as func   sign-off slack
+Pins, pin order, outline of the grade's 1.1     unchanged                   unchanged                   sign-off frozen
+Latency exactly 11 cycles, spread 0             11, RTL and netlist         11, RTL and netlist         goals; ``checks/gate_latency``
+At least 1.42 samples a cycle                   1.752                       1.752                       sign-off bench and goals
+SLVT at most 28% of cells                       6.8%                        7.5%                        ``checks/slvt_share.tcl``
+Static IR drop within 3% per rail               1.60% (estimate)            1.69% (estimate)            sign-off ir
+At most 24 loads on lane and fan-out registers  worst 23                    worst 23                    ``checks/fanout.tcl``
+Every scan chain shifts                         17 chains                   17 chains                   ``checks/scan_shift``
+DRC and LVS clean                               drc in every draw (seeds    drc in every draw (seeds    sign-off drc, lvs;
+                                                1 to 4 too), LVS pass       1 to 4 too), LVS pass       ``make drc-draws REV=B``
+Own equivalence proof decides                   EQUIVALENT                  EQUIVALENT                  ``make equivalence REV=B``
+Spare area at most 2% of the cell area          1.56%, 56 groups,           1.56%, 57 groups,           ``checks/spares.py``
+                                                1,092 cells                 1,111 cells
+Every logic cell within 30 um of a group        largest 27.2 um             largest 28.8 um             ``checks/spares.py``
+No spare in the keep-out, a halo or a hot spot  none                        none                        ``checks/spares.py``
+Placed cells                                    47,630 (35,903 synthesized) 49,191 (37,182 synthesized) sign-off size
+Power at the workload                           95.2 mW (estimate)          101.6 mW (estimate)         sign-off power
+=============================================== =========================== =========================== ==============================
+
+The spares take 120.5 and 122.8 um2 and 81 and 89 uW at the typical corner, nearly all in their flops' clock pins. Laid out without the spare stage, the same netlists came within the spread of two placements in timing and congestion (run 023). Setup at SS of the 1,125 MHz design fell from +39.5 to +24.4 ps with the new netlist's placement, and the build without spares shows the same.
+
+Closed at release 1.3:
+
+- revision B of both grades: the patched copy synthesized whole, the spare stage, the sign-off configurations with their ``[frozen]`` tables against the grade's 1.1 layout and the 11-cycle goals, and the whole sign-off and release run of each (runs 023 and 024);
+- spare cells in the base layers, sized from ECO 1's cells: 56 and 57 groups, 1.56% of the cell area, every logic cell within 27.2 and 28.8 um of a complete group, checked by ``checks/spares.py`` on the placed layout (CI) and the final layout (``doc/spares.rst``);
+- the spare plan's review (``doc/design_review.rst``, P1 to P12);
+- the project's own equivalence proof on each revision B final netlist, which decides (EQUIVALENT), where it had not decided on the ECO 1 netlists;
+- ECO 1's tests as the tests of a signed-off level: revision B's bench, gatesim, mutants and coverage run on the patched copy;
+- a leak of the netlist into sub-makes, through which CI's 1,250 MHz landing checks had laid out and proved the 1,125 MHz netlist since release 1.1. Direct builds, and so every release, were not affected.
+
+ECO 2 on revision B (release 1.4)
+---------------------------------
+
+ECO 2 adds WHOLE, bit 2 of CONTROL, to revision B of both grades. With it set in the copy that the core took at a slot's start, the gate grants that slot's requests only when the slot no longer holds the later picture or the other slot is idle, and the other slot's final-row counter no longer grants them. With it clear, every grant is that of release 1.3. The change is made in metal and vias alone: ``flow/eco2.tcl`` takes 37 spare cells at 1,125 MHz and 35 at 1,250 MHz off their ties, wires them into the port, the core's copies and the gate, and reroutes only the nets that it touched, with every cell and the fill left in place (``doc/eco2.rst``, ``doc/spares.rst``). The RTL and test changes are patches in ``eco/`` on revision B's copy. ``make eco ECO=2 REV=B`` builds the ECO into ``build/revb/eco2/`` after comparing revision B's rebuilt layout with release 1.3's hashes, and ``make signoff ECO=2 REV=B`` signs it off (levels ``celle_alf_revb_eco2`` and ``celle_alf_1250_revb_eco2``).
+
++------------------------------------------+------------------------------------------+
+| |layout_1125_eco2|                       | |layout_1250_eco2|                       |
++------------------------------------------+------------------------------------------+
+| ECO 2, 1,125 MHz                         | ECO 2, 1,250 MHz                         |
++------------------------------------------+------------------------------------------+
+
+.. |layout_1125_eco2| image:: layout_revb_eco2.png
+   :width: 420
+
+.. |layout_1250_eco2| image:: layout_1250_revb_eco2.png
+   :width: 420
+
+The pictures mark the used spares in red and name the groups that they come from. ``make picture ECO=2 REV=B`` draws them. Every figure in this table comes from run 027 (``runs/027_release.rst``), the release run of 1.4 on commit 9fd5efa in a fresh clone with an empty build folder. The ECO layouts there are byte-identical to the development builds of run 026.
+
+=============================================== =========================== =========================== ==============================
+Target                                          1,125 MHz, run 027          1,250 MHz, run 027          Measured by
+=============================================== =========================== =========================== ==============================
+Sign-off                                        SIGNOFF PASS, 29 passed;    SIGNOFF PASS, 29 passed;    ``make signoff ECO=2 REV=B``;
+                                                release run 30 passed       release run 30 passed       ``signoff run --release``
+Cells added, removed, resized, moved            0, 0, 0, 0                  0, 0, 0, 0                  sign-off frozen and goals
+Base layers, pins, pin order, outline           unchanged                   unchanged                   sign-off frozen
+Nets rerouted (plan's bound 150)                90                          87                          sign-off frozen and goals
+Setup at SS, TT, FF (func)                      +24.5, +172.7, +220.3 ps    +23.9, +111.9, +155.9 ps    sign-off slack
+Hold at SS, TT, FF (func)                       +37.7, +23.1, +16.4 ps      +33.4, +20.5, +15.1 ps      sign-off slack
+Scan shift at 100 MHz, setup at SS              +4,564.0 ps, hold as func   +4,553.8 ps, hold as func   sign-off slack
+Latency exactly 11 cycles, spread 0             11, RTL and netlist         11, RTL and netlist         goals; ``checks/gate_latency``
+At least 1.42 samples a cycle (WHOLE clear)     1.752                       1.752                       sign-off bench and goals
+Grant in the cycle after a registered request   held in every run           held in every run           bench assertion, sign-off bench
+SLVT at most 28% of cells                       6.8%                        7.5%                        ``checks/slvt_share.tcl``
+Static IR drop within 3% per rail               1.60% (estimate)            1.69% (estimate)            sign-off ir
+At most 24 loads on lane and fan-out registers  worst 23                    worst 23                    ``checks/fanout.tcl``
+Every scan chain shifts                         17 chains                   17 chains                   ``checks/scan_shift``
+DRC and LVS clean                               drc in every draw (seeds    drc in every draw (seeds    sign-off drc, lvs;
+                                                1 to 4 too), LVS pass       1 to 4 too), LVS pass       ``make drc-draws ECO=2 REV=B``
+Own equivalence proof decides                   no: INCONCLUSIVE            no: INCONCLUSIVE            ``make equivalence ECO=2 REV=B``
+Spare check on the ECO layout                   pass, 37 used, 943 left     pass, 35 used, 962 left     ``checks/spares.py``
+Power at the workload                           95.2 mW (estimate)          101.6 mW (estimate)         sign-off power
+=============================================== =========================== =========================== ==============================
+
+With WHOLE set on the later picture, the bench's workload runs the two pictures one after the other, each at 1.752 samples a cycle while it runs, so the block filters half as many samples a cycle as with the pictures overlapped (``doc/verification.rst``, ECO 2). The stage takes about 8 s, and ``make eco ECO=2 REV=B`` 9.4 s and 10.2 s against 66.6 s and 76.8 s for a rebuild of revision B (run 027).
+
+Closed at release 1.4:
+
+- ECO 2 in both grades, the first change of function with revision B's spares: the RTL and test patches, the query-based stage on each rebuilt revision B database, the sign-off configurations with ``base_layers`` frozen and the plan's bounds, and the whole sign-off and release run of each (runs 026 and 027);
+- the ECO 2 plan and its review (``doc/design_review.rst``, Q1 to Q5): two spare BUFs on each copy's wire to the gate for slew, the crossing of the used port flops, and the halfway BUFs from basic groups, after the first choice made the router reroute 186 nets at 1,250 MHz;
+- ECO 2's tests in both grades, on RTL and on each netlist: the bench's gate model with each slot's WHOLE, the read-back, refused writes, both starts, both slots set, each reset alone and the first access after it, and the workload with WHOLE measured;
+- the spare check on an ECO layout with the used spares allowed, the inventory left after ECO 2 (``doc/spares.rst``), and a bad input on which both fail;
+- CI now runs ECO 2's bench in both grades and the mutants and coverage on ECO 2's copy.
+
+.. Release 1.6 (revision D) moves revision C's section from the README to this place.
