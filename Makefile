@@ -36,19 +36,21 @@ tree_parts = Makefile design.json designs constraints rtl tb tests model checks 
 # With ECO=2, the ECO runs on revision B's final layout.
 # REV=C selects revision C: release 1.4's function, ECO 2 included, synthesized whole and laid out in
 # the compact outline with the floorplan stages of flow/revc, at 1,125 MHz alone, in build/revc.
+# REV=D selects revision D: revision C with the macros' clocks gated (eco/revd_*.patch), in revision
+# C's outline and floorplan, in build/revd.
 REV ?=
 SIGNOFF_BUILD = $(BUILD)
 FLOORPLAN_FLOW = flow
 HOT_SPOTS = flow/hot_spots.txt
 ifneq ($(REV),)
-ifeq ($(REV),C)
+ifneq ($(filter C D,$(REV)),)
 ifneq ($(GRADE),1125)
-$(error revision C is built at 1,125 MHz alone)
+$(error revisions C and D are built at 1,125 MHz alone)
 endif
 ifneq ($(ECO),)
-$(error revision C takes no ECO)
+$(error revisions C and D take no ECO)
 endif
-REV_NAME = revc
+REV_NAME = rev$(if $(filter C,$(REV)),c,d)
 FLOORPLAN_FLOW = flow/revc
 HOT_SPOTS = flow/revc/hot_spots.txt
 # Each row store channel takes two pin edges, so spare groups stand 2 um clear of them, not 5 um.
@@ -61,7 +63,7 @@ $(error revision B takes ECO=2 alone)
 endif
 REV_NAME = revb
 else
-$(error REV must be B or C)
+$(error REV must be B, C or D)
 endif
 # A sub-make inherits the revision's folder as BUILD, so take the grade's folder back from it.
 GRADE_BUILD := $(patsubst %/$(REV_NAME),%,$(BUILD))
@@ -69,7 +71,8 @@ SIGNOFF_BUILD = $(GRADE_BUILD)
 override BUILD := $(GRADE_BUILD)/$(REV_NAME)
 override NETLIST := $(BUILD)/synth/celle_alf.v
 REV_TREE = $(BUILD)/tree
-REV_PATCHES = eco/eco1_rtl.patch eco/eco1_tests.patch $(if $(filter C,$(REV)),eco/eco2_rtl.patch eco/eco2_tests.patch)
+REV_PATCHES = eco/eco1_rtl.patch eco/eco1_tests.patch $(if $(filter C D,$(REV)),eco/eco2_rtl.patch eco/eco2_tests.patch) \
+	$(if $(filter D,$(REV)),$(sort $(wildcard eco/revd_*.patch)))
 override RTL := $(addprefix $(REV_TREE)/,$(RTL))
 CONFIG = signoff/$(LEVEL)_$(REV_NAME).toml
 SPARES = 1
@@ -109,7 +112,7 @@ include tools/tools.mk
 	clock_tree route eco gds views congestion \
 	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
 	check-scan check-bad-inputs own-checks ci ci-first ci-second ci-grade ci-revb ci-rev drc-draws \
-	frozen-start rev-signoff check-spares check-spares-final rev-equivalence spare-power metal-trial
+	frozen-start rev-signoff check-spares check-spares-final rev-equivalence spare-power power-table metal-trial
 
 all: place image
 
@@ -322,7 +325,7 @@ congestion:
 		$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64,$(lefs)/$(macro).lef)
 
 # floorplan and scan targets on the placed layout, the compact outline's for revision C
-TARGETS_ARGS = $(if $(filter C,$(REV)),--compact)
+TARGETS_ARGS = $(if $(filter C D,$(REV)),--compact)
 check: $(BUILD)/place/celle_alf.def
 	python3 checks/layout_targets.py $(TARGETS_ARGS) $(BUILD)/place/celle_alf.def
 
@@ -428,7 +431,7 @@ check-bad-inputs:
 own-checks: check-fanout check-slvt check-four-state check-gate-latency check-scan check-bad-inputs
 
 # Landing checks of both grades, of revision B in both grades, ECO 2's bench in both grades and
-# revision C. The mutants and coverage run on ECO 2's patched RTL and bench, the newest, since the
+# revisions C and D. The mutants and coverage run on ECO 2's patched RTL and bench, the newest, since the
 # frozen RTL and benches cannot change. The checks run in two halves side by side, each in its own
 # build folders and each one step at a time, so that the whole stays well within 20 minutes; each
 # half's log is printed when both have ended, a failed half's last, and the run fails if either did.
@@ -446,12 +449,13 @@ ci: test-model test-units
 	echo "ci: first half exit $$first, second half exit $$second"; \
 	[ -z "$$failed" ]
 
-# both grades and revision C
+# both grades and revisions C and D
 ci-first:
 	$(MAKE) bench ci-flow equivalence BENCH_CHECKS=lock,design,bench
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 	$(MAKE) ci-grade GRADE=1250 BUILD=$(BUILD)/1250
 	$(MAKE) ci-rev REV=C
+	$(MAKE) ci-rev REV=D
 
 # revision B in both grades, and ECO 2's bench in both grades
 ci-second:
@@ -472,11 +476,14 @@ ci-revb:
 	$(MAKE) equivalence REV_EQ_NETLIST=$(BUILD)/place/celle_alf_stitched.v
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 
-# Revision C's landing checks: the design description of its copy, the flow through the spare stage
-# and scan stitching with the compact outline's targets and the spare check, equivalence of the
-# stitched netlist and the early sign-off. Its RTL and bench are ECO 2's, whose bench runs above.
+# Landing checks of revisions C and D: the design description of the copy, the flow through the spare
+# stage and scan stitching with the compact outline's targets and the spare check, equivalence of the
+# stitched netlist and the early sign-off. Revision C's RTL and bench are ECO 2's, whose bench runs
+# in the other half, so only revision D's bench runs here.
+comma := ,
+REV_BENCH_CHECKS = lock$(comma)design$(if $(filter D,$(REV)),$(comma)bench)
 ci-rev:
-	$(MAKE) bench ci-flow check-spares BENCH_CHECKS=lock,design
+	$(MAKE) bench ci-flow check-spares BENCH_CHECKS=$(REV_BENCH_CHECKS)
 	$(MAKE) equivalence REV_EQ_NETLIST=$(BUILD)/place/celle_alf_stitched.v
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 
@@ -588,7 +595,7 @@ rev-signoff: $(BUILD)/final/celle_alf.gds views $(if $(filter B,$(REV)),frozen-s
 	    || result=1; \
 	python3 checks/spares.py --final --hot-spots $(HOT_SPOTS) --hot-spots $(BUILD)/route/hot_spots.txt \
 	    $(BUILD)/final/celle_alf.def || result=1; \
-	$(if $(filter C,$(REV)),python3 checks/layout_targets.py --compact $(BUILD)/final/celle_alf.def || result=1;) \
+	$(if $(filter C D,$(REV)),python3 checks/layout_targets.py --compact $(BUILD)/final/celle_alf.def || result=1;) \
 	exit $$result
 
 # the spare check on the placed layout, as CI runs it, and on the final layout
@@ -598,6 +605,10 @@ check-spares: $(BUILD)/place/7_spares.odb
 check-spares-final: $(BUILD)/final/celle_alf.def $(BUILD)/route/hot_spots.txt
 	python3 checks/spares.py --final --hot-spots $(HOT_SPOTS) --hot-spots $(BUILD)/route/hot_spots.txt \
 	    $(BUILD)/final/celle_alf.def
+
+# power by component from the whole sign-off's power report of the final layout
+power-table: $(BUILD)/final/celle_alf.v
+	python3 flow/power_table.py $(BUILD)/signoff/full/power/instances.tsv $< $(POWER_TABLE_ARGS)
 
 # power of the spare cells at the typical corner, on the final layout's typical parasitics
 spare-power: $(BUILD)/views/celle_alf_typical.spef
