@@ -68,5 +68,9 @@ expect_failure spares_used_chain "spare_port0_dff_0 QN on spare_port0_dff_0_scan
 expect_failure compact_outline "44200.0 um2, at most 41577 um2" \
     python3 checks/layout_targets.py --compact tests/cases/bad/compact_outline.def
 
+# revision D's transfer log with one result bit flipped
+expect_failure transfers_altered "first difference at line 21 of the transfer logs" \
+    checks/compare_revisions --logs tests/cases/bad/transfers_revc.log tests/cases/bad/transfers_altered.log
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
