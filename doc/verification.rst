@@ -156,3 +156,105 @@ Revision C
 ----------
 
 Revision C (:doc:`revc`) carries the RTL of ECO 2's patched copy, so its testbench is ECO 2's, in the copy that ``make synth REV=C`` writes into ``build/revc/tree``: the twelve runs with ECO 1's and ECO 2's test patches, the cases, the mutants and the coverage. ``make signoff REV=C`` runs them on revision C's RTL and final netlist, and the own checks (fan-out, SLVT, four-state, gate-level latency, scan shift and the bad inputs) in the same copy. CI runs ECO 2's bench and its mutants and coverage once, and for revision C only the lock and design checks of its copy, since the RTL and bench are the same. The compact outline's own check, ``checks/layout_targets.py --compact``, fails on ``tests/cases/bad/compact_outline.def``, an outline over the area limit with a keep-out smaller than the monitor, in the bad-input run.
+
+Revision D
+----------
+
+Revision D is revision C with the clocks of the row stores and of both ports of the coefficient store gated, so that each macro is clocked only in the cycles that access it. Each gate is the ``clock_gate`` wrapper, with the macro's own enable (``ce_in``, ``ren_in`` or ``wen_in``) on its enable and ``scan_en`` on its test enable. The delay lines stay on the free-running clock. Its test change is ``eco/revd_tests.patch``, which make applies after ``eco/revd_rtl.patch`` to the copy in ``build/revd/tree``. It adds two files and changes no file of the locked bench.
+
+Clock checks
+~~~~~~~~~~~~
+
+``tb/macro_clock_checks.sv`` binds one check to each gated macro port: the six row stores and the coefficient store's read port on ``clk``, and its write port on ``pclk``. The free-running clocks, ``scan_en`` and the resets are taken at the pins of ``celle_alf``, so the same file works on the RTL and on a flat netlist, whose macro instances keep their model names. Each check judges every free cycle after its domain's reset has been low for three edges:
+
+- With ``scan_en`` low, the gated clock rises exactly once, at the free edge, when the enable was high just before that edge, and never when it was low.
+- With ``scan_en`` high, the gated clock rises exactly once at every free edge.
+- The gated clock never rises away from a free edge, which catches a port on the wrong clock.
+
+The enable is taken from before the edge's time step, so the result does not depend on the order in which the simulator runs that step. A failure is reported through the bench's own error count, so the run ends in ``BENCH FAIL``. Each check also prints the first access after each release of ``rst_n`` and ``prst_n``, with the free edges between them.
+
+Note that sign-off's design check refuses a bind in the bench files (``bench/inside``), so the file is not listed in ``design.json`` and the sign-off bench and gatesim do not run it. The comparison below runs it on every run of revision D, in RTL and on the final netlist. With the file listed in a scratch configuration, the sign-off bench passed all runs in Verilator and only the design check failed.
+
+Reset bench
+~~~~~~~~~~~
+
+The twelve runs already reset each domain alone in mid-traffic with the gated clocks. They do not write the coefficient store right after a reset, which is the only gated port that can be reached in the first cycle after one:
+
+=========== ================================================================== =================================================
+Run         What the clock checks print (RTL, revision D)                      Outcome
+=========== ================================================================== =================================================
+core_reset  three core resets in mid-picture, released at edges 6,254, 18,638  row stores and coefficient reads resume 375 to
+            and 25,834                                                         4,107 edges after the release, after a start
+port_reset  three port resets released at edges 5,599, 14,989 and 21,752,      row stores and coefficient reads go on, first
+            with the core running                                              access 55 to 176 edges after the release; no
+                                                                               COEF write lands after a port reset
+=========== ================================================================== =================================================
+
+A core port cannot be accessed in the first cycle after a core reset, because a slot must be started through the register port first. The earliest access seen is 248 edges after the release.
+
+``tb/reset_access_tb.sv`` (top ``celle_alf_reset_tb``) covers the rest in one run. It is listed in the copy's ``design.json`` bench files, so it is compiled with every sign-off bench. Revision D's sign-off configuration does not name it as an extra bench, so sign-off does not run it, and the comparison does. The run does the following:
+
+1. It shifts for 40 core cycles with both resets held, then resets both domains.
+2. It starts slot 1 on a 128 x 136 picture, and loads slot 0's sets while slot 1 runs.
+3. It spoils one COEF half of slot 0 and resets the port at one of five points of a COEF write (0 to 4 falling ``pclk`` edges after the request), then writes the spoiled half again in the first ``pclk`` cycle after the release. The write must be acknowledged 7 edges after the release, and the clock checks show its access at the seventh edge.
+4. It resets the core alone with slot 1 at result 1,509 of 13,056 and writes a spoiled half of slot 0 during the reset and another in the first ``pclk`` cycle after it. That write is acknowledged 3 edges after the release, and the write port's first access comes 3 edges after it.
+5. It starts both slots once the core is ready. Slot 0 filters with the rewritten sets and slot 1 with the sets that the core reset left in the store, and every result is checked against the reference model.
+
+A lost COEF write leaves a spoiled half in a set that slot 0 uses, so a lost write changes its results.
+
+Revision comparison
+~~~~~~~~~~~~~~~~~~~
+
+``checks/compare_revisions`` runs every run of the revised copy's ``design.json`` and every other bench top in its bench files (the reset bench) on both revisions, with the revised copy's bench. ``checks/transfer_log.sv`` is bound into ``celle_alf`` and writes every output transfer with its cycle from the release of ``rst_n``, its port, data, ``band_end`` and ``picture_end``. The clock checks are added to the revised runs when the copy holds them. The script fails at the first difference between the two logs of a run, on a missing or empty log, on a run whose last line is not ``BENCH PASS`` and on a time-out (600 s in RTL, 1,800 s on a netlist). It runs at most four simulations at a time, prints each start and end, and keeps its work in ``build/revd/compare`` unless you give ``--work``:
+
+.. code-block:: console
+
+   checks/compare_revisions --reference build/revc --revised build/revd
+   checks/compare_revisions --reference build/revc --revised build/revd --netlist
+   checks/compare_revisions --logs REFERENCE_LOG REVISED_LOG
+
+================= ===== ========== ================== ========
+Level             Runs  Transfers  Result             Time
+================= ===== ========== ================== ========
+RTL               13    691,959    equal, checks pass 19 s
+final netlists    13    691,959    equal, checks pass 36 s
+================= ===== ========== ================== ========
+
+The bad-input run compares ``tests/cases/bad/transfers_revc.log`` with ``transfers_altered.log``, in which one result bit is flipped, and the script fails at line 21. The mutants below are bad inputs of the whole comparison.
+
+Mutants of the gating
+~~~~~~~~~~~~~~~~~~~~~
+
+Thirteen mutants of the new logic were made by hand in scratch copies of the revised RTL. Each was run through the comparison twice, with the clock checks and without them, so that a catch by the checks can be told apart from one by the bench's own checks or by the comparison.
+
+========================= ================================================================ ===================== ===================
+Mutant                    Change                                                           With the checks       Without the checks
+========================= ================================================================ ===================== ===================
+rows_enable_one           row store gates enabled by 1                                     caught, edge without  survives
+                                                                                           an access
+rows_enable_zero          row store gates enabled by 0                                     caught, access        bench (unknown
+                                                                                           without an edge       result)
+read_enable_one           read gate enabled by 1                                           caught                survives
+write_enable_zero         write gate enabled by 0                                          caught                bench
+write_enable_one          write gate enabled by 1                                          caught                survives
+rows_wrong_macro          each row store gate on the next macro's enable                   caught                bench
+rows_test_enable_zero     row store gates with test enable 0                               caught, reset bench's survives
+                                                                                           shift phase
+coef_test_enable_zero     both coefficient store gates with test enable 0                  caught, shift phase   survives
+read_gate_on_write_enable read gate enabled by the write enable                            caught                bench
+write_gate_on_core_clock  write gate on ``clk`` instead of ``pclk``                        caught, rise away     survives
+                                                                                           from a ``pclk`` edge
+row_macro1_bypassed       ``macros[1]`` of both pictures on the free clock                 caught                survives
+read_gate_bypassed        read port on the free clock                                      caught                survives
+rows_enable_late          row store gate enable one cycle late                             caught                bench
+========================= ================================================================ ===================== ===================
+
+All thirteen are caught with the checks. Eight of them survive without, because in a simulation without delays an extra edge with the enable low, or an edge from the other clock while the write inputs are stable, changes no result. In no mutant did the comparison find a difference that the bench's own checks had missed.
+
+Not run
+~~~~~~~
+
+- The clock checks in sign-off's gatesim, for the reason above. They ran on the synthesized netlist in the workload, core_reset and port_reset runs and the reset bench, all passing, outside the comparison.
+- The comparison on the synthesized netlists, and the mutants on any netlist.
+- The sign-off of revision D with this test change, which needs a rebuild of its copy.
+- Timing of the gates, which static timing covers.
