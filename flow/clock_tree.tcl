@@ -10,18 +10,34 @@ set dbu [$block getDbUnitsPerMicron]
 set_wire_rc -clock -layer M5
 
 # Take the SRAM clock pins off their nets. The tree builder would put them on a tree of their own,
-# clocked well ahead of the registers, so they are hung on the register tree once it stands.
+# clocked well ahead of the registers, so they are hung on the register tree once it stands. Where a
+# clock gate drives the SRAM, the gate's clock pin is taken off instead, and the gate stays on the
+# SRAM's pin. Such a gate is sized up to ICGx8DC, because the synthesized ICGx1 gives the 25 fF
+# clock pin an edge of 390 ps at SS, over the library's 320 ps.
 set macro_clocks {}
+set macro_gates 0
+set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
+            set driver [[$iterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                [$driver getInst] swapMaster $strong_gate
+                set iterm [[$driver getInst] findITerm CLK]
+                incr macro_gates
+            }
             lappend macro_clocks [list $iterm [[$iterm getNet] getName]]
             $iterm disconnect
         }
     }
 }
-puts "clock tree: [llength $macro_clocks] SRAM clock pins taken off"
+puts "clock tree: [llength $macro_clocks] SRAM clock pins taken off, $macro_gates of them behind gates"
+
+# legalize the sized gates
+if {$macro_gates} {
+    detailed_placement
+}
 
 # Build both trees from BUFx12-class cells, clusters of at most 20 registers within 30 um. CTS_ARGS
 # adds the tree builder's own options, such as its skew bound, from the tool's make include.
@@ -57,7 +73,10 @@ foreach clock {clk pclk} {
 
 # Hang each SRAM clock pin on the nearest leaf net of its own clock, so that it is clocked with the
 # registers around it. Each leaf takes one SRAM at most, because two on one leaf broke the clock slew
-# limit at TT (61.7 ps against 60).
+# limit at TT (61.7 ps against 60). A gate goes two buffer levels further up, on the net that feeds
+# the leaf buffer's own driver. On the leaf its SRAM was clocked a gate delay after the registers, with
+# 1,000 more hold buffers on the SRAM inputs than revision C. Two levels up, the SRAM is clocked 10 to
+# 13 ps earlier than in revision C at FF, and its inputs keep over 240 ps of setup at SS (run 033).
 set taken {}
 foreach pair $macro_clocks {
     lassign $pair iterm clock
@@ -72,8 +91,15 @@ foreach pair $macro_clocks {
             set best_distance $distance
         }
     }
-    $iterm connect $best
     lappend taken $best
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        foreach level {1 2} {
+            set driver [$best getFirstOutput]
+            if {$driver eq "NULL"} break
+            set best [[[$driver getInst] findITerm A] getNet]
+        }
+    }
+    $iterm connect $best
     puts [format "clock tree: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
         [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
 }
