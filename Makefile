@@ -112,7 +112,7 @@ include tools/tools.mk
 	clock_tree route eco gds views congestion \
 	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
 	check-scan check-bad-inputs own-checks ci ci-first ci-second ci-grade ci-revb ci-rev drc-draws \
-	frozen-start rev-signoff check-spares check-spares-final rev-equivalence spare-power power-table metal-trial
+	frozen-start rev-signoff check-spares check-spares-final rev-equivalence spare-power power-table compare-revc metal-trial
 
 all: place image
 
@@ -479,11 +479,12 @@ ci-revb:
 # Landing checks of revisions C and D: the design description of the copy, the flow through the spare
 # stage and scan stitching with the compact outline's targets and the spare check, equivalence of the
 # stitched netlist and the early sign-off. Revision C's RTL and bench are ECO 2's, whose bench runs
-# in the other half, so only revision D's bench runs here.
+# in the other half, so only revision D's bench runs here, with its comparison with revision C in RTL.
 comma := ,
 REV_BENCH_CHECKS = lock$(comma)design$(if $(filter D,$(REV)),$(comma)bench)
 ci-rev:
 	$(MAKE) bench ci-flow check-spares BENCH_CHECKS=$(REV_BENCH_CHECKS)
+	$(if $(filter D,$(REV)),$(MAKE) compare-revc)
 	$(MAKE) equivalence REV_EQ_NETLIST=$(BUILD)/place/celle_alf_stitched.v
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 
@@ -586,7 +587,8 @@ frozen-start:
 	grep ' $(GRADE_BUILD)/final/' runs/release_1.2.sha256 | sha256sum -c -
 
 # The whole sign-off, then the own checks in the patched copy and the spare check, all on the final
-# layout, and for revision C the compact outline's targets.
+# layout, for revisions C and D the compact outline's targets, and for revision D the comparison of
+# its final netlist's output transfers with revision C's.
 rev-signoff: $(BUILD)/final/celle_alf.gds views $(if $(filter B,$(REV)),frozen-start) $(BUILD)/route/hot_spots.txt
 	signoff run $(CONFIG) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	result=$$?; \
@@ -596,7 +598,18 @@ rev-signoff: $(BUILD)/final/celle_alf.gds views $(if $(filter B,$(REV)),frozen-s
 	python3 checks/spares.py --final --hot-spots $(HOT_SPOTS) --hot-spots $(BUILD)/route/hot_spots.txt \
 	    $(BUILD)/final/celle_alf.def || result=1; \
 	$(if $(filter C D,$(REV)),python3 checks/layout_targets.py --compact $(BUILD)/final/celle_alf.def || result=1;) \
+	$(if $(filter D,$(REV)),$(MAKE) gds REV=C BUILD=$(GRADE_BUILD) && $(MAKE) compare-revc COMPARE=netlist || result=1;) \
 	exit $$result
+
+# Revision D's output transfers against revision C's, cycle by cycle in every bench run, with the
+# macro clock checks, in RTL and (COMPARE=netlist) on both final netlists
+COMPARE ?= rtl
+compare-revc: $(BUILD)/design.json $(GRADE_BUILD)/revc/design.json $(if $(filter netlist,$(COMPARE)),$(BUILD)/final/celle_alf.def)
+	checks/compare_revisions --reference $(GRADE_BUILD)/revc --revised $(BUILD) $(if $(filter netlist,$(COMPARE)),--netlist) \
+	    --work $(BUILD)/compare/$(COMPARE)
+
+$(GRADE_BUILD)/revc/design.json:
+	$(MAKE) $@ REV=C BUILD=$(GRADE_BUILD)
 
 # the spare check on the placed layout, as CI runs it, and on the final layout
 check-spares: $(BUILD)/place/7_spares.odb

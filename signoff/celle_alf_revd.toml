@@ -83,6 +83,13 @@ sources.VSS = [
     ["M7", 213.840, 145.0], ["M7", 222.480, 145.0], ["M7", 231.120, 145.0], ["M7", 239.760, 145.0],
 ]
 
+# resets of one domain alone at every point of a coefficient write, and an access in the first cycle
+# after each, with the gated clocks
+[[extra_bench]]
+top = "celle_alf_reset_tb"
+files = ["$build/revd/tree/tb/celle_alf_reference.sv", "$build/revd/tree/tb/reset_access_tb.sv"]
+plusargs = ["+seed=1"]
+
 # own models, because the kit's write by OR or are missing
 [[macro]]
 name = "fakeram7_256x256"
