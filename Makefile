@@ -608,8 +608,10 @@ compare-revc: $(BUILD)/design.json $(GRADE_BUILD)/revc/design.json $(if $(filter
 	checks/compare_revisions --reference $(GRADE_BUILD)/revc --revised $(BUILD) $(if $(filter netlist,$(COMPARE)),--netlist) \
 	    --work $(BUILD)/compare/$(COMPARE)
 
+ifeq ($(REV),D)
 $(GRADE_BUILD)/revc/design.json:
 	$(MAKE) $@ REV=C BUILD=$(GRADE_BUILD)
+endif
 
 # the spare check on the placed layout, as CI runs it, and on the final layout
 check-spares: $(BUILD)/place/7_spares.odb
