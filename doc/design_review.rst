@@ -369,3 +369,35 @@ The plan of revision C's compact outline (:doc:`revc`) was reviewed by a reviewe
 The review also found the plan's core area less the keep-out (38,288.4 um2), the coefficient store's reach to the farthest multiplier (about 150 um), the gate pins' first anchor and the west runs' positions wrong, and they were corrected from the build logs.
 
 Checked and found sound by the review: the outline, keep-out and channel widths and the macros' places and orientations against the logs; every macro's pins on their tracks and 0 routing violations; setup at SS (+15.8 ps worst, the row-store read at +392.8 ps, the coefficient store at +527.2 ps, every port group positive); hold at FF (+15.9 ps worst); every feed on a strap of its own net; the 17 chains of 665 or 666 flops on ``clk`` and 280 on ``pclk``; the farthest clock sink about 330 um from ``clk``; the spare check passing with a largest distance of 27.46 um; and ECO 2's kinds at the gate fitting in the two gate groups.
+
+Revision D review
+-----------------
+
+The power plan of revision D (:doc:`revd`) was reviewed by a reviewer with no part in it, who had the requirements, the specification, :doc:`revc` and the plan, and read revision C's and revision D's patched RTL, the macros' models and Liberty and the clock tree stage. The first build of the plan existed (run 032, its gates still ICGx1 on leaf nets), so the reviewer also read its sign-off reports and timed revision C's final layout at SS, read-only. The reviewer worked a macro access at each gate's enable (the first cycle after each reset alone, a stall, back-to-back accesses to one macro and to different macros, a read whose data is used later), the coefficient store's write side with each reset alone in mid-traffic, the enable paths at SS and hold at FF, scan shift through the gates, the workload against a 2,048 wide picture and a stream of pictures, IR drop, and every figure of the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - D1
+     - medium
+     - The plan gave the macros' input paths more than 300 ps of setup at SS. The row stores' write data has far less: 136.2 ps in revision C (``u_picture0.u_rows.macros[1]``, ``wd_in[31]``), because a hold buffer of 132 ps sits on the path from ``access_record``. With the gates on leaf nets the macros' clocks came a gate delay later, hold repair added buffers on the same pins, and ``wd_in`` became the block's worst setup path at +37.9 ps (run 032).
+     - The gates hang two buffer levels above the nearest leaf (run 033), so the gated macros are clocked 8 to 13 ps earlier than in revision C at FF. The worst ``wd_in`` setup at SS is then +188.6 ps against revision C's +136.2 ps, with hold at SS of at least +93.1 ps, and 4,871 hold buffers against 5,034. The plan gives these figures.
+     - sign-off ``slack``, run 033 (``wd_in`` of every row store), run 034
+   * - D2
+     - low
+     - The plan scaled the drop with the total power, to about 1.6%. The first build at 72.48 mW measured 1.964% on VDD and 1.918% on VSS, because the worst place is picture 1's delay line strip, fed from the row at y = 45 um, whose power does not change, and the macros keep their fixed figures.
+     - The plan gives revision C's drop as the expected one and the measured figure.
+     - sign-off ``ir``, runs 032 and 034
+   * - D3
+     - low
+     - The workload's scan is busy in 85.2% of its cycles, the rest mostly the coefficient load before the pictures start. A stream of pictures at the full rate keeps the scan busy, so the logic's power rises by up to 1/0.852 and revision D would draw about 73.3 to 75.9 mW. The saving itself does not depend on the picture: 21.69 mW for a 2,048 wide band against 21.70 mW at the workload.
+     - The goal is the limit at the workload, which revision D meets. The plan states the stream estimate, and the README lists it as an open item, since no activity run of a stream was made.
+     - sign-off ``power`` and ``goals`` at the workload; open item
+
+Checked and found sound by the review: every figure of the plan's arithmetic (3.026 and 0.6725 mW a clock pin, savings of 18.093, 3.001 and 0.660 mW, 72.27 mW against 72.48 mW measured); Liberty's clock energy of 1.345 pJ an edge with no condition on the enable, and sign-off crediting the gated edges (``macros[0]`` at 0.0306 mW against 0.0301 mW predicted); every enable built from registers and equal to the macro's own, so that each macro gets an edge in exactly the cycles in which revision C's saw its enable high; back-to-back accesses and stalls; every consumer reading a macro's data only in the cycle after the access and none using the unknown word of an idle edge; each reset alone in mid-traffic, with the gates closed until the first access after it and a coefficient write waiting for the port's refill; scan shift clocking every macro and ``scan_en`` falling into the gates' latches without a glitch; setup at the gates' enables of 521 to 560 ps at SS for the row stores, 642 ps for the read gate and 3.27 ns for the write gate, and hold at the enables of at least 49 ps at FF; ICGx1's 390 ps edge against 320 ps and ICGx8DC's edge of about 36 ps at TT.

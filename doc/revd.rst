@@ -66,6 +66,8 @@ Sum of the built measures                      21.70
 
 So revision D should draw ``93.97 - 21.70 = 72.3 mW``, 2.7 mW under the goal of 75.0 mW.
 
+The saving does not depend on the picture. A middle band of a picture 2,048 samples wide writes and reads 684 data words and 48 record words in 106,776 cycles, so the row store gates save 18.07 mW there, and the whole 21.69 mW. The rest of the power does depend on the traffic. The workload's scan is busy in 85.2% of its cycles, and most of the remainder is the coefficient load before the pictures start. A stream of pictures at the full rate would keep the scan busy, and the logic's and registers' power would rise by up to 1/0.852, to about 73.3 to 75.9 mW for revision D. The goal is set at the workload, and no activity run of a stream was made.
+
 The delay line is read or written in 85% of the cycles, so its gate would save only 0.9 mW, and its enable is the head slot's read request (``line_read_now``), which is combinational from the scan's queue. A gate there would have to settle that request a gate's setup before the leaf buffer's input rather than before the macro's pin, on the window's critical path. It is kept in reserve, should the built measures fall short.
 
 Holding a macro's inputs while it is idle saves only their own switching. The row stores' input pins take no power in the report, because the staging registers behind the write data change only when samples are staged. The inputs' nets draw 0.139 mW for both pictures (row store logic), so even a perfect hold saves less than that, and it costs registers. Every register that loads under an enable is already clocked through one of the 248 register clock gates, and the macros read no word that is not used, so those candidates give nothing here.
@@ -91,17 +93,19 @@ The enable of each gate is also the macro's own enable (``ce_in``, ``ren_in``, `
 Clock tree
 ~~~~~~~~~~
 
-Synthesis gives each gate as an ICGx1. The clock tree stage finds every macro clock pin that a gate drives, and sizes that gate to ICGx8DC, because the ICGx1 gives the 25 fF clock pin an edge of 390 ps at SS, over the library's 320 ps, and the clock slew limit at TT is 60 ps. It takes the gate's clock pin off the net before the tree is built, as it does for ungated macro pins, so that the tree builder does not give the gates a tree of their own. Once the tree stands, the gate's clock pin is hung on the input of the leaf buffer nearest to it. The gate then stands in for a leaf buffer, and its macro is clocked about when the registers around it are.
+Synthesis gives each gate as an ICGx1. The clock tree stage finds every macro clock pin that a gate drives, and sizes that gate to ICGx8DC, because the ICGx1 gives the 25 fF clock pin an edge of 390 ps at SS, over the library's 320 ps, and the clock slew limit at TT is 60 ps. It takes the gate's clock pin off the net before the tree is built, as it does for ungated macro pins, so that the tree builder does not give the gates a tree of their own. Once the tree stands, the gate's clock pin is hung two buffer levels above the leaf nearest to it, on the net that feeds that leaf buffer's own driver. The gate's delay then takes the place of those two buffers, and its macro is clocked a little earlier than in revision C (see Hold).
 
 Enable timing
 ~~~~~~~~~~~~~
 
-The latch of the gate is transparent while its clock is low, so the enable must settle a setup time before the rising edge at the gate. The enable registers are clocked at the leaf arrival and the gate one leaf buffer earlier, so a row store's enable has ``889 - 27`` ps of period and uncertainty less one buffer delay (about 25 ps at SS), the register's clock to output, one AND gate and the wire to the gate. The gates stand next to their macros' pins, within about 35 um of those registers, so the path takes about 100 ps of the 837 ps. The write enable on ``pclk`` has 4,000 - 120 ps.
+The latch of the gate is transparent while its clock is low, so the enable must settle a setup time before the rising edge at the gate. The enable registers are clocked at the leaf arrival and the gate two buffer levels earlier, so a row store's enable has ``889 - 27`` ps of period and uncertainty less two buffer delays (about 50 ps at SS), the register's clock to output, one AND gate and the wire to the gate. The gates stand next to their macros' pins, within about 35 um of those registers, so the path takes about 100 ps of the 812 ps. The write enable on ``pclk`` has 4,000 - 120 ps.
 
 Hold
 ~~~~
 
-The macros' inputs need about 50 ps of hold at every corner. In revision C the macros' clocks arrive up to about 80 ps after the registers that drive their inputs, because each macro clock pin is on a leaf net, up to 50 um from the leaf buffer. Hold repair fills the channels with about 5,000 hold buffers. A gate on a leaf net would add its own delay to that, and did (run 032): 6,629 hold buffers with the ICGx1 and 6,035 with the ICGx8DC. With the gate on the leaf buffer's input, the macro's clock arrives within a few ps of the registers around it, which should take the hold buffers back to revision C's count or below. The read paths from the macros gain what the input paths lose, and both have more than 300 ps at SS.
+The macros' inputs need about 50 ps of hold at every corner. In revision C each macro clock pin is on a leaf net, up to 50 um from the leaf buffer, so at FF the macros are clocked 31 to 44 ps after the registers that launch their tightest hold paths, and hold repair puts 5,034 hold buffers on their inputs, most of them in the channels. A gate on a leaf net adds its own delay to that: 6,629 hold buffers with the ICGx1 (run 032) and 6,035 with the ICGx8DC (run 033). On the input of the leaf buffer it took 5,461, and two levels up 4,871. There the gated macros are clocked 8 to 13 ps earlier than in revision C, 12 to 15 ps after those registers.
+
+Moving the macros' clocks earlier takes setup from their inputs and gives it to their read paths. The tightest input is the row stores' write data, whose path from ``access_record`` through the write word's multiplexer carries a hold buffer of about 130 ps: in revision C it had +136.2 ps at SS. With the gates two levels up it has at least +188.6 ps, because fewer hold buffers stand on it, and hold at SS keeps at least +93 ps (run 033). The row stores' read paths keep about 400 ps.
 
 Read data while the clock is stopped
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -121,7 +125,7 @@ In shift, ``scan_en`` opens every gate, so every macro is clocked at every shift
 Power grid
 ----------
 
-The grid and feeds are revision C's. The drop scales with the current, so 22% less power should take revision C's worst 1.99% down to about 1.6%.
+The grid and feeds are revision C's. The power saved is in the row stores, which stand under the feed rows at y = 95 and 145 um, and in the coefficient store. The worst place of revision C is picture 1's delay line strip, 42.8 um below the feed row at y = 45 um, whose power does not change, and every macro keeps its fixed figure of the specification, so the drop stays about revision C's 1.99% (1.96% in run 032).
 
 Floorplan and spares
 --------------------
