@@ -75,8 +75,8 @@ foreach clock {clk pclk} {
 # registers around it. Each leaf takes one SRAM at most, because two on one leaf broke the clock slew
 # limit at TT (61.7 ps against 60). A gate goes two buffer levels further up, on the net that feeds
 # the leaf buffer's own driver. On the leaf its SRAM was clocked a gate delay after the registers, with
-# 1,000 more hold buffers on the SRAM inputs than revision C. Two levels up, the SRAM is clocked 10 to
-# 13 ps earlier than in revision C at FF, and its inputs keep over 240 ps of setup at SS (run 033).
+# 1,000 more hold buffers on the SRAM inputs than revision C. Two levels up, the SRAM is clocked 8 to
+# 13 ps earlier than in revision C at FF, and its write data keeps +188 ps of setup at SS (run 033).
 set taken {}
 foreach pair $macro_clocks {
     lassign $pair iterm clock
