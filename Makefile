@@ -112,7 +112,7 @@ include tools/tools.mk
 	clock_tree route eco gds views congestion \
 	test-model test-units bench equivalence check-fanout check-slvt check-four-state check-gate-latency \
 	check-scan check-bad-inputs own-checks ci ci-first ci-second ci-grade ci-revb ci-rev drc-draws \
-	frozen-start rev-signoff check-spares check-spares-final rev-equivalence spare-power power-table compare-revc metal-trial
+	frozen-start rev-signoff check-spares check-spares-final rev-equivalence spare-power power-table compare-revc macro-clocks metal-trial
 
 all: place image
 
@@ -299,6 +299,11 @@ $(BUILD)/views/celle_alf_%.spef: $(BUILD)/views/celle_alf_%.lib
 $(BUILD)/views/celle_alf_%.lib: $(BUILD)/final/celle_alf.def $(BUILD)/views/model.sdc flow/timing_view.tcl \
 		flow/view_libraries.tcl
 	CORNER=$* $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(BUILD)/logs/16_timing_view_$*.log
+
+# SRAM clock arrivals against the registers' mean, and the hold buffers, at one corner of the views
+MACRO_CORNER ?= fast
+macro-clocks: $(BUILD)/views/celle_alf_$(MACRO_CORNER).lib
+	CORNER=$(MACRO_CORNER) $(LAYOUT) flow/macro_clocks.tcl 2>&1 | tee $(BUILD)/logs/20_macro_clocks_$(MACRO_CORNER).log
 
 # README picture of the final layout: the cells of each picture, the macros, keep-out and pins
 PICTURE = $(if $(filter 1125,$(GRADE)),doc/layout.png,doc/layout_$(GRADE).png)
