@@ -327,10 +327,10 @@ Make target    Script                      Work
                ``flow/clock_arrival.tcl``  mean clock arrival of one mode and corner, in a session of its own
                ``flow/view_sdc.tcl``       hand-off SDC of one mode, with every port delay as a number
                ``flow/clock_figures.tcl``  insertion delay, skew and port register arrivals of one corner
-``picture``    ``flow/layout_picture.py``  ``doc/layout.png``, the README picture of the final layout
+``picture``    ``flow/layout_picture.py``  ``doc/layout.png``, the picture of the final layout
 ============== =========================== =========================================================
 
-The README picture colours each standard cell by the picture it serves. Cells under ``u_picture0`` and ``u_picture1`` belong to their picture, and the other named cells are shared. Synthesis and repair give most cells generated names (``_12345_``, buffers), so each of those takes the group that most of the already grouped cells on its nets belong to, in rounds outward from the named cells. Nets of more than 32 pins, such as clock roots, ``scan_en`` and the resets, are left out, and a tie counts as shared. Fill, decap and tap cells are not drawn.
+``doc/layout.png`` colours each standard cell by the picture it serves. Cells under ``u_picture0`` and ``u_picture1`` belong to their picture, and the other named cells are shared. Synthesis and repair give most cells generated names (``_12345_``, buffers), so each of those takes the group that most of the already grouped cells on its nets belong to, in rounds outward from the named cells. Nets of more than 32 pins, such as clock roots, ``scan_en`` and the resets, are left out, and a tie counts as shared. Fill, decap and tap cells are not drawn.
 
 ``make ci-flow`` runs the flow through scan stitching, checks both modes' constraints, the macros and the supplies, and holds the stitched layout to the floorplan and scan targets. ``make signoff`` rebuilds to GDS and the hand-off views, and runs the sign-off command and the project's own checks. Every target takes the build folder from ``BUILD`` on make's command line (``build/`` by default), and ``signoff run -D build=FOLDER`` points sign-off at the same folder.
 

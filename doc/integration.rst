@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Celle-ALF is a flat block of 278.154 x 186.84 um (246.564 x 165.78 um in revision C, see the last section) with its pins on all four sides, a keep-out at its south-east corner that belongs to the chip, and one supply pair on its M7 straps. The decoder carries four instances. The pins and the register map are in :doc:`interface`, and the floorplan and constraints in :doc:`implementation`.
+Celle-ALF is a flat block of 278.154 x 186.84 um (246.564 x 165.78 um in revisions C and D, see the last sections) with its pins on all four sides, a keep-out at its south-east corner that belongs to the chip, and one supply pair on its M7 straps. The decoder carries four instances. The pins and the register map are in :doc:`interface`, and the floorplan and constraints in :doc:`implementation`.
 
 The block comes in two speed grades, built from the same RTL into the same outline. Pins, keep-out, supplies, resets and the register port are the same in both. Each grade has its own netlist and layout, so its timing views, port delays and clock figures are its own, and you must take every view from the grade that you integrate.
 
@@ -317,3 +317,31 @@ Mean arrival (ps)        Revision B (1.3)      Revision C
 The worst static drop inside the block is 1.99% on VDD and 1.95% on VSS, with the feeds at the released crossings of the chip's M8 straps (y = 45, 95 and 145 um from the block's south edge), an estimate on the macros' specified powers. The block's own drop, added to the chip's, must stay within the chip's budget, and it lies south of the coefficient store, 37 um below the first feed row. If the chip's M8 straps cross the block elsewhere, give sign-off those feeds and measure the drop again.
 
 The spare cells are in its base layers as in revision B (:doc:`spares`, Revision C), so a later change of the function can again be made in metal alone.
+
+Revision D (release 1.6)
+------------------------
+
+Release 1.6 adds revision D: revision C with the clocks of its row stores and coefficient store gated, so that each macro is clocked only in the cycles that read or write it (:doc:`revd`). The function, the register map, the pins, the outline, the keep-out, the supply pins and the port budgets are revision C's, and an output transfer leaves on the same cycle with the same value in every bench run. For the chip it is a new layout with its own netlist and views, and the power that it draws is a fifth less:
+
+================================= ===================== =====================
+Figure (estimates)                Revision C            Revision D
+================================= ===================== =====================
+Power at the workload             93.97 mW              71.83 mW
+Workload energy                   2,921.8 nJ            2,233.5 nJ
+Worst static drop, VDD and VSS    1.99%, 1.95%          1.90%, 1.88%
+================================= ===================== =====================
+
+Both powers include the specification's 39.5 mW for the nine macros, which the gates do not change. In a stream of pictures at the full rate the scan is busy in every cycle rather than in 85% of them as in the workload, and the review estimated 73.3 to 75.9 mW for the first build of 72.48 mW at the workload (:doc:`design_review`, D3). Budget the chip's supply for such a stream, not for the workload's figure.
+
+Take every view of a release 1.6 block from revision D: ``make views REV=D`` writes them into ``build/revd/views``. The gates move both clock trees, so the view SDCs give the port delays against revision D's own arrivals (``clock_figures.txt``, run 034):
+
+======================== ===================== =====================
+Mean arrival (ps)        Revision C            Revision D
+======================== ===================== =====================
+``clk`` at SS            215.3                 223.1
+``clk`` at FF            134.4                 140.1
+``pclk`` at SS           94.0                  103.0
+``pclk`` at FF           56.0                  61.4
+======================== ===================== =====================
+
+In shift, ``scan_en`` opens every macro gate, so the macros are clocked at every shift edge as in revision C, and the chains are unchanged in number and length. The spare cells are in the base layers as in revision C, placed for revision D's netlist (run 034).
