@@ -187,3 +187,20 @@ Largest distance, port to pclk group 23.35 um, over 272 registers and 6 groups
 ==================================== =====================================================
 
 ``make check-spares-final REV=C`` runs the check on the final layout and prints the groups with their places.
+
+Revision D
+----------
+
+Revision D (:doc:`revd`) takes revision C's spare stage and settings unchanged, and the plan places the groups for revision D's own netlist. The spare check on revision D's final layout (run 034):
+
+==================================== =====================================================
+Figure                               Value
+==================================== =====================================================
+Groups                               40: 4 port, 4 copy, 4 record, 2 gate, 1 pclk, 25 basic
+Cells                                815, tie cells included
+Area                                 90.44 um2, 1.21% of 7,499.0 um2 of standard cells
+Largest distance to a complete group 25.89 um, from ``rebuffer2484`` at (109.24, 37.94) um
+Largest distance, port to pclk group 22.49 um, over 272 registers and 5 groups
+==================================== =====================================================
+
+The gated clocks of the macros need no spares of their own: a change of a macro's access changes its enable, which the gate takes with it.
