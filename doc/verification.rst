@@ -192,7 +192,7 @@ port_reset  three port resets released at edges 5,599, 14,989 and 21,752,      r
 
 A core port cannot be accessed in the first cycle after a core reset, because a slot must be started through the register port first. The earliest access seen is 248 edges after the release.
 
-``tb/reset_access_tb.sv`` (top ``celle_alf_reset_tb``) covers the rest in one run. It is listed in the copy's ``design.json`` bench files, so it is compiled with every sign-off bench. Revision D's sign-off configuration does not name it as an extra bench, so sign-off does not run it, and the comparison does. The run does the following:
+``tb/reset_access_tb.sv`` (top ``celle_alf_reset_tb``) covers the rest in one run. It is listed in the copy's ``design.json`` bench files, so it is compiled with every sign-off bench. Revision D's sign-off configuration names it as an extra bench, which sign-off runs in its coverage and mutants checks but not in its bench and gatesim checks or at a release, and the comparison runs it in RTL and on the final netlist. The run does the following:
 
 1. It shifts for 40 core cycles with both resets held, then resets both domains.
 2. It starts slot 1 on a 128 x 136 picture, and loads slot 0's sets while slot 1 runs.
