@@ -42,3 +42,8 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 029,revc_north_runs_602,routed; sign-off slack electrical clocks ir,sign-off,35.9,0,17.2,0,0,
 029,revc_outline_598,routed; whole sign-off but record,sign-off,20.3,0,16.7,0,0,7498.7
 031,release_celle_alf_revc,revision C; whole sign-off and release run,sign-off,20.3,0,16.7,0,0,7498.7
+032,revd_first_build,routed; sign-off slack electrical clocks power ir,sign-off,37.9,0,17.2,0,0,
+033,revd_gate_on_leaf,routed; sign-off slack electrical clocks,sign-off,34.5,0,15.3,0,3,
+033,revd_gate_on_leaf_input,routed; sign-off slack electrical clocks,sign-off,33.0,0,16.3,0,0,
+033,revd_gate_two_levels_up,routed; sign-off slack electrical clocks,sign-off,37.6,0,16.6,0,0,
+034,revd_signoff,routed; whole sign-off but record,sign-off,37.6,0,16.6,0,0,7499.0
