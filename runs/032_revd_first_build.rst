@@ -45,3 +45,5 @@ Synthesis gives each gate as the wrapper's ICGx1, and an ICGx1 into a 25 fF cloc
 The gates also moved the macros' clocks later by their own delay, because each hung on a leaf net, where the macro pin had been. Hold repair then added 1,595 hold buffers on the macros' inputs, and one of them put the row stores' write data on the block's worst setup path: ``u_picture0.u_rows.access_record[8]`` to ``macros[2]`` at +37.9 ps, against +136.2 ps on that kind of path in revision C (review row D1).
 
 The next run sized the gates and moved them up the tree (run 033).
+
+The RTL change and this first form of the clock tree stage were drafted and built once, in this run, before the plan was written. The plan (``doc/revd.rst``) took its power table and access counts from this run's measurements of revision C, was committed ahead of the RTL change, and was reviewed with this build's reports at hand (``doc/design_review.rst``, D1 to D3).
