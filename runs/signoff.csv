@@ -152,3 +152,20 @@ celle_alf_revc,setup_slack_ns,0.020337
 celle_alf_revc,synth_cells,36132
 celle_alf_revc,timed_endpoints,48268
 celle_alf_revc,wire_length_um,385194
+celle_alf_revd,bench_cycles,34975
+celle_alf_revd,bench_latency_cycles,11
+celle_alf_revd,bench_samples_per_cycle,1.752
+celle_alf_revd,cell_area_um2,7499.03
+celle_alf_revd,core_area_um2,39112.7
+celle_alf_revd,die_area_um2,40875.4
+celle_alf_revd,excepted_endpoints,724
+celle_alf_revd,exceptions,16
+celle_alf_revd,hold_slack_ns,0.016607
+celle_alf_revd,latency_spread_cycles,0
+celle_alf_revd,max_delays_ns,14.889
+celle_alf_revd,period_ns,0.889
+celle_alf_revd,power_mw,71.8334
+celle_alf_revd,setup_slack_ns,0.037645
+celle_alf_revd,synth_cells,36225
+celle_alf_revd,timed_endpoints,48276
+celle_alf_revd,wire_length_um,388283
