@@ -1,9 +1,9 @@
 Releases
 ========
 
-Celle-ALF comes in two speed grades that share the RTL, the outline, the pins, the floorplan and the filter latency of 11 cycles: the 1,125 MHz design of release 1.0 (889 ps) and the 1,250 MHz grade (800 ps). Release 1.2 adds a per-slot filter bypass, the register CONTROL, to both grades by ECO 1, a script on each grade's routed 1.1 database. Release 1.3 adds revision B of both grades: the function of release 1.2 synthesized whole and laid out anew, with spare cells in its base layers so that a later change can be made in metal alone. Release 1.4 adds WHOLE, a per-slot fallback of the dependency gate that makes the later picture wait for the whole earlier one, to revision B of both grades by ECO 2, a change of metal and vias alone that takes its logic from the spare cells. Release 1.5 adds revision C of the 1,125 MHz design, whose picture and table of targets stand in the README.
+Celle-ALF comes in two speed grades that share the RTL, the outline, the pins, the floorplan and the filter latency of 11 cycles: the 1,125 MHz design of release 1.0 (889 ps) and the 1,250 MHz grade (800 ps). Release 1.2 adds a per-slot filter bypass, the register CONTROL, to both grades by ECO 1, a script on each grade's routed 1.1 database. Release 1.3 adds revision B of both grades: the function of release 1.2 synthesized whole and laid out anew, with spare cells in its base layers so that a later change can be made in metal alone. Release 1.4 adds WHOLE, a per-slot fallback of the dependency gate that makes the later picture wait for the whole earlier one, to revision B of both grades by ECO 2, a change of metal and vias alone that takes its logic from the spare cells. Release 1.5 adds revision C of the 1,125 MHz design, a fifth less area in a compact outline. Release 1.6 adds revision D, revision C with the clocks of its row stores and coefficient store gated, whose picture and table of targets stand in the README.
 
-Each release keeps the configurations of the one before it. The sections below give the pictures and the table of targets against measured results of the configurations that releases 1.0 to 1.4 added, and what each release closed. The README lists every release's commit and release run, and the items that are still open. When a new release puts its own table in the README, the table that it replaces moves here unchanged, as a section after the last one.
+Each release keeps the configurations of the one before it. The sections below give the pictures and the table of targets against measured results of the configurations that releases 1.0 to 1.5 added, and what each release closed. The README lists every release's commit and release run, and the items that are still open. When a new release puts its own table in the README, the table that it replaces moves here unchanged, as a section after the last one.
 
 Releases 1.0 and 1.1
 --------------------
@@ -216,4 +216,58 @@ Closed at release 1.4:
 - the spare check on an ECO layout with the used spares allowed, the inventory left after ECO 2 (``doc/spares.rst``), and a bad input on which both fail;
 - CI now runs ECO 2's bench in both grades and the mutants and coverage on ECO 2's copy.
 
-.. Release 1.6 (revision D) moves revision C's section from the README to this place.
+Revision C (release 1.5)
+------------------------
+
+.. figure:: layout_revc.png
+   :width: 420
+
+   Revision C at 1,125 MHz (``make picture REV=C``)
+
+Revision C's die is 246.564 x 165.78 um, 21.3% less than the released 51,970.3 um2. The six row stores stand in one row along the north edge in back-to-back pairs, with three channels of 14.2 um that each take two pin edges, and the two pictures lie side by side in the band below them, each under its own row stores (``doc/revc.rst``). The picture shows the placed logic, the nine SRAM macros and the keep-out at the south-east corner, and marks each spare group by a square, red for the area groups and blue for the grid groups. 
+
+Make copies the frozen sources, applies the patches of ECO 1 and ECO 2, synthesizes the copy whole and lays it out with the floorplan stages of ``flow/revc`` and the released stages, spares included. ``make signoff REV=C`` builds and signs it off (level ``celle_alf_revc``). Every figure in this table comes from run 031 (``runs/031_release.rst``), the release run of 1.5 on commit db768ff in a fresh clone with an empty build folder, whose final netlist and DEF equal the development build of run 029. Figures marked as estimates rest on the SRAMs' typical views and the specification's macro powers.
+
+=============================================== =========================== ==============================
+Target                                          Revision C, run 031         Measured by
+=============================================== =========================== ==============================
+Sign-off                                        SIGNOFF PASS, 28 passed;    ``make signoff REV=C``;
+                                                release run 29 passed       ``signoff run --release``
+Die area at most 41,577 um2, 3:2                40,875.4 um2, 246.564 x     sign-off goals, size;
+                                                165.78 um                   ``checks/layout_targets.py``
+Keep-out at least 36.504 x 36.72 um, clear of   36.504 x 36.72 um, no cell, ``checks/layout_targets.py``
+cells, macros and signal wires                  macro or signal wire
+Utilization (cells and macros over the core)    71.0%                       sign-off size
+Setup at SS, TT, FF (func)                      +20.3, +151.4, +204.8 ps    sign-off slack
+Hold at SS, TT, FF (func)                       +37.6, +28.5, +16.7 ps      sign-off slack
+Scan shift at 100 MHz, setup at SS              +4,550.2 ps, hold as func   sign-off slack
+Latency exactly 11 cycles, spread 0             11, RTL and netlist         goals; ``checks/gate_latency``
+At least 1.42 samples a cycle                   1.752                       sign-off bench and goals
+Grant in the cycle after a registered request   held in every run           bench assertion, sign-off bench
+SLVT at most 28% of cells                       7.9%                        ``checks/slvt_share.tcl``
+Static IR drop within 3% per rail               VDD 1.99%, VSS 1.95%        sign-off ir
+                                                (estimate)
+At most 24 loads on lane and fan-out registers  worst 23                    ``checks/fanout.tcl``
+Every scan chain shifts                         17 chains                   ``checks/scan_shift``
+DRC and LVS clean                               drc in every draw (seeds    sign-off drc, lvs;
+                                                1 to 4 too), LVS pass       ``make drc-draws REV=C``
+Signals on M1 to M7                             yes                         sign-off routing;
+                                                                            ``checks/layout_targets.py``
+Own equivalence proof decides                   EQUIVALENT                  ``make equivalence REV=C``
+Spare area at most 2% of the cell area          1.29%, 43 groups, 870 cells ``checks/spares.py``
+Placed cells                                    45,306 (36,132 synthesized) sign-off size
+Power at the workload                           94.0 mW (estimate)          sign-off power
+=============================================== =========================== ==============================
+
+Against revision B at 1,125 MHz, the wire length fell by 22% and the clock insertion by 18.5 ps, setup at SS fell by 4.1 ps, and the static drop rose from 1.60% to 1.99% (run 030). The largest outline within the limit, 41,403.0 um2, closed too, with 15.6 ps more setup margin (run 029). Revision C is kept at the smallest outline in which three 14 um channels fit.
+
+Closed at release 1.5:
+
+- revision C at 1,125 MHz: release 1.4's function in a compact outline of 40,875.4 um2 against the limit of 41,577 um2, with every target held, signed off whole and by the release run (runs 029 and 031);
+- its floorplan, derived in ``doc/revc.rst`` and built by the scripts of ``flow/revc``: one row of row stores in back-to-back pairs with shared channels, the pictures side by side below them, the pins in the released order within the band and over their registers' channels, and the outline sized by the row of row stores;
+- the plan's review (``doc/design_review.rst``, C1 to C5) and two floorplans built to sign-off, of 41,403.0 and 40,875.4 um2 (runs 028 and 029), compared with revision B (run 030);
+- spares re-derived for the new floorplan: groups in the middle of the two-edged channels and two gate groups for ECO 2's kinds;
+- the compact outline's targets on the placed and final layouts, with region densities and a bad input on which the check fails, the views read back, and the own equivalence proof deciding on revision C's final netlist;
+- CI now runs revision C's flow through scan stitching with its targets and spare check, equivalence of its netlist and its early sign-off.
+
+.. Release 1.7 moves revision D's section from the README to this place.
