@@ -100,3 +100,18 @@ Hashes
 ------
 
 ``runs/release_1.6.sha256`` holds the sha256 of the final netlists and DEFs of all ten configurations: the eighteen of ``runs/release_1.5.sha256``, unchanged, and revision D's two, for the next release to compare.
+
+CI
+--
+
+``.ci/run`` with ``CI=true`` and an empty ``HOME``, in a fresh clone of commit 348af27 (the release's records and README), passed in 691 s, both halves with exit 0. Its first half now holds revision D's landing checks, which gave:
+
+::
+
+    layout targets: 0 failures
+    spares: PASS
+    compare_revisions: PASS in rtl, 13 runs, 691959 transfers equal cycle by cycle, 28 s
+    [eqcheck] Verdict: EQUIVALENT (exit 0)
+    SIGNOFF PARTIAL celle_alf_revd (not signed off): 5 passed
+
+The same run on commit 8c664a4, before the release, took 737 s while the views read-back shared the machine.
