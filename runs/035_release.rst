@@ -110,7 +110,7 @@ CI
 
     layout targets: 0 failures
     spares: PASS
-    compare_revisions: PASS in rtl, 13 runs, 691959 transfers equal cycle by cycle, 28 s
+    compare_revisions: PASS in rtl, 13 runs, 691959 transfers equal cycle by cycle, 23 s
     [eqcheck] Verdict: EQUIVALENT (exit 0)
     SIGNOFF PARTIAL celle_alf_revd (not signed off): 5 passed
 
