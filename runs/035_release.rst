@@ -111,7 +111,7 @@ CI
     layout targets: 0 failures
     spares: PASS
     compare_revisions: PASS in rtl, 13 runs, 691959 transfers equal cycle by cycle, 23 s
-    [eqcheck] Verdict: EQUIVALENT (exit 0)
+    equivalence of the stitched netlist: EQUIVALENT (exit 0)
     SIGNOFF PARTIAL celle_alf_revd (not signed off): 5 passed
 
 The same run on commit 8c664a4, before the release, took 737 s while the views read-back shared the machine.
