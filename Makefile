@@ -48,14 +48,16 @@ TIMING_SETTINGS = flow/timing_settings.tcl
 ifneq ($(REV),)
 ifneq ($(filter C D E,$(REV)),)
 ifneq ($(GRADE),1125)
-$(error revisions C, D and E are built at 1,125 MHz alone)
+ifneq ($(REV)$(GRADE),E1250)
+$(error revisions C and D are built at 1,125 MHz alone, revision E at 1,125 and 1,250 MHz)
+endif
 endif
 ifneq ($(ECO),)
 $(error revisions C, D and E take no ECO)
 endif
 REV_NAME = rev$(if $(filter C,$(REV)),c,$(if $(filter D,$(REV)),d,e))
 ifeq ($(REV),E)
-TIMING_SETTINGS = flow/reve/timing_settings.tcl
+TIMING_SETTINGS = flow/reve/timing_settings$(if $(filter 1250,$(GRADE)),_1250).tcl
 endif
 FLOORPLAN_FLOW = flow/revc
 HOT_SPOTS = flow/revc/hot_spots.txt
@@ -78,7 +80,8 @@ override BUILD := $(GRADE_BUILD)/$(REV_NAME)
 override NETLIST := $(BUILD)/synth/celle_alf.v
 REV_TREE = $(BUILD)/tree
 REV_PATCHES = eco/eco1_rtl.patch eco/eco1_tests.patch $(if $(filter C D E,$(REV)),eco/eco2_rtl.patch eco/eco2_tests.patch) \
-	$(if $(filter D E,$(REV)),$(sort $(wildcard eco/revd_*.patch)))
+	$(if $(filter D E,$(REV)),$(sort $(wildcard eco/revd_*.patch))) \
+	$(if $(filter E,$(REV)),$(if $(filter 1250,$(GRADE)),eco/reve_1250_tests.patch))
 override RTL := $(addprefix $(REV_TREE)/,$(RTL))
 CONFIG = signoff/$(LEVEL)_$(REV_NAME).toml
 SPARES = 1
@@ -207,7 +210,7 @@ corners = flow/corners.tcl $(constraints)
 clock_tree_inputs = flow/clock_tree.tcl $(TIMING_SETTINGS) flow/sram_branches.tcl $(corners) tools/tools.mk \
 	$(BUILD)/place/9_placed.odb
 global_route_inputs = flow/global_route.tcl $(TIMING_SETTINGS) $(corners) $(BUILD)/clock/10_clock_tree.odb
-detail_route_inputs = flow/detail_route.tcl $(corners) $(BUILD)/route/11_global_route.odb
+detail_route_inputs = flow/detail_route.tcl flow/route_faults.tcl $(TIMING_SETTINGS) $(corners) $(BUILD)/route/11_global_route.odb
 
 clock_tree: $(BUILD)/clock/10_clock_tree.odb
 route: $(BUILD)/route/12_routed.odb
@@ -227,7 +230,7 @@ $(BUILD)/route/12_routed.odb: $(BUILD)/stamps/detail_route
 	$(LAYOUT) flow/detail_route.tcl 2>&1 | tee $(BUILD)/logs/12_detail_route.log
 
 # timing ECO on the routed layout, which writes the final database, DEF and netlist
-eco_inputs = flow/eco.tcl $(TIMING_SETTINGS) $(corners) $(BUILD)/route/12_routed.odb
+eco_inputs = flow/eco.tcl flow/route_faults.tcl $(TIMING_SETTINGS) $(corners) $(BUILD)/route/12_routed.odb
 ifeq ($(ECO),)
 eco: $(BUILD)/final/celle_alf.def
 else
@@ -468,8 +471,8 @@ check-bad-inputs:
 
 own-checks: check-fanout check-slvt check-four-state check-gate-latency check-scan check-bad-inputs
 
-# Landing checks of both grades, of revision B in both grades, ECO 2's bench in both grades and
-# revisions C, D and E. The mutants and coverage run on ECO 2's patched RTL and bench, the newest, since the
+# Landing checks of both grades, of revision B in both grades, ECO 2's bench in both grades,
+# revisions C, D and E, and revision E at 1,250 MHz. The mutants and coverage run on ECO 2's patched RTL and bench, the newest, since the
 # frozen RTL and benches cannot change. The checks run in two halves side by side, each in its own
 # build folders and each one step at a time, so that the whole stays well within 20 minutes; each
 # half's log is printed when both have ended, a failed half's last, and the run fails if either did.
@@ -496,12 +499,13 @@ ci-first:
 	$(MAKE) ci-rev REV=D
 	$(MAKE) ci-rev REV=E
 
-# revision B in both grades, and ECO 2's bench in both grades
+# revision B in both grades, ECO 2's bench in both grades, and revision E at 1,250 MHz
 ci-second:
 	$(MAKE) ci-revb REV=B BENCH_CHECKS=lock,design,bench
 	$(MAKE) ci-revb REV=B GRADE=1250 BUILD=$(BUILD)/1250 BENCH_CHECKS=lock,design,bench
 	$(MAKE) bench ECO=2 REV=B
 	$(MAKE) bench ECO=2 REV=B GRADE=1250 BUILD=$(BUILD)/1250 BENCH_CHECKS=lock,design,bench
+	$(MAKE) ci-rev REV=E GRADE=1250 BUILD=$(BUILD)/1250
 
 # The faster grade shares the RTL, so its landing checks leave out mutants and coverage.
 ci-grade:
@@ -520,13 +524,13 @@ ci-revb:
 # the stitched netlist and the early sign-off. Revision C's RTL and bench are ECO 2's, whose bench runs
 # in the other half, so only revision D's bench runs here, with its comparison with revision C in RTL.
 # Revision E's copy is revision D's, so its netlist and stitched layout are compared with revision D's
-# in place of a bench.
+# in place of a bench. At 1,250 MHz revision E has a netlist of its own, whose copy is revision D's RTL.
 comma := ,
 REV_BENCH_CHECKS = lock$(comma)design$(if $(filter D,$(REV)),$(comma)bench)
 ci-rev:
 	$(MAKE) bench ci-flow check-spares BENCH_CHECKS=$(REV_BENCH_CHECKS)
 	$(if $(filter D,$(REV)),$(MAKE) compare-revc)
-	$(if $(filter E,$(REV)),$(MAKE) check-start START_FILES="synth/celle_alf.v place/8_stitched.def")
+	$(if $(filter E1125,$(REV)$(GRADE)),$(MAKE) check-start START_FILES="synth/celle_alf.v place/8_stitched.def")
 	$(MAKE) equivalence REV_EQ_NETLIST=$(BUILD)/place/celle_alf_stitched.v
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 
@@ -632,7 +636,7 @@ frozen-start:
 # layout, for revisions C, D and E the compact outline's targets, and for revisions D and E the
 # comparison of the final netlist's output transfers with revision C's. Revision E first shows that its
 # netlist and placed layout are revision D's.
-rev-signoff: $(BUILD)/final/celle_alf.gds views $(if $(filter B,$(REV)),frozen-start) $(if $(filter E,$(REV)),check-start) \
+rev-signoff: $(BUILD)/final/celle_alf.gds views $(if $(filter B,$(REV)),frozen-start) $(if $(filter E1125,$(REV)$(GRADE)),check-start) \
 		$(BUILD)/route/hot_spots.txt
 	signoff run $(CONFIG) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	result=$$?; \
@@ -642,25 +646,27 @@ rev-signoff: $(BUILD)/final/celle_alf.gds views $(if $(filter B,$(REV)),frozen-s
 	python3 checks/spares.py --final --hot-spots $(HOT_SPOTS) --hot-spots $(BUILD)/route/hot_spots.txt \
 	    $(BUILD)/final/celle_alf.def || result=1; \
 	$(if $(filter C D E,$(REV)),python3 checks/layout_targets.py --compact $(BUILD)/final/celle_alf.def || result=1;) \
-	$(if $(filter D E,$(REV)),$(MAKE) gds REV=C BUILD=$(GRADE_BUILD) && $(MAKE) compare-revc COMPARE=netlist || result=1;) \
+	$(if $(filter D E,$(REV)),$(MAKE) gds REV=C GRADE=1125 BUILD=$(REVC_BUILD) && $(MAKE) compare-revc COMPARE=netlist || result=1;) \
 	exit $$result
 
 # Revision D's or E's output transfers against revision C's, cycle by cycle in every bench run, with
-# the macro clock checks, in RTL and (COMPARE=netlist) on both final netlists
+# the macro clock checks, in RTL and (COMPARE=netlist) on both final netlists. Revision C exists at
+# 1,125 MHz alone, so the 1,250 MHz revision E is compared with it at its own period.
 COMPARE ?= rtl
-compare-revc: $(BUILD)/design.json $(GRADE_BUILD)/revc/design.json $(if $(filter netlist,$(COMPARE)),$(BUILD)/final/celle_alf.def)
-	checks/compare_revisions --reference $(GRADE_BUILD)/revc --revised $(BUILD) $(if $(filter netlist,$(COMPARE)),--netlist) \
+REVC_BUILD = $(patsubst %/1250,%,$(GRADE_BUILD))
+compare-revc: $(BUILD)/design.json $(REVC_BUILD)/revc/design.json $(if $(filter netlist,$(COMPARE)),$(BUILD)/final/celle_alf.def)
+	checks/compare_revisions --reference $(REVC_BUILD)/revc --revised $(BUILD) $(if $(filter netlist,$(COMPARE)),--netlist) \
 	    --work $(BUILD)/compare/$(COMPARE)
 
 ifneq ($(filter D E,$(REV)),)
-$(GRADE_BUILD)/revc/design.json:
-	$(MAKE) $@ REV=C BUILD=$(GRADE_BUILD)
+$(REVC_BUILD)/revc/design.json:
+	$(MAKE) $@ REV=C GRADE=1125 BUILD=$(REVC_BUILD)
 endif
 
 # Revision E's synthesized netlist and placed layout against revision D's, file by file. CI gives the
-# stages that it builds, through scan stitching.
+# stages that it builds, through scan stitching. The 1,250 MHz grade has no revision D to compare with.
 START_FILES ?= synth/celle_alf.v place/8_stitched.def place/celle_alf.def
-ifeq ($(REV),E)
+ifeq ($(REV)$(GRADE),E1125)
 check-start: $(addprefix $(BUILD)/,$(START_FILES))
 	$(MAKE) $(addprefix $(GRADE_BUILD)/revd/,$(START_FILES)) REV=D BUILD=$(GRADE_BUILD)
 	@for file in $(START_FILES); do \

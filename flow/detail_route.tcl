@@ -15,6 +15,13 @@ check_placement
 # route on the global routes' layers and report what the router leaves
 detailed_route -output_drc $build/route/12_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
+# Where the settings ask for it, route the nets at what the router leaves again.
+source $::env(TIMING_SETTINGS)
+if {[info exists route_fault_rounds]} {
+    source flow/route_faults.tcl
+    route_faults $build/route/12_route_drc.rpt $route_fault_rounds
+}
+
 # Write the database and the DEF ahead of extraction, which drops the router's patches.
 write_db $build/route/12_routed.odb
 write_def $build/route/12_routed.def

@@ -91,6 +91,10 @@ filler_placement {DECAPx10_ASAP7_75t_* DECAPx6_ASAP7_75t_* DECAPx4_ASAP7_75t_* D
 global_connect
 check_placement
 detailed_route -output_drc $build/final/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+if {[info exists route_fault_rounds]} {
+    source flow/route_faults.tcl
+    route_faults $build/final/eco_drc.rpt $route_fault_rounds
+}
 
 # Write the final database, DEF and netlist ahead of extraction, which drops the router's patches.
 write_db $build/final/celle_alf.odb
