@@ -443,3 +443,55 @@ The clock plan of revision E (:doc:`reve`) was reviewed by a reviewer with no pa
      - ``make hold-buffers``; runs 037 and 038
 
 Checked and found sound by the review, on the first structure: hold at FF on every SRAM input class (row store write data +35.9, addresses +30.9, enables +35.9, delay line addresses +86.1, write data +51.3, enables +66.7, read port +64.5, write port +27.9 ps) and setup at SS (at least +147.1 ps, write port over 3 ns); 8 hold buffers on SRAM inputs against 901; the offset formula's algebra; the common point at the trunk driver's output, with 6.3 ps of credit at FF; read paths' hold at FF (at least +91.2 ps) and setup at SS (at least +453.3 ps); the gates' enables at SS (row stores at least +349.9 ps, read gate +362.7 ps, write gate +3.13 ns) and hold at FF (+140.0 and +177.5 ps); the write gate on ``clknet_0_pclk`` at -0.6 ps at FF and +3.5 ps at SS, with +27.9 ps of hold; ``scan_en`` on every gate's test enable and hold in shift equal to the functional mode's; port register skew of 11.5 ps on ``clk`` against 44.45 ps and 3.8 ps on ``pclk``; and the hold margins, whose 1% beyond them the routed ECO catches. IR drop was not run by the reviewer.
+
+Revision E at 1,250 MHz review
+------------------------------
+
+The plan of revision E at 1,250 MHz (:doc:`reve_1250`) was reviewed by a reviewer with no part in it, who had the requirements, the specification, :doc:`reve` and the plan, and read the reports of released revision E and of the grade's first build, read-only, with sessions of the timer of its own. The reviewer worked SRAM input setup at SS with the early clocks, read-path hold at SS and FF, the gate enables, the ALF product stages and the gate inputs with OCV, picture 1's window strip, every port budget at 800 ps, scan shift, the drop, and the plan's arithmetic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - G1
+     - medium
+     - The plan gave a gate input 800 - 490 - 27 = 283 ps from pin to register and said that repair cannot change its slack. The budget counts from the reference register's late arrival (307.8 ps against a mean of 285.5 ps) and the gate register captures at its early arrival (274.2 ps), so 46.4 ps of OCV and skew leave about 228 ps. At FF the path needs at least 51 ps for hold against 23 ps unbuffered, so each gate input carries about 60 ps of hold buffers. Repair did move these paths: the ECO took ``gate_row[11]`` from +11.8 to +26.4 ps, and the ``rst_n`` bound was -17.4 ps before the global routes' repair.
+     - The plan gives the gate inputs' window with both clock paths' OCV and the hold floor at FF, and says that repair shortens their wires and buffers. The expected +25 ps held: +29.7 ps on the first build.
+     - sign-off ``slack`` setup at SS and hold at FF on ``gate_*``; runs 042 and 043
+   * - G2
+     - medium
+     - The plan set every margin to cover 99% of the endpoints under 40 ps, but the routed ECO is the last repair. By that rule the ECO's margin would be about 2 ps, and an endpoint that the flow's extraction misreads by its worst (4.3 ps in run 036) would end at about -2 ps of hold at FF.
+     - The ECO's margin covers the worst endpoint under 30 ps that the flow's extraction misreads; the two stages before it cover 99%. Measured on the grade's first build: 5 ps after the tree, 6 ps on the global routes, 4 ps in the ECO (3.6 ps worst), built in the second build.
+     - ``make hold-margin REV=E GRADE=1250``; sign-off hold at FF; run 043
+   * - G3
+     - medium
+     - The route fault rounds of the first build needed all three rounds: rounds 1 and 2 left three faults, a short among them, on the same 15 nets. After the last round the stage went on without looking at the report, so a short could reach extraction, the ECO and sign-off.
+     - ``flow/route_faults.tcl`` stops the stage with an error if the report still holds a fault after the last round; it failed as it should on the first build's global routes with no rounds. The pins' places beside the macro's supply straps come from the kit's abstract, so the cause stays, and the second build routed without a fault.
+     - detail route and ECO logs; the bad input in run 043
+   * - G4
+     - low
+     - Picture 1's window strip is 33.28 um wide between the coefficient store and its delay line, not 37.45 um, and the compact check bounds only the whole band (43.2%), which the strip (52.5%, 10 um bins up to 71.9%) cannot bring to 60%.
+     - The plan is corrected. No bound was added for the strip: it routes with the tightest global-route area at 97 to 98% on its delay line's pin edge, under revision D's 111%, and without a fault, and the global routes' tightest area is the measure that the job holds.
+     - global route log; runs 042 and 043
+   * - G5
+     - low
+     - The plan's SRAM window rested on revision D's figures. The delay line addresses have +211.3 and +230.2 ps on the first build, not +43 ps, and the upper end is set by read-path hold at SS: the read port keeps +72.5 ps at 81.1 ps early, so about 144 ps, and picture 0's delay line is 110.8 ps early at SS, outside the expected 74 to 100 ps.
+     - The plan takes the upper end from read-path hold at SS (about 144 ps, at the read port) and gives the first build's arrivals and margins.
+     - ``make macro-clocks REV=E GRADE=1250``; sign-off hold at SS; run 043
+   * - G6
+     - low
+     - The plan scaled the power above the macros by 800/889, which gives 69.6 mW, not 76 mW, and scaled the leakage with it.
+     - The switching part is scaled by 889/800 and the leakage kept apart: about 76 mW, against 76.44 mW on the first build.
+     - sign-off ``power``; runs 042 and 043
+   * - G7
+     - low
+     - The plan's table left out the SLVT share (22.2% on the first build, limit 28%) and the utilization (73.1%, limit 75%), and its placed cells and hold buffers differ from the first build's (42,798 and 1,553).
+     - The table has rows for both, and the run records give every figure against the plan's.
+     - ``checks/slvt_share.tcl``; ``checks/layout_targets.py --compact``; run 043
+
+Checked and found sound by the review, on the first build: SRAM input setup at SS (delay line addresses +211.3 and +230.2 ps, row store write data at least +113.4 ps, read address +417.3 ps, write port over 2.5 ns) and hold at FF (at least +30.2 ps on ``clk``, +23.0 ps on the write port), with 1 hold buffer on SRAM inputs; read-path hold at SS (delay lines +56.2 and +61.3 ps, coefficient store +72.5 ps, row stores +74.9 to +83.0 ps) and at FF (at least +104.9 ps); every offset at FF between the hold bounds and 90 ps; the gate enables at SS (row store gates at least +198.5 ps, read gate +329.6 ps, write gate about 3.1 ns); the ALF stages (+83.2 ps and more) and the reset bound (+26.2 ps) at SS; every port budget (west +72.7, east +51.5, gate out +95.0, scan in +133.5 and out +150.4, crossings +494 ps) with 12.9 ps of port register skew; shift setup (at least +4,541 ps) and hold equal to the functional mode's; the drop (2.25% on VDD and 2.20% on VSS, at picture 1's delay line branch buffer); register skew 28.7 ps; no clock pin over 60 ps at TT (worst 41.6 ps); and the plan's arithmetic apart from G6.

@@ -45,31 +45,43 @@ gate inputs (490 ps budget)     +113.2          89               +24
 ALF product stages              +42.1           89               -47, before repair
 =============================== =============== ================ ======================
 
-The register paths are synthesized and repaired for 800 ps. Revision B at 1,250 MHz shows what the flow reaches on them: +19.3 to +24.0 ps with an ECO margin of 5 ps, in an outline of a fifth more area. The compact outline cost revision C 4.1 ps against revision B at 1,125 MHz (runs 029 and 030). Revision E's ECO repairs setup up to 35 ps on the flow's extraction, which reads 4 to 7 ps less than sign-off. So the ALF stages and the east ready should end near that margin, at +30 to +40 ps, and the worst setup slack at SS is expected at about +25 ps, on the reset bound and the gate inputs, whose budgets repair cannot change. A gate input has 800 - 490 - 27 = 283 ps, less its register's setup time, from its pin over channel 3 to its register, counted from the registers' mean clock arrival, so a gate register clocked early against the mean loses that difference as well.
+The register paths are synthesized and repaired for 800 ps. Revision B at 1,250 MHz shows what the flow reaches on them: +19.3 to +24.0 ps with an ECO margin of 5 ps, in an outline of a fifth more area. The compact outline cost revision C 4.1 ps against revision B at 1,125 MHz (runs 029 and 030). Revision E's ECO repairs setup up to 35 ps on the flow's extraction, which reads 4 to 7 ps less than sign-off. So the ALF stages and the east ready should end near that margin, at +30 to +40 ps, and the worst setup slack at SS is expected at about +25 ps, on the reset bound and the gate inputs, whose budgets are fixed in ps, so that repair can only shorten their wires and buffers.
+
+A gate input's window at SS is the period less its budget and the uncertainty, 800 - 490 - 27 = 283 ps, less its register's setup time and what OCV takes from both clock paths: the budget counts from the reference register's late arrival (307.8 ps against the mean of 285.5 ps on the first build), and the gate register captures at its own early arrival (274.2 ps), which is 46.4 ps of OCV and skew between them. So a gate input has about 228 ps from its pin over channel 3 to its register. At FF the same path needs at least 51 ps for hold (the reference's early arrival, the gate register's late one, 8 ps of uncertainty and the hold time), against 23 ps unbuffered, so each gate input carries about 60 ps of hold buffers at FF, which take about 150 ps of that window at SS (:doc:`design_review`, G1).
 
 SRAM clocks
 -----------
 
-The branch structure of ``doc/reve.rst`` is kept: two BUFx8 of register delay ahead of the trunk driver, the row stores on a branch that leaves ahead of them, the delay lines and the coefficient store's read port on BUFx8 branches from the trunk, and the write gate on the ``pclk`` trunk. The floorplan and the tree stage are those of revision E at 1,125 MHz, so the arrivals are expected within a few ps of theirs: the row stores 44 to 54 ps, the delay lines 58 and 66 ps and the read port 54 ps before the register mean at FF, about 1.5 times that at SS.
+The branch structure of ``doc/reve.rst`` is kept: two BUFx8 of register delay ahead of the trunk driver, the row stores on a branch that leaves ahead of them, the delay lines and the coefficient store's read port on BUFx8 branches from the trunk, and the write gate on the ``pclk`` trunk. The floorplan and the tree stage are those of revision E at 1,125 MHz, so the arrivals were expected near theirs: the row stores 44 to 54 ps, the delay lines 58 and 66 ps and the read port 54 ps before the register mean at FF, about 1.5 times that at SS. The grade's own placement put the register delay and the SRAM root 16 um further west, and its first build clocks the row stores 44.4 to 61.1 ps, the delay lines 71.7 and 58.7 ps and the read port 56.2 ps early at FF, and picture 0's delay line 110.8 ps early at SS (:doc:`design_review`, G5).
 
 Each offset is bounded again for 800 ps:
 
 - Hold at the SRAM inputs does not depend on the period. The least offsets stay those of ``doc/reve.rst``: 41.5 ps for the row stores and 37.0 ps for the delay lines and the read port at FF, with a margin of 7 ps. If the grade's measured margin differs, each bound moves by the difference divided by 1.05.
-- SRAM input setup at SS is 89 ps tighter. Revision D's tightest SRAM inputs, the delay line addresses, had +232 ps at 889 ps with the SRAM clocked with the registers (``doc/reve.rst``). At 800 ps that is +143 ps, and the delay lines' offset of about 100 ps at SS leaves about +43 ps. The row stores' write data keep +252 - 89 - 85 = +78 ps. The SRAMs' setup time is 50 ps in their view and 55 ps with the constraints' margin, which these figures include.
-- Read-path hold binds at SS and does not depend on the period: about 140 ps at SS, as at 1,125 MHz.
-- The gate enables must settle before the gates' earlier edge. The row store enables had +362 ps and the read gate's +476 ps at 889 ps, so at 800 ps they keep about +362 - 89 - 85 = +188 ps and +476 - 89 - 74 = +313 ps.
+- SRAM input setup at SS is 89 ps tighter. Revision D's tightest SRAM inputs, the delay line addresses, had +232 ps at 889 ps with the SRAM clocked with the registers (``doc/reve.rst``). At 800 ps that is +143 ps, and the delay lines' offset of about 100 ps at SS would leave about +43 ps. This bound is loose: released revision E already had +153.0 ps there with its delay line 100.3 ps early, and the grade's first build, synthesized for 800 ps, has +211.3 and +230.2 ps with picture 0's delay line 110.8 ps early. The row stores' write data keep +113.4 ps or more. The SRAMs' setup time is 50 ps in their view and 55 ps with the constraints' margin, which these figures include.
+- Read-path hold binds at SS and does not depend on the period, and it is the bound that binds. On the first build the read port keeps +72.5 ps at 81.1 ps early and picture 0's delay line +56.2 ps at 110.8 ps early, losing about 1 ps for each ps of offset, so +10 ps is kept up to about 144 ps at SS (the read port) and 157 ps (the delay line).
+- The gate enables must settle before the gates' earlier edge. The row store enables had +362 ps and the read gate's +476 ps at 889 ps, so at 800 ps they keep about +362 - 89 - 85 = +188 ps and +476 - 89 - 74 = +313 ps (+198.5 and +329.6 ps on the first build).
 
-So each SRAM on ``clk`` may be clocked between its hold bound and about 130 ps at SS before the register mean, where the delay line addresses would fall to +10 ps. The expected 74 to 100 ps at SS lie inside that window. The write port keeps revision D's arrival, since its data come from the register port's 4 ns domain.
+So each SRAM on ``clk`` may be clocked between its hold bound and about 144 ps at SS before the register mean, where the read port's read-path hold would fall to +10 ps. The first build's 81 to 111 ps at SS lie inside that window. The write port keeps revision D's arrival, since its data come from the register port's 4 ns domain.
 
 Hold margins
 ------------
 
-Revision E's margins (7 ps after the tree and after global routing, 5 ps in the routed ECO) were measured on revision D's layout at 889 ps (run 036). The grade has its own netlist, with more SLVT cells and larger drivers, so what each estimate loses is measured again on its first build with ``make hold-margin`` against sign-off's extracted parasitics. Each margin is then set to cover 99% of the endpoints under 40 ps, as in ``doc/reve.rst``, and the build is repeated with them.
+Revision E's margins (7 ps after the tree and after global routing, 5 ps in the routed ECO) were measured on revision D's layout at 889 ps (run 036). The grade has its own netlist, with more SLVT cells and larger drivers, so what each estimate loses is measured again on its first build with ``make hold-margin`` against sign-off's extracted parasitics, and the build is repeated with the margins that the measurement gives. As in ``doc/reve.rst``, the margins after the tree and after global routing cover 99% of the endpoints that repair left under 40 ps, and the ECO's margin covers the worst endpoint under 30 ps that the flow's own extraction misreads, because the ECO is the last repair (:doc:`design_review`, G2). On the first build (run 042):
+
+=============================== ============= =================== ================== ============
+Estimate                        Endpoints     Loss of 99% (ps)    Worst loss (ps)    Margin (ps)
+=============================== ============= =================== ================== ============
+placement, after the tree       14,026        4.9                 20.5               5
+global routes                   14,333        5.2                 12.2               6
+flow's extraction (under 30 ps) 9,828         1.6                 3.6                4
+=============================== ============= =================== ================== ============
+
+The least SRAM offsets move with the margin: with 5 ps in place of 7 ps they fall by 1.9 ps, to 39.6 ps for the row stores and 35.1 ps for the delay lines and the read port at FF.
 
 Routing
 -------
 
-On the grade's first build the detailed router left three faults at the coefficient store's read data pins (``rdata_out[40]`` or ``rdata_out[41]``), whose shapes end 24 nm from the macro's own M4 supply straps. Revision E at 1,125 MHz left three spacing faults at the same pins, which its ECO cleared, but here one is a short to VDD, which stops extraction, and the router's own rounds move it between the two pins. With ``route_fault_rounds`` in its settings, the detail route and ECO stages remove the wires of the nets that the report names and of the nets on the same macro's pins within 1 um of each fault, and route them again, up to three rounds (``flow/route_faults.tcl``). The released settings have no such rounds, so the released layouts do not change.
+On the grade's first build the detailed router left three faults at the coefficient store's read data pins (``rdata_out[40]`` or ``rdata_out[41]``), whose shapes end 24 nm from the macro's own M4 supply straps. Revision E at 1,125 MHz left three spacing faults at the same pins, which its ECO cleared, but here one is a short to VDD, which stops extraction, and the router's own rounds move it between the two pins. With ``route_fault_rounds`` in its settings, the detail route and ECO stages remove the wires of the nets that the report names and of the nets on the same macro's pins within 1 um of each fault, and route them again, up to three rounds (``flow/route_faults.tcl``), and the stage stops with an error if a fault is left after the last one (:doc:`design_review`, G3). The first build needed all three rounds. The pins' places and the supply straps beside them are the macro's own abstract, which the flow does not change, so the rounds treat the symptom and the error keeps a fault from reaching extraction. The released settings have no such rounds, so the released layouts do not change.
 
 Expected results
 ----------------
@@ -85,16 +97,22 @@ hold buffers, all classes      1,731             about 1,800          more SLVT 
 register clock skew            23.8              at most 31.5         the same tree and branches
 clock pins over 60 ps at TT    0                 0                    the same tree
 tightest global-route area     105%              at most 111%         more area in upsized cells
-power at the workload          71.83 mW          about 76 mW          the 32.3 mW above the macros'
-                                                                      39.5 mW, scaled by 800/889,
+power at the workload          71.83 mW          about 76 mW          the 31.1 mW of switching above
+                                                                      the macros' 39.5 mW scaled by
+                                                                      889/800, 1.2 mW of leakage,
                                                                       and 1 mW of larger cells
 static drop, worst rail        2.10%             about 2.3%           the logic current, 11% higher
 placed cells                   42,223            about 43,500         1,100 more synthesized cells
+SLVT share of cells            7.8%              under 28%            synthesis at 800 ps takes more
+                                                                      SLVT cells
+utilization, placed            71.9%             under 75%            the compact outline's check
 ============================== ================= ==================== ===================================
+
+The measured figures, against these, are in run 043 (:doc:`design_review`, G7).
 
 The stream power is measured with ``make stream-power REV=E GRADE=1250``, as for revision D (run 039). The picture stream raised revision D's power by 1.9 mW above the workload's, so about 78 mW is expected on the stream, within the goal of 78.9 mW at the workload.
 
 Densest region and drop
 -----------------------
 
-Picture 1's window strip, 37.45 um wide between the coefficient store and its delay line, is the densest region of the compact outline (runs 028 and 029). At 800 ps its cells are larger, so its density and the drop beside the delay lines' branch buffers at the south edge are watched: ``checks/layout_targets.py --compact`` holds each half of the band to 60%, and sign-off's drop check to 3% per rail.
+Picture 1's window strip, 33.28 um wide between the coefficient store's east edge and its delay line's west edge, is the densest region of the compact outline (runs 028 and 029). At 800 ps its cells are larger, so its density and the drop beside the delay lines' branch buffers at the south edge are watched. ``checks/layout_targets.py --compact`` holds each half of the band to 60%, which the strip alone cannot reach (:doc:`design_review`, G4), so the strip is judged by the global routes' tightest area, which lies on its delay line's pin edge, and by detailed routing. Sign-off holds the drop to 3% per rail.
