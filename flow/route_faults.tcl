@@ -2,15 +2,22 @@
 
 # The router's own rounds do not move a fault at a macro's pins or supply shapes. Remove the wires of
 # each signal net that a fault names, and of the nets on that macro's pins within a micron of it, so
-# that the pins there get room, and route them again, once a round, until the report is empty.
+# that the pins there get room, and route them again, once a round, until the report is empty. Stop
+# the stage if a fault is left after the last round.
 proc route_faults {report rounds} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {1.0 * $dbu}]
-    for {set round 1} {$round <= $rounds} {incr round} {
+    for {set round 1} {1} {incr round} {
         set file [open $report]
         set text [read $file]
         close $file
+        if {$round > $rounds} {
+            if {[regexp {violation type} $text]} {
+                error "route faults: [regexp -all {violation type} $text] faults are left in $report after $rounds rounds"
+            }
+            return
+        }
         set nets {}
         foreach {match sources x0 y0 x1 y1} [regexp -all -inline \
                 {srcs:([^\n]*)\n\s*bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
@@ -36,7 +43,8 @@ proc route_faults {report rounds} {
             }
         }
         if {![dict size $nets]} {
-            return
+            set rounds 0
+            continue
         }
         puts "route faults: round $round routes [dict size $nets] nets again: [lsort [dict keys $nets]]"
         dict for {name net} $nets {
