@@ -352,7 +352,7 @@ The block comes in two speed grades that share the RTL, the outline, the floorpl
 
 1125 is the default, so every command above builds release 1.0's design. ``make signoff GRADE=1250`` builds and signs off the faster grade. The make include exports the grade's functional constraints as ``SDC_FUNC`` and the shift constraints as ``SDC_SHIFT``, and synthesis and every flow stage read them from there, so the whole flow from synthesis on is timed at the grade's clock. The grade's sign-off configuration reads ``designs/celle_alf_1250.json``, which equals ``design.json`` except for the clock period and the constraint files, so that the bench runs at 800 ps. Both configurations include ``signoff/celle_alf_block.toml``, which holds the supply feeds, the macros' models, the crossings and the inserted scan ports that they share.
 
-The latency of both grades is 11 cycles, so the grade takes the same place in the decoder's writeback alignment. Synthesized against 800 ps, the same RTL meets the grade's clock without any other change to the flow (run 017).
+The latency of both grades is 11 cycles, so the grade takes the same place in the decoder's writeback alignment. Synthesized against 800 ps, the same RTL meets the grade's clock without any other change to the flow (run 017). Revision E has a 1,250 MHz grade of its own, ``make gds REV=E GRADE=1250`` in ``build/1250/reve``, laid out in revision C's compact outline with revision E's clock plan and its own settings (:doc:`reve_1250`).
 
 ECOs
 ----

@@ -285,3 +285,29 @@ own checks in the patched copy              fan-out, SLVT, four-state, latency i
 =========================================== ======================================== =================================
 
 The simulations run without delays, so they show the function of the netlist with its new clock buffers, and static timing covers their timing. No test was added to the RTL or the bench. The stream cases ``stream0`` and ``stream1`` are new files in ``tests/cases``, written by ``tests/stream/make_cases.py``, and the locked bench runs them through its model-case run.
+
+Revision E at 1,250 MHz
+-----------------------
+
+The 1,250 MHz grade of revision E has revision E's RTL and tests with a netlist of its own, synthesized at 800 ps. Its tests are revision E's, run on its own final netlist at the grade's period (run 043):
+
+=============================================== ======================================== =================================
+Test                                            What it shows                            Result
+=============================================== ======================================== =================================
+sign-off ``bench`` and ``gatesim``              every bench run on the RTL and on the    passed
+                                                final netlist, at 800 ps
+sign-off ``coverage`` and ``mutants``           with the reset bench as an extra bench   passed
+``make compare-revc REV=E GRADE=1250            every output transfer equal to revision  13 runs, 692,157 transfers
+COMPARE=netlist``                               C's, cycle by cycle, with revision D's   equal
+                                                macro clock checks bound and the reset
+                                                bench
+own checks in the patched copy                  fan-out, SLVT, four-state, latency in    passed, 13 bad inputs fail
+                                                RTL and netlist, scan shift, bad inputs
+``make equivalence REV=E GRADE=1250``           the final netlist against the patched    EQUIVALENT
+                                                RTL
+``make stream-power REV=E GRADE=1250``          power of a picture stream at the full    78.81 mW (estimate), run 043
+                                                rate, after the workload's figure within
+                                                0.5%
+=============================================== ======================================== =================================
+
+The comparison takes revision C at 1,125 MHz as its reference, run at the grade's period, because revision C exists in that grade alone. ``eco/reve_1250_tests.patch`` adds the reset bench to the grade's design description, as revision D's test patch does for the 1,125 MHz one, and changes no test.
