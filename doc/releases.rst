@@ -1,9 +1,9 @@
 Releases
 ========
 
-Celle-ALF comes in two speed grades that share the RTL, the outline, the pins, the floorplan and the filter latency of 11 cycles: the 1,125 MHz design of release 1.0 (889 ps) and the 1,250 MHz grade (800 ps). Release 1.2 adds a per-slot filter bypass, the register CONTROL, to both grades by ECO 1, a script on each grade's routed 1.1 database. Release 1.3 adds revision B of both grades: the function of release 1.2 synthesized whole and laid out anew, with spare cells in its base layers so that a later change can be made in metal alone. Release 1.4 adds WHOLE, a per-slot fallback of the dependency gate that makes the later picture wait for the whole earlier one, to revision B of both grades by ECO 2, a change of metal and vias alone that takes its logic from the spare cells. Release 1.5 adds revision C of the 1,125 MHz design, a fifth less area in a compact outline. Release 1.6 adds revision D, revision C with the clocks of its row stores and coefficient store gated. Release 1.7 adds revision E, revision D with its SRAMs clocked ahead of the registers, whose picture and table of targets stand in the README.
+Celle-ALF comes in two speed grades that share the RTL, the outline, the pins, the floorplan and the filter latency of 11 cycles: the 1,125 MHz design of release 1.0 (889 ps) and the 1,250 MHz grade (800 ps). Release 1.2 adds a per-slot filter bypass, the register CONTROL, to both grades by ECO 1, a script on each grade's routed 1.1 database. Release 1.3 adds revision B of both grades: the function of release 1.2 synthesized whole and laid out anew, with spare cells in its base layers so that a later change can be made in metal alone. Release 1.4 adds WHOLE, a per-slot fallback of the dependency gate that makes the later picture wait for the whole earlier one, to revision B of both grades by ECO 2, a change of metal and vias alone that takes its logic from the spare cells. Release 1.5 adds revision C of the 1,125 MHz design, a fifth less area in a compact outline. Release 1.6 adds revision D, revision C with the clocks of its row stores and coefficient store gated. Release 1.7 adds revision E at 1,125 MHz, revision D with its SRAMs clocked ahead of the registers. Release 1.8 adds revision E at 1,250 MHz, whose table of targets stands in the README beside that of revision E at 1,125 MHz.
 
-Each release keeps the configurations of the one before it. The sections below give the pictures and the table of targets against measured results of the configurations that releases 1.0 to 1.6 added, and what each release closed. The README lists every release's commit and release run, and the items that are still open. When a new release puts its own table in the README, the table that it replaces moves here unchanged, as a section after the last one.
+Each release keeps the configurations of the one before it. The sections below give the pictures and the table of targets against measured results of the configurations that releases 1.0 to 1.7 added, and what each release closed. The README lists every release's commit and release run, and the items that are still open. When a new release puts its own table in the README, the table that it replaces moves here unchanged, as a section after the last one.
 
 Releases 1.0 and 1.1
 --------------------
@@ -278,7 +278,7 @@ Revision D (release 1.6)
 
    Revision D at 1,125 MHz (``make picture REV=D``)
 
-Revision D keeps revision C's outline of 246.564 x 165.78 um and its floorplan (``doc/revc.rst``): the six row stores stand in one row along the north edge in back-to-back pairs, with three channels of 14.2 um that each take two pin edges, and the two pictures lie side by side in the band below them. The picture shows the placed logic, the nine SRAM macros and the keep-out at the south-east corner, and marks each spare group by a square, red for the area groups and blue for the grid groups. The pictures and tables of the earlier configurations are in ``doc/releases.rst``.
+Revision D keeps revision C's outline of 246.564 x 165.78 um and its floorplan (``doc/revc.rst``): the six row stores stand in one row along the north edge in back-to-back pairs, with three channels of 14.2 um that each take two pin edges, and the two pictures lie side by side in the band below them. The picture shows the placed logic, the nine SRAM macros and the keep-out at the south-east corner, and marks each spare group by a square, red for the area groups and blue for the grid groups.
 
 Revision D is revision C with a clock gate in each row store's wrapper and on each port of the coefficient store, so that each macro is clocked only in the cycles that read or write it (``doc/revd.rst``). Make copies the frozen sources, applies the patches of ECO 1, ECO 2 and revision D, synthesizes the copy whole and lays it out with revision C's floorplan stages and the released stages, spares included. ``make signoff REV=D`` builds and signs it off (level ``celle_alf_revd``). Every figure in this table comes from run 035 (``runs/035_release.rst``), the release run of 1.6 on commit 9d5e319 in a fresh clone with an empty build folder, whose final netlist and DEF equal the development build of run 034. Figures marked as estimates rest on the SRAMs' typical views and the specification's macro powers.
 
@@ -327,5 +327,81 @@ Closed at release 1.6:
 - CI now runs revision D's bench, its flow through scan stitching with its targets and spare check, its comparison with revision C in RTL, equivalence of its netlist and its early sign-off;
 - the README shortened to the newest release, with the earlier releases' pictures and tables moved unchanged to ``doc/releases.rst``, and the die named correctly in revision C's sign-off configuration.
 
-.. Release 1.8 moves revision E's section from the README to this place.
+Revision E (release 1.7)
+------------------------
 
+.. figure:: layout_reve.png
+   :width: 420
+
+   Revision E at 1,125 MHz (``make picture REV=E``)
+
+Revision E keeps revision C's outline of 246.564 x 165.78 um and its floorplan (``doc/revc.rst``): the six row stores stand in one row along the north edge in back-to-back pairs, with three channels of 14.2 um that each take two pin edges, and the two pictures lie side by side in the band below them. The picture shows the placed logic, the nine SRAM macros and the keep-out at the south-east corner, marks each spare group by a square, red for the area groups and blue for the grid groups, and draws the SRAM clock buffers in green with a line to each of their sinks.
+
+Revision E is revision D's sources, netlist and placed layout with a new clock plan (``doc/reve.rst``). The register tree takes two BUFx8 of delay ahead of its trunk, the row stores are clocked from a branch that leaves ahead of that delay, and the delay lines and the coefficient store's read port from branches on the trunk, so that every SRAM on ``clk`` is clocked 44 to 66 ps ahead of the registers at FF. The hold repairs keep the margins measured on revision D's layout (7 ps after the tree and global routing, 5 ps in the ECO) in place of 20 and 10 ps. ``make signoff REV=E`` builds and signs it off (level ``celle_alf_reve``). Every figure in these tables comes from run 040 (``runs/040_release.rst``), the release run of 1.7 on commit 2eed28b in a fresh clone with an empty build folder, whose final netlist and DEF equal the development build of run 038. Figures marked as estimates rest on the SRAMs' typical views and the specification's macro powers.
+
+=============================================== =========================== ==============================
+Target                                          Revision E, run 040         Measured by
+=============================================== =========================== ==============================
+Sign-off                                        SIGNOFF PASS, 28 passed;    ``make signoff REV=E``;
+                                                release run 29 passed       ``signoff run --release``
+Power at the workload at most 75.0 mW           71.8 mW (estimate), 73.7    sign-off power and goals;
+                                                mW on a stream (run 039)    ``make stream-power``
+Die area at most 41,577 um2, 3:2                40,875.4 um2, 246.564 x     sign-off goals, size;
+                                                165.78 um                   ``checks/layout_targets.py``
+Keep-out at least 36.504 x 36.72 um, clear of   36.504 x 36.72 um, no cell, ``checks/layout_targets.py``
+cells, macros and signal wires                  macro or signal wire
+Setup at SS, TT, FF (func)                      +42.1, +166.4, +215.6 ps    sign-off slack
+Hold at SS, TT, FF (func)                       +26.4, +16.7, +9.8 ps       sign-off slack
+Scan shift at 100 MHz, setup at SS              +4,488.5 ps, hold as func   sign-off slack
+Latency exactly 11 cycles, spread 0             11, RTL and netlist         goals; ``checks/gate_latency``
+At least 1.42 samples a cycle                   1.752                       sign-off bench and goals
+Output transfers equal to revision C's          691,959 in 13 runs, final   ``make compare-revc REV=E``
+                                                netlists
+Grant in the cycle after a registered request   held in every run           bench assertion, sign-off bench
+SLVT at most 28% of cells                       7.8%                        ``checks/slvt_share.tcl``
+Static IR drop within 3% per rail               VDD 2.10%, VSS 2.07%        sign-off ir
+                                                (estimate)
+At most 24 loads on lane and fan-out registers  worst 23                    ``checks/fanout.tcl``
+Every scan chain shifts                         17 chains                   ``checks/scan_shift``
+DRC and LVS clean                               drc in every draw (seeds    sign-off drc, lvs;
+                                                1 to 4 too), LVS pass       ``make drc-draws REV=E``
+Signals on M1 to M7                             yes                         sign-off routing;
+                                                                            ``checks/layout_targets.py``
+Own equivalence proof decides                   EQUIVALENT                  ``make equivalence REV=E``
+Spare area at most 2% of the cell area          1.24%, 40 groups, 815 cells ``checks/spares.py``
+Netlist and placed layout are revision D's      equal, file by file         ``make check-start REV=E``
+=============================================== =========================== ==============================
+
+The clock plan's own targets, against revision D's release build (run 035), measured by the project's scripts on both final layouts (run 038):
+
+=============================================== =============== =============== ==========================
+Target of the clock plan                        Revision D      Revision E      Measured by
+=============================================== =============== =============== ==========================
+Hold buffers on SRAM inputs, at least 80% fewer 901             3 (99.7% fewer) ``make hold-buffers``
+No more hold buffers on any other class         458 D, 3,131    292 D, 1,418    ``make hold-buffers``
+                                                SI, 91 other,   SI, 16 other,
+                                                290 SI and      1 SI and
+                                                other, 0 D and  other, 1 D and
+                                                other           other (missed)
+Setup at SS no worse than +37.6 ps              +37.6 ps        +42.1 ps        sign-off slack
+Power at the workload at most 71.83 mW          71.833 mW       71.832 mW       sign-off power
+                                                                (estimate)
+Tightest global-route area under 111%           111%            105%            global route log
+Register clock skew at most 31.5 ps             39.1 ps         23.8 ps         sign-off clocks
+SRAM offsets at FF, apart from the registers    -8.8 to +11.4   -43.7 to -65.6  ``make macro-clocks``
+                                                ps              ps (write port
+                                                                -0.8 ps)
+Placed cells                                    45,415          42,223          sign-off size
+Clock pins over 60 ps at TT                     6               0               ``make clock-slews``
+=============================================== =============== =============== ==========================
+
+One buffer, whose chain reaches both a register's D and other logic, forms a class that revision D did not have, so that target is missed by one buffer; register D and that class together fell from 458 to 293. The power is revision D's within 0.002 mW: the hold buffers take 0.169 mW less and the SRAM branches and the register delay 0.149 mW more (run 038). The clock insertion at SS rose from 223.1 to 280.2 ps, which the chip's clock must allow for (``doc/integration.rst``).
+
+Closed at release 1.7:
+
+- revision E at 1,125 MHz: revision D's function, netlist, placement, outline and floorplan, with its SRAMs clocked 44 to 66 ps ahead of the registers at FF, 3 hold buffers on SRAM inputs against 901 and 1,731 in all against 4,871, every target held, signed off whole and by the release run (runs 038 and 040);
+- the hold buffers measured by the endpoint class that they serve (``make hold-buffers``), and the repair margins derived from what each stage's estimate loses against sign-off's extraction (``make hold-margin``, run 036): 7 ps after the tree and global routing and 5 ps in the ECO, in place of 20, 15 and 10 ps;
+- the SRAM clock plan in ``doc/reve.rst``, with each offset derived from the SRAMs' hold, the registers' clock to output, the uncertainty, 5% OCV and the lost common path, bounded by the read paths' hold at SS, and its review (``doc/design_review.rst``, E1 to E5), which led to the kept structure after eight structures were built (run 037);
+- the power of a picture stream at the full rate, measured for revisions D and E after the method gave sign-off's workload figure within 0.09%: 73.70 and 73.69 mW with both slots busy, under the goal of 75.0 mW (run 039, estimates);
+- every clock pin's edge checked against 60 ps at TT, the tree's own pins included (``make clock-slews``): none over it in revision E;
+- CI now runs revision E's landing checks and shows that its netlist and stitched layout are revision D's.
