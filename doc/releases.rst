@@ -3,7 +3,7 @@ Releases
 
 Celle-ALF comes in two speed grades that share the RTL, the outline, the pins, the floorplan and the filter latency of 11 cycles: the 1,125 MHz design of release 1.0 (889 ps) and the 1,250 MHz grade (800 ps). Release 1.2 adds a per-slot filter bypass, the register CONTROL, to both grades by ECO 1, a script on each grade's routed 1.1 database. Release 1.3 adds revision B of both grades: the function of release 1.2 synthesized whole and laid out anew, with spare cells in its base layers so that a later change can be made in metal alone. Release 1.4 adds WHOLE, a per-slot fallback of the dependency gate that makes the later picture wait for the whole earlier one, to revision B of both grades by ECO 2, a change of metal and vias alone that takes its logic from the spare cells. Release 1.5 adds revision C of the 1,125 MHz design, a fifth less area in a compact outline. Release 1.6 adds revision D, revision C with the clocks of its row stores and coefficient store gated. Release 1.7 adds revision E at 1,125 MHz, revision D with its SRAMs clocked ahead of the registers. Release 1.8 adds revision E at 1,250 MHz, whose table of targets stands in the README beside that of revision E at 1,125 MHz.
 
-Each release keeps the configurations of the one before it. The sections below give the pictures and the table of targets against measured results of the configurations that releases 1.0 to 1.7 added, and what each release closed. The README lists every release's commit and release run, and the items that are still open. When a new release puts its own table in the README, the table that it replaces moves here unchanged, as a section after the last one.
+Each release keeps the configurations of the one before it. The sections below give the pictures and the table of targets against measured results of the configurations that releases 1.0 to 1.7 added, what each release closed, and the open items that bear only on its configurations. The README lists every release's commit and release run, and the items still open on revision E. When a new release puts its own table in the README, the table that it replaces moves here unchanged, as a section after the last one, and the open items that no longer bear on the newest configurations move to the end of their release's section.
 
 Releases 1.0 and 1.1
 --------------------
@@ -70,6 +70,11 @@ Closed at release 1.1:
 - the fourth review's findings (``doc/design_review.rst``, U1 to U5): the mutant draws of seeds 2 and 3 (run 016, with the cases ``owned_right`` and ``owned_right_slot1``), the release marker, and the drc deck on four more draws of each layout;
 - every own check on both grades, and CI (``.ci/run``) with the grade's bench, flow through placement, equivalence and early sign-off.
 
+Open items:
+
+- The setup slack of the 1,250 MHz grade, +19.3 ps at SS in release 1.1 and +24.0 ps in revision B, is small. Its worst paths are the ALF product stages and the gate inputs (runs 017 and 023).
+- The tightest global-route areas of the released outline lie on the row stores' pin edges: 121% of what the detailed router can fill on release 1.0's layout (run 013), 119% and 123% on the two 1.1 layouts (run 020). The layouts end global routing with one track of overflow on one gcell edge and route with no violation. An ECO at those pin edges has to route over the macro on M6 and M7.
+
 ECO 1 (release 1.2)
 -------------------
 
@@ -105,6 +110,10 @@ Closed at release 1.2:
 - the ECO's review (E1 to E3) and its own tests, bad inputs and mutant draws;
 - the global-route hot spots measured again, on each grade's 1.1 layout and on its ECO layout (run 020): 119% and 123% at row store pin edges, with no net of ECO 1 through either;
 - the cells that ECO 1 added, by type, place and area (7.52 um2, 0.014% of the die), as a start for a spare-cell plan (run 020).
+
+Open items:
+
+- ECO 1's own tests and cases exist only in the patched copy, so the 1.1 configurations' bench does not run them. Revision B's bench, in the same copy, runs them.
 
 Revision B (release 1.3)
 ------------------------
@@ -162,6 +171,11 @@ Closed at release 1.3:
 - ECO 1's tests as the tests of a signed-off level: revision B's bench, gatesim, mutants and coverage run on the patched copy;
 - a leak of the netlist into sub-makes, through which CI's 1,250 MHz landing checks had laid out and proved the 1,125 MHz netlist since release 1.1. Direct builds, and so every release, were not affected.
 
+Open items:
+
+- Setup at SS of revision B's 1,125 MHz design is +24.4 ps, against +39.5 ps in release 1.1, because of the new netlist's placement and clock tree. A build of the same netlist without spares gives the same slack (run 023).
+- A change that needs several cells of one kind reaches farther than 30 um. Every logic cell finds two of most kinds within 54.8 um (60.7 um at 1,250 MHz) and four within 89.9 um (98.0 um), because a basic group holds one of most kinds (run 023, design review P4). The spare flops' D is tied, so its stuck-at faults cannot be tested.
+
 ECO 2 on revision B (release 1.4)
 ---------------------------------
 
@@ -216,6 +230,11 @@ Closed at release 1.4:
 - the spare check on an ECO layout with the used spares allowed, the inventory left after ECO 2 (``doc/spares.rst``), and a bad input on which both fail;
 - CI now runs ECO 2's bench in both grades and the mutants and coverage on ECO 2's copy.
 
+Open items:
+
+- The 1.1 and ECO 1 layouts hold no spare cells. Revision B's do. ECO 2 used 37 and 35 of them, and the groups at the gate have no flop, AND2 or AND4 left (``doc/spares.rst``).
+- The project's own equivalence proof did not decide on the ECO 1 netlists (INCONCLUSIVE after 9.4 minutes, run 020) or on the ECO 2 netlists (INCONCLUSIVE in both grades after seven settings, runs 026 and 027). It proves the 1.1 and revision B final netlists, and sign-off's equiv and rtl checks prove each ECO layout.
+
 Revision C (release 1.5)
 ------------------------
 
@@ -269,6 +288,10 @@ Closed at release 1.5:
 - spares re-derived for the new floorplan: groups in the middle of the two-edged channels and two gate groups for ECO 2's kinds;
 - the compact outline's targets on the placed and final layouts, with region densities and a bad input on which the check fails, the views read back, and the own equivalence proof deciding on revision C's final netlist;
 - CI now runs revision C's flow through scan stitching with its targets and spare check, equivalence of its netlist and its early sign-off.
+
+Open items:
+
+- Revision C's setup slack at SS is +20.3 ps, 4.1 ps under revision B's. Its densest region is picture 1's window logic, 37.45 um wide between the coefficient store and its delay line, which the keep-out bounds (runs 028 and 029). Its hot-spot list for the spares holds the tightest global-route area of its first build (run 028), and its final build's tightest area (97%) lies beside it.
 
 Revision D (release 1.6)
 ------------------------
@@ -326,6 +349,11 @@ Closed at release 1.6:
 - the views of revision D read back, and the own equivalence proof deciding on its final netlist;
 - CI now runs revision D's bench, its flow through scan stitching with its targets and spare check, its comparison with revision C in RTL, equivalence of its netlist and its early sign-off;
 - the README shortened to the newest release, with the earlier releases' pictures and tables moved unchanged to ``doc/releases.rst``, and the die named correctly in revision C's sign-off configuration.
+
+Open items:
+
+- Revision D's tightest global-route area is 111%, against revision C's 97%, at the same place on picture 1's delay line pin edge, and its clock skew 39.1 ps against 31.5 ps, because the gates hang two levels above the leaves. Both route and time with margin (runs 033 and 034).
+- Revision D has 6 clock pins with edges over 60 ps at TT, inside its tree where sign-off does not check: its four row store gates' clock pins (81 to 89 ps) and two tree buffers (``make clock-slews REV=D``).
 
 Revision E (release 1.7)
 ------------------------
