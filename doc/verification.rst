@@ -297,8 +297,8 @@ Test                                            What it shows                   
 sign-off ``bench`` and ``gatesim``              every bench run on the RTL and on the    passed
                                                 final netlist, at 800 ps
 sign-off ``coverage`` and ``mutants``           with the reset bench as an extra bench   passed
-``make compare-revc REV=E GRADE=1250            every output transfer equal to revision  13 runs, 692,157 transfers
-COMPARE=netlist``                               C's, cycle by cycle, with revision D's   equal
+``make compare-revc REV=E GRADE=1250``          every output transfer equal to revision  13 runs, 692,157 transfers
+(``COMPARE=netlist``)                           C's, cycle by cycle, with revision D's   equal
                                                 macro clock checks bound and the reset
                                                 bench
 own checks in the patched copy                  fan-out, SLVT, four-state, latency in    passed, 13 bad inputs fail
