@@ -13,9 +13,13 @@ set_clock_uncertainty -setup 120 [get_clocks pclk]
 set_clock_uncertainty -hold 8 [get_clocks pclk]
 
 # shift with both resets held inactive
-set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports rst_n]
 set_case_analysis 1 [get_ports prst_n]
+
+# Hold the scan flops' own select at 1, not scan_en, so that every flop shifts from SI while the
+# clock gates' test enables stay free. OpenSTA passes no rising edge through the kit's ICG once its
+# SE is held at 1, which would leave the registers behind the gates unclocked.
+set_case_analysis 1 [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*" *] -filter "lib_pin_name == SE"]
 
 # drive and load every port
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -40,8 +44,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set port [at_mean_arrival pclk]
 
-# core ports and chains 0 to 15, half a shift period
-set core_inputs {in0_valid in0_data* in0_sao_* in0_alf_on in0_first in1_valid in1_data* in1_sao_* in1_alf_on in1_first out0_ready out1_ready gate_req gate_slot gate_parity gate_row*}
+# core ports, scan_en and chains 0 to 15, half a shift period
+set core_inputs {scan_en in0_valid in0_data* in0_sao_* in0_alf_on in0_first in1_valid in1_data* in1_sao_* in1_alf_on in1_first out0_ready out1_ready gate_req gate_slot gate_parity gate_row*}
 set core_outputs {in0_ready in1_ready out0_valid out0_data* out0_band_end out0_picture_end out1_valid out1_data* out1_band_end out1_picture_end gate_grant gate_final0* gate_final1*}
 for {set chain 0} {$chain < 16} {incr chain} {
     lappend core_inputs "scan_in\[$chain\]"

@@ -195,9 +195,11 @@ Modes
 Mode        Case analysis                         Timed
 =========== ===================================== ============================================
 ``func``    ``scan_en`` = 0                       both clocks at speed, the port budgets
-``shift``   ``scan_en`` = 1, ``rst_n`` = 1,       both clocks at 10 ns, every port at half the
-            ``prst_n`` = 1                        period
+``shift``   SE of every scan flop = 1,            both clocks at 10 ns, every port at half the
+            ``rst_n`` = 1, ``prst_n`` = 1         period, ``scan_en`` included
 =========== ===================================== ============================================
+
+In shift, ``scan_en`` itself is left free and each scan flop's SE pin is held at 1 instead, so that the clock gates' test enables are not constants. With SE held at 1, the condition of the kit's ICG's first falling arc (ENA or SE) is true, and OpenSTA then disables the unconditional arc between the same pins, which is the only one that carries the rise. With ``scan_en`` held, 8,938 registers behind the gates of revision E were left unclocked (run 041).
 
 The flow's own constraints read the functional mode and then free ``scan_en``, so that repair sees the shift paths and builds a buffer tree for its load. In placement run 001 that tree has 738 buffers.
 

@@ -9,10 +9,18 @@ set failures 0
 set mode $::env(MODE)
 puts "check: $mode mode"
 
-# Make each query of the constraints fail when one of its patterns matches nothing.
+# Make each query of the constraints fail when one of its patterns matches nothing, or when a
+# query by filter or by other objects finds nothing at all.
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query unchecked_$query
     proc $query {args} [string map [list QUERY $query] {
+        if {"-filter" in $args || "-of_objects" in $args} {
+            set found [unchecked_QUERY {*}$args]
+            if {![llength $found]} {
+                error "check: QUERY $args matches nothing"
+            }
+            return $found
+        }
         foreach pattern [lindex $args end] {
             if {![llength [unchecked_QUERY {*}[lrange $args 0 end-1] $pattern]]} {
                 error "check: QUERY $pattern matches nothing"
