@@ -251,9 +251,10 @@ $(BUILD)/final/celle_alf.gds: $(BUILD)/stamps/gds
 # parasitics for each corner, with the clock figures of the integration notes. Each corner is
 # timed in a session of its own.
 view_corners = slow typical fast
-view_files = celle_alf.lef celle_alf.v celle_alf.gds celle_alf_func.sdc celle_alf_shift.sdc clock_figures.txt \
-	$(foreach corner,$(view_corners),celle_alf_$(corner).lib celle_alf_$(corner).spef)
-view_libraries = $(foreach corner,$(view_corners),$(BUILD)/views/celle_alf_$(corner).lib)
+view_files = celle_alf.lef celle_alf.v celle_alf.gds clock_figures.txt \
+	$(foreach corner,$(view_corners),celle_alf_$(corner).lib celle_alf_$(corner).spef \
+	    celle_alf_func_$(corner).sdc celle_alf_shift_$(corner).sdc)
+view_parasitics = $(foreach corner,$(view_corners),$(BUILD)/views/celle_alf_$(corner).spef)
 ifeq ($(ECO),)
 views: $(addprefix $(BUILD)/views/,$(view_files))
 else
@@ -262,7 +263,9 @@ endif
 
 # keep the figures of each session, so that a later make does not repeat it
 .SECONDARY: $(foreach mode,func shift,$(foreach corner,$(view_corners),$(BUILD)/views/arrival/$(mode)_$(corner).txt)) \
-	$(BUILD)/views/clock/slow.txt $(BUILD)/views/clock/fast.txt
+	$(BUILD)/views/clock/slow.txt $(BUILD)/views/clock/fast.txt \
+	$(foreach corner,$(view_corners),$(BUILD)/views/raw/celle_alf_$(corner).lib \
+	    $(BUILD)/views/raw/block_$(corner).txt $(BUILD)/views/raw/view_$(corner).txt)
 
 $(BUILD)/views/celle_alf.lef: $(BUILD)/final/celle_alf.def flow/abstract.tcl flow/libraries.tcl
 	mkdir -p $(@D)
@@ -276,19 +279,19 @@ $(BUILD)/views/celle_alf.gds: $(BUILD)/final/celle_alf.gds
 	mkdir -p $(@D)
 	cp $< $@
 
-# The constraints for the chip give every port delay as a number, from the mean clock arrival of
-# each mode and corner, measured on the final layout as sign-off measures it.
-$(BUILD)/views/arrival/%.txt: $(view_libraries) $(SDC_FUNC) $(SDC_SHIFT) \
+# The constraints for the chip, one file for each mode and corner, give every port delay as a
+# number from that corner's clock arrivals, measured on the final layout as sign-off measures them.
+$(BUILD)/views/arrival/%.txt: $(view_parasitics) $(SDC_FUNC) $(SDC_SHIFT) \
 		flow/clock_arrival.tcl flow/view_libraries.tcl
 	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(LAYOUT) flow/clock_arrival.tcl \
 		2>&1 | tee $(BUILD)/logs/17_arrival_$*.log
 
-$(BUILD)/views/celle_alf_%.sdc: $(SDC_FUNC) $(SDC_SHIFT) flow/view_sdc.tcl \
-		$(foreach corner,$(view_corners),$(BUILD)/views/arrival/%_$(corner).txt)
-	MODE=$* $(LAYOUT) flow/view_sdc.tcl 2>&1 | tee $(BUILD)/logs/18_view_sdc_$*.log
+$(BUILD)/views/celle_alf_%.sdc: $(SDC_FUNC) $(SDC_SHIFT) flow/view_sdc.tcl $(BUILD)/views/arrival/%.txt
+	MODE=$(firstword $(subst _, ,$*)) CORNER=$(lastword $(subst _, ,$*)) $(LAYOUT) flow/view_sdc.tcl \
+		2>&1 | tee $(BUILD)/logs/18_view_sdc_$*.log
 
 # insertion delay, skew and port register arrivals at the slow and fast corners
-$(BUILD)/views/clock/%.txt: $(view_libraries) $(SDC_FUNC) flow/clock_figures.tcl \
+$(BUILD)/views/clock/%.txt: $(view_parasitics) $(SDC_FUNC) flow/clock_figures.tcl \
 		flow/view_libraries.tcl
 	CORNER=$* $(LAYOUT) flow/clock_figures.tcl 2>&1 | tee $(BUILD)/logs/19_clock_figures_$*.log
 
@@ -296,17 +299,31 @@ $(BUILD)/views/clock_figures.txt: $(BUILD)/views/clock/slow.txt $(BUILD)/views/c
 	cat $^ > $@
 
 # The timing views are written without the input driving cells, whose delay the model would count
-# into every arc from a port.
+# into every arc from a port, and with scan_en free, so that they hold its checks for the shift mode.
 $(BUILD)/views/model.sdc: $(SDC_FUNC)
 	mkdir -p $(@D)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v -e '^set_driving_cell' -e '^set_case_analysis 0 \[get_ports scan_en\]' $< > $@
 
-$(BUILD)/views/celle_alf_%.spef: $(BUILD)/views/celle_alf_%.lib
+$(BUILD)/views/celle_alf_%.spef: $(BUILD)/views/raw/celle_alf_%.lib
 	@test -f $@
 
-$(BUILD)/views/celle_alf_%.lib: $(BUILD)/final/celle_alf.def $(BUILD)/views/model.sdc flow/timing_view.tcl \
+$(BUILD)/views/raw/celle_alf_%.lib: $(BUILD)/final/celle_alf.def $(BUILD)/views/model.sdc flow/timing_view.tcl \
 		flow/view_libraries.tcl
 	CORNER=$* $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(BUILD)/logs/16_timing_view_$*.log
+
+# The timing model can read a long wire from an input pin looser than the block does at hold (up
+# to 7.2 ps in revision E, run 041). Time each input in the block, as sign-off does, and in the raw
+# view under the corner's view SDC, and raise every check that the view reads looser.
+$(BUILD)/views/raw/block_%.txt: $(BUILD)/views/celle_alf_%.spef $(SDC_FUNC) flow/view_margin.tcl flow/view_libraries.tcl
+	SIDE=block CORNER=$* $(LAYOUT) flow/view_margin.tcl 2>&1 | tee $(BUILD)/logs/16_view_margin_block_$*.log
+
+$(BUILD)/views/raw/view_%.txt: $(BUILD)/views/raw/celle_alf_%.lib $(BUILD)/views/celle_alf_func_%.sdc \
+		$(BUILD)/views/celle_alf.lef $(BUILD)/views/celle_alf.v flow/view_margin.tcl flow/view_libraries.tcl
+	SIDE=view CORNER=$* $(LAYOUT) flow/view_margin.tcl 2>&1 | tee $(BUILD)/logs/16_view_margin_view_$*.log
+
+$(BUILD)/views/celle_alf_%.lib: $(BUILD)/views/raw/celle_alf_%.lib $(BUILD)/views/raw/block_%.txt \
+		$(BUILD)/views/raw/view_%.txt flow/view_margin.py
+	python3 flow/view_margin.py $(wordlist 1,3,$^) $@ 2>&1 | tee $(BUILD)/logs/16_view_margin_$*.log
 
 # SRAM clock arrivals against the registers' mean, and the hold buffers, at one corner of the views
 MACRO_CORNER ?= fast

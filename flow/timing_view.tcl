@@ -17,5 +17,6 @@ read_spef $build/views/celle_alf_$corner.spef
 # report the slack that the model carries, then write it
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name celle_alf_$corner $build/views/celle_alf_$corner.lib
-puts "timing view: wrote $build/views/celle_alf_$corner.lib"
+file mkdir $build/views/raw
+write_timing_model -library_name celle_alf_$corner $build/views/raw/celle_alf_$corner.lib
+puts "timing view: wrote $build/views/raw/celle_alf_$corner.lib"

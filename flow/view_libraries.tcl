@@ -3,7 +3,7 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD)
 set corner $::env(CORNER)
-set_thread_count 8
+set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
 # read technology, cells and macros
 read_lef $platform/lef/asap7_tech_1x_201209.lef

@@ -1,26 +1,27 @@
-# Hand-off constraints of one mode
+# Hand-off constraints of one mode and corner
 
 set build $::env(BUILD)
 set mode $::env(MODE)
+set corner $::env(CORNER)
 set source $::env(SDC_[string toupper $mode])
-set target $build/views/celle_alf_$mode.sdc
+set target $build/views/celle_alf_${mode}_$corner.sdc
 
-# read the arrivals of the three corners
-set corners {slow typical fast}
-foreach corner $corners {
-    set file [open $build/views/arrival/${mode}_$corner.txt]
-    foreach {clock mean early late pin} [read $file] {
-        set arrival($clock,$corner) $mean
-        set arrival($clock,$corner,min) $early
-        set arrival($clock,$corner,max) $late
-        set reference($clock,$corner) $pin
+# read the corner's arrivals and reset captures
+set file [open $build/views/arrival/${mode}_$corner.txt]
+set bounds {}
+foreach line [split [string trim [read $file]] \n] {
+    if {[lindex $line 0] eq "bound"} {
+        lassign $line - port insertion clock pin
+        dict set bounds $port [list $insertion $clock $pin]
+        continue
     }
-    close $file
+    lassign $line clock mean early late pin
+    set arrival($clock) $mean
+    set arrival($clock,min) $early
+    set arrival($clock,max) $late
+    set reference($clock) $pin
 }
-
-# Setup binds at the slow corner and hold at the fast one. As in sign-off, a -max value counts
-# from the late arrival at the register nearest the mean, and a -min value from its early arrival.
-set side_corner {max slow min fast}
+close $file
 
 set file [open $source]
 set lines [split [string trimright [read $file] \n] \n]
@@ -31,6 +32,9 @@ close $file
 set clock_of {}
 set kept {}
 foreach line $lines {
+    if {[regexp {^set_clock_uncertainty -setup (\S+) \[get_clocks (\w+)\]$} $line -> value clock]} {
+        set uncertainty($clock) $value
+    }
     if {[regexp {^set (\w+) \[at_mean_arrival (\w+)\]$} $line -> name clock]} {
         dict set clock_of $name $clock
         continue
@@ -53,24 +57,15 @@ set note {}
 lappend note "# Port budgets count from the clock arrival at the register nearest the mean arrival of the"
 lappend note "# block's registers on the final layout, as in sign-off. Each input delay is its budget plus"
 lappend note "# that arrival and each output delay its budget less it, so the clocks must be propagated."
-lappend note "# Every -max value takes the late arrival at the slow corner, and every -min value the early"
-lappend note "# arrival at the fast corner. Timed at another corner, a budget is off by the difference of"
-lappend note "# the arrivals (doc/integration.rst, Port budgets)."
-lappend note [format "# %-6s %17s %17s %17s   (ps)" "" {*}$corners]
-lappend note [format "# %-6s %17s %17s %17s" "" {*}[lrepeat 3 "mean early  late"]]
+lappend note "# A -max value takes the reference register's late arrival at this corner, and a -min value"
+lappend note "# its early arrival, so this file holds for the $corner corner alone."
+lappend note [format "# %-6s %7s %7s %7s   (ps, %s corner)" "" mean early late $corner]
 foreach clock [lsort -unique [dict values $clock_of]] {
-    set figures {}
-    foreach corner $corners {
-        lappend figures [format "%5.1f %5.1f %5.1f" $arrival($clock,$corner) $arrival($clock,$corner,min) $arrival($clock,$corner,max)]
-    }
-    lappend note [format "# %-6s %17s %17s %17s" $clock {*}$figures]
-}
-foreach clock [lsort -unique [dict values $clock_of]] {
-    lappend note "# $clock reference register: slow $reference($clock,slow), fast $reference($clock,fast)"
+    lappend note [format "# %-6s %7.1f %7.1f %7.1f   %s" $clock $arrival($clock) $arrival($clock,min) $arrival($clock,max) $reference($clock)]
 }
 lappend note "set_propagated_clock \[all_clocks\]"
 
-# Resolve every port delay to a number.
+# Resolve every port delay to a number, and restate each reset bound with clock latency counted.
 set written {}
 set resolved 0
 foreach line $kept {
@@ -86,19 +81,34 @@ foreach line $kept {
             error "view sdc: the budget in '$line' is not a number"
         }
         set clock [dict get $clock_of $name]
-        set at $arrival($clock,[dict get $side_corner $side],$side)
+        set at $arrival($clock,$side)
         set delay [expr {$direction eq "input" ? $budget + $at : $budget - $at}]
         set line [format "%sset_%s_delay -clock %s -%s %.1f %s" $indent $direction $clock $side $delay $ports]
         incr resolved
     }
+    if {[regexp {^set_max_delay -ignore_clock_latency (\S+) -from \[get_ports (\w+)\]$} $line -> bound port]} {
+        if {![dict exists $bounds $port]} {
+            error "view sdc: no capture insertion of $port at the $corner corner"
+        }
+        lassign [dict get $bounds $port] insertion clock pin
+        lappend written [format "# The source bounds %s to %s ps with clock latency ignored. A timing view holds the" $port $bound]
+        lappend written "# capture insertion in its check arc, so count latency here, take off the insertion at this"
+        lappend written [format "# corner (%.1f ps at %s) and give back" $insertion $pin]
+        lappend written [format "# the %s ps setup uncertainty of %s, which a bound that counts latency subtracts." $uncertainty($clock) $clock]
+        set line [format "set_max_delay %.1f -from \[get_ports %s\]" [expr {$bound - $insertion + $uncertainty($clock)}] $port]
+        dict unset bounds $port
+    }
     lappend written $line
+}
+if {[dict size $bounds]} {
+    error "view sdc: $source has no bound from [dict keys $bounds]"
 }
 
 # retitle the file and say where it comes from
 set written [linsert $written 1 "" \
     "# Written by flow/view_sdc.tcl from $source and the final layout's clock" \
     "# arrivals. Change the source and run make views again, rather than edit this file."]
-lset written 0 "[lindex $written 0], hand-off view"
+lset written 0 "[lindex $written 0], hand-off view, $corner corner"
 
 # Stop if anything still needs sign-off's procedures.
 foreach line $written {
