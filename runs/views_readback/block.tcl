@@ -22,63 +22,60 @@ read_verilog $build/views/celle_alf.v
 link_design celle_alf
 
 # Read the constraints between markers, so that their messages can be found in the log. With
-# SDC=source, read the mode's own constraints instead, which measure the clock arrivals through
-# sign-off's procedures once the parasitics are in. A speed grade passes its own functional
-# constraints in SDC_FUNC.
+# SDC=source, read the mode's own constraints instead (SDC_FUNC or SDC_SHIFT), as sign-off reads
+# them: the parasitics first, then the constraints, which measure the clock arrivals through
+# sign-off's procedures.
 if {[info exists ::env(SDC)] && $::env(SDC) eq "source"} {
-    set sdc constraints/celle_alf_$mode.sdc
-    if {$mode eq "func" && [info exists ::env(SDC_FUNC)]} {
-        set sdc $::env(SDC_FUNC)
-    }
-    set slacks $out/block_source_$corner.txt
+    set sdc $::env(SDC_[string toupper $mode])
+    set slacks $out/block_source_${mode}_$corner.txt
     read_spef $build/views/celle_alf_$corner.spef
     set ::clock_tree_built 1
 } else {
-    set sdc $build/views/celle_alf_$mode.sdc
-    set slacks $out/block_$corner.txt
+    set sdc $build/views/celle_alf_${mode}_$corner.sdc
+    set slacks $out/block_${mode}_$corner.txt
 }
 puts "read-back: sdc begin $sdc"
 read_sdc $sdc
 puts "read-back: sdc end"
 read_spef $build/views/celle_alf_$corner.spef
 
-# Report what the constraints leave open. In the shift mode every clock gate has its test enable
-# held at 1, which OpenSTA reads as a gate that passes no rising edge, so the registers behind the
-# gates have no clock here. Count those endpoints apart; sign-off times them.
+# report what the constraints leave open
 puts "read-back: check_setup begin"
-if {$mode eq "shift"} {
-    check_setup -verbose -multiple_clock -no_clock -loops -generated_clocks
-} else {
-    check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
-}
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 puts "read-back: check_setup end"
-if {$mode eq "shift"} {
-    with_output_to_variable text [list check_setup -unconstrained_endpoints]
-    puts "read-back: [string trim $text]"
-}
 puts [format "read-back: worst setup slack %.1f ps, worst hold slack %.1f ps" [sta::worst_slack -max] [sta::worst_slack -min]]
 foreach side {max min} {
     report_checks -path_delay $side -format end -group_path_count 3
 }
 
-# write the worst setup and hold slack of every port's paths
-proc port_slack {port side} {
-    if {[get_property $port direction] eq "input"} {
-        set ends [find_timing_paths -from $port -path_delay $side]
-    } else {
-        set ends [find_timing_paths -to $port -path_delay $side]
-    }
-    if {![llength $ends]} {
+# write the worst setup and hold slack of every port's paths, and of each crossing
+proc slack_of {paths} {
+    if {![llength $paths]} {
         return -
     }
-    format %.2f [get_property [lindex $ends 0] slack]
+    format %.2f [get_property [lindex $paths 0] slack]
 }
-if {$mode eq "func"} {
-    set file [open $slacks w]
-    foreach name [lsort [lmap port [get_ports *] { get_full_name $port }]] {
-        set port [get_ports $name]
-        puts $file "$name [port_slack $port max] [port_slack $port min]"
+set file [open $slacks w]
+foreach name [lsort [lmap port [get_ports *] { get_full_name $port }]] {
+    set port [get_ports $name]
+    set line $name
+    foreach side {max min} {
+        if {[get_property $port direction] eq "input"} {
+            lappend line [slack_of [find_timing_paths -from $port -path_delay $side]]
+        } else {
+            lappend line [slack_of [find_timing_paths -to $port -path_delay $side]]
+        }
     }
-    close $file
-    puts "read-back: wrote the port slacks to $slacks"
+    puts $file $line
 }
+foreach {from to} {clk pclk pclk clk} {
+    set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay max]
+    puts $file "crossing:$from:$to [slack_of $paths] -"
+    if {[llength $paths]} {
+        set path [lindex $paths 0]
+        puts [format "read-back: crossing %s to %s, worst slack %.2f ps, %s to %s" $from $to [get_property $path slack] \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    }
+}
+close $file
+puts "read-back: wrote the port and crossing slacks to $slacks"

@@ -2,6 +2,7 @@
 
 set build $::env(BUILD)
 set corner $::env(CORNER)
+set mode $::env(MODE)
 set out $::env(OUT)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set failures 0
@@ -12,7 +13,7 @@ proc fail {message} {
 }
 
 # read the abstract and the timing view under a top, with the cells that the view SDC names
-puts "read-back: $corner corner, abstract and timing view"
+puts "read-back: $mode mode, $corner corner, abstract and timing view"
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
@@ -119,17 +120,17 @@ puts "read-back: [dict size $buses] buses in the same order as the netlist"
 puts [format "read-back: the timing view's area is %.1f um2, the outline's %.1f um2" $cell_area [expr {$width * $height}]]
 
 # Every timed pin must relate to its own clock: pclk for the register port, its scan chain and
-# reset, clk for the rest. scan_en is held constant in the functional mode.
+# reset, clk for the rest. scan_en reaches the clock gates of both clocks.
 if {[lsort $clocks] ne {clk pclk}} {
     fail "the timing view's clocks are $clocks"
 }
 dict for {name direction} $netlist {
     if {$name in {clk pclk}} continue
     set want [expr {[regexp {^(csr_|scan_in\[16\]|scan_out\[16\]|prst_n)} $name] ? "pclk" : "clk"}]
-    set have [expr {[dict exists $related $name] ? [lsort [dict keys [dict get $related $name]]] : ""}]
     if {$name eq "scan_en"} {
-        set want ""
+        set want {clk pclk}
     }
+    set have [expr {[dict exists $related $name] ? [lsort [dict keys [dict get $related $name]]] : ""}]
     if {$have ne $want} {
         fail "$name relates to '$have' in the timing view, not '$want'"
     }
@@ -201,12 +202,18 @@ puts "read-back: [llength $runs] runs of the pin order, [dict size $listed] pins
 
 # Time the instance's ports under the view SDC. Its cell derates apply to the view's delay arcs as
 # to any cell, because the view holds nominal delays.
-puts "read-back: sdc begin $build/views/celle_alf_func.sdc"
-read_sdc $build/views/celle_alf_func.sdc
+set sdc $build/views/celle_alf_${mode}_$corner.sdc
+puts "read-back: sdc begin $sdc"
+read_sdc $sdc
 puts "read-back: sdc end"
+puts "read-back: check_setup begin"
+check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
+puts "read-back: check_setup end"
 
-# Compare every port's worst setup and hold slack with the block's own. The bounds on the resets
-# ignore clock latency, which the view can't hold, so they are listed apart.
+# Compare every port's worst setup and hold slack with the block's own under its source
+# constraints. A view looser than the block by more than the tolerance fails, and a stricter one
+# is listed.
+set tolerance 2.0
 proc port_slack {port side} {
     if {[get_property $port direction] eq "input"} {
         set ends [find_timing_paths -from $port -path_delay $side]
@@ -218,17 +225,19 @@ proc port_slack {port side} {
     }
     format %.2f [get_property [lindex $ends 0] slack]
 }
-set file [open $out/block_$corner.txt]
+set file [open $out/block_source_${mode}_$corner.txt]
 set block {}
 foreach {name setup hold} [read $file] {
-    dict set block $name [list $setup $hold]
+    if {![string match crossing:* $name]} {
+        dict set block $name [list $setup $hold]
+    }
 }
 close $file
 proc group_of {name} {
     foreach {pattern group} {
         {^in[01]_ready$} "west out"  {^in[01]_} "west in"  {^out[01]_ready$} "east in"  {^out[01]_} "east out"
         {^gate_(grant|final)} "gate out"  {^gate_} "gate in"  {^csr_(ack|rdata)} "csr out"  {^csr_} "csr in"
-        {^scan_out} "scan out"  {^scan_} "scan in"  {rst_n$} "reset"
+        {^scan_out} "scan out"  {^scan_en$} "scan en"  {^scan_} "scan in"  {rst_n$} "reset"
     } {
         if {[regexp $pattern $name]} {
             return $group
@@ -242,17 +251,19 @@ dict for {name slacks} $block {
     set port [get_ports $name]
     foreach side {max min} block_slack $slacks {
         set model_slack [port_slack $port $side]
-        if {$model_slack eq "-" || $block_slack eq "-"} {
-            if {$model_slack ne $block_slack} {
-                fail "$name $side is timed in only one of block ($block_slack) and view ($model_slack)"
-            }
+        if {$model_slack eq "-" && $block_slack eq "-"} continue
+        if {$block_slack eq "-"} {
+            puts "read-back: $name $side is timed in the view ($model_slack ps) alone, stricter than the block"
             continue
         }
-        if {$name in {rst_n prst_n} && $side eq "max"} {
-            puts [format "read-back: %s bound slack %.2f ps in the view, %.2f ps in the block, not compared" $name $model_slack $block_slack]
+        if {$model_slack eq "-"} {
+            fail "$name $side is timed in the block ($block_slack ps), not in the view"
             continue
         }
         set difference [expr {$model_slack - $block_slack}]
+        if {$difference > $tolerance} {
+            fail [format "%s %s reads %+.2f ps looser in the view (%.2f ps, block %.2f ps)" $name $side $difference $model_slack $block_slack]
+        }
         dict lappend worst [list [group_of $name] $side] [list $difference $name]
         incr compared
     }
@@ -266,8 +277,12 @@ foreach key [lsort [dict keys $worst]] {
     puts [format "%-10s %-5s %6d %+8.2f %+8.2f   %s" {*}$key [llength $differences] $least $most \
         [expr {abs($least) > abs($most) ? $least_at : $most_at}]]
 }
+set all [lsort -real -index 0 [concat {*}[dict values $worst]]]
+puts [format "read-back: %s %s worst differences %+.2f ps (%s) to %+.2f ps (%s)" $mode $corner \
+    {*}[lindex $all 0] {*}[lindex $all end]]
 
-# Show the view's own setup, hold or clock-to-output figure for one port of each group.
+# Show the view's own setup, hold or clock-to-output figure for one port of each group in the
+# functional mode.
 proc arc {port side} {
     if {[get_property [get_ports $port] direction] eq "input"} {
         with_output_to_variable text [list report_checks -from [get_ports $port] -path_delay $side -digits 2]
@@ -279,20 +294,22 @@ proc arc {port side} {
     regexp "(-?\[\\d.\]+)\\s+-?\[\\d.\]+ \[v^\] u_block/[string map {[ \\[ ] \\]} $port] \\(celle_alf\\)" $text -> value
     return $value
 }
-puts ""
-puts [format "%-14s %-5s %-7s %10s %10s %10s %8s" port check corner "view arc" "view slack" "block" difference]
-foreach port {in0_data[0] in0_ready out0_ready out0_data[0] gate_req gate_grant csr_wdata[0] csr_rdata[0] scan_in[0] scan_out[0]} {
-    foreach side {max min} block_slack [dict get $block $port] {
-        set input [expr {[get_property [get_ports $port] direction] eq "input"}]
-        set check [dict get [expr {$input ? {max setup min hold} : {max cq-max min cq-min}}] $side]
-        set model_slack [port_slack [get_ports $port] $side]
-        puts [format "%-14s %-7s %-7s %10.2f %10.2f %10.2f %+8.2f" $port $check $corner [arc $port $side] \
-            $model_slack $block_slack [expr {$model_slack - $block_slack}]]
+if {$mode eq "func"} {
+    puts ""
+    puts [format "%-14s %-5s %-7s %10s %10s %10s %8s" port check corner "view arc" "view slack" "block" difference]
+    foreach port {in0_data[0] in0_ready out0_ready out0_data[0] gate_req gate_grant csr_wdata[0] csr_rdata[0] scan_in[0] scan_out[0]} {
+        foreach side {max min} block_slack [dict get $block $port] {
+            set input [expr {[get_property [get_ports $port] direction] eq "input"}]
+            set check [dict get [expr {$input ? {max setup min hold} : {max cq-max min cq-min}}] $side]
+            set model_slack [port_slack [get_ports $port] $side]
+            puts [format "%-14s %-7s %-7s %10.2f %10.2f %10.2f %+8.2f" $port $check $corner [arc $port $side] \
+                $model_slack $block_slack [expr {$model_slack - $block_slack}]]
+        }
     }
+    puts ""
 }
-puts ""
 
 if {$failures} {
     error "read-back: $failures failures"
 }
-puts "read-back: $corner corner passed"
+puts "read-back: $mode mode, $corner corner passed"

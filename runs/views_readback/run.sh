@@ -11,15 +11,30 @@ here=runs/views_readback
 mkdir -p "$out"
 export BUILD=$build OUT=$out
 failed=0
+sessions=${SESSIONS:-4}
+modes="func shift"
+corners="slow typical fast"
 
-# Stop if the view SDC was written from other functional constraints than those it is compared
-# with, because every port slack would then differ by the change of period and budget.
+# Stop if a view SDC was written from other constraints than those it is compared with, because
+# every port slack would then differ by the change of period and budget.
 export SDC_FUNC=${SDC_FUNC:-constraints/celle_alf_func.sdc}
-echo "read-back: views of $build, functional constraints $SDC_FUNC"
-if ! grep -qF "from $SDC_FUNC and" "$build/views/celle_alf_func.sdc"; then
-    echo "read-back: FAIL $build/views/celle_alf_func.sdc was not written from $SDC_FUNC"
-    exit 1
-fi
+export SDC_SHIFT=${SDC_SHIFT:-constraints/celle_alf_shift.sdc}
+echo "read-back: views of $build, constraints $SDC_FUNC and $SDC_SHIFT"
+for mode in $modes; do
+    source_sdc=$SDC_FUNC
+    [ $mode = shift ] && source_sdc=$SDC_SHIFT
+    for corner in $corners; do
+        sdc=$build/views/celle_alf_${mode}_$corner.sdc
+        if [ ! -f "$sdc" ]; then
+            echo "read-back: FAIL $sdc is missing"
+            exit 1
+        fi
+        if ! grep -qF "from $source_sdc and" "$sdc"; then
+            echo "read-back: FAIL $sdc was not written from $source_sdc"
+            exit 1
+        fi
+    done
+done
 
 # Pass a session's log only if the constraints read without a message and check_setup found nothing.
 clean_log() {
@@ -27,6 +42,9 @@ clean_log() {
     local messages
     messages=$(sed -n '/^read-back: sdc begin/,/^read-back: sdc end/p' "$log" | grep -v '^read-back:')
     messages+=$(sed -n '/^read-back: check_setup begin/,/^read-back: check_setup end/p' "$log" | grep -v '^read-back:')
+    if ! grep -q '^read-back: check_setup end' "$log"; then
+        messages+="the session stopped before check_setup"
+    fi
     if [ -n "$messages" ]; then
         echo "read-back: FAIL messages in $log:"
         echo "$messages" | head -20
@@ -34,39 +52,67 @@ clean_log() {
     fi
 }
 
-# Time the block's netlist under each view SDC, and under the functional source constraints at the
-# corners where setup and hold bind. The sessions are single-threaded, so they run side by side.
-echo "read-back: timing the block netlist in 7 sessions"
-pids=()
-for corner in slow typical fast; do
-    CORNER=$corner MODE=func sta -no_init -no_splash -exit $here/block.tcl > "$out/block_func_$corner.log" 2>&1 &
-    pids+=($!)
-done
-for corner in slow fast; do
-    CORNER=$corner MODE=func SDC=source sta -no_init -no_splash -exit $here/block.tcl \
-        > "$out/block_source_func_$corner.log" 2>&1 &
-    pids+=($!)
-    CORNER=$corner MODE=shift sta -no_init -no_splash -exit $here/block.tcl > "$out/block_shift_$corner.log" 2>&1 &
-    pids+=($!)
-done
-for pid in "${pids[@]}"; do
-    wait "$pid" || failed=1
-done
+# Run the sessions of a list side by side, at most $sessions at a time.
+run_sessions() {
+    local pids=() names=() index
+    while read -r name command; do
+        while [ "$(jobs -rp | wc -l)" -ge "$sessions" ]; do
+            wait -n
+        done
+        bash -c "$command" < /dev/null > "$out/$name.log" 2>&1 &
+        pids+=($!)
+        names+=("$name")
+    done
+    for index in "${!pids[@]}"; do
+        if ! wait "${pids[$index]}"; then
+            echo "read-back: FAIL session ${names[$index]} stopped with an error"
+            failed=1
+        fi
+    done
+}
 
-for log in "$out"/block_func_{slow,typical,fast}.log "$out"/block_shift_{slow,fast}.log "$out"/block_source_func_{slow,fast}.log; do
-    echo "read-back: $(basename "$log" .log)"
-    grep -E '^read-back: (Warning|worst)' "$log"
-    clean_log "$log" || failed=1
+# Time the block's netlist in each mode and corner, under the view SDC and under the source
+# constraints as sign-off reads them. SOURCE_READBACK names the read-back folder of other views of
+# the same layout, whose source sessions are then taken instead of run again.
+echo "read-back: timing the block netlist, $sessions sessions at a time"
+for mode in $modes; do
+    for corner in $corners; do
+        echo "block_${mode}_$corner CORNER=$corner MODE=$mode sta -threads ${THREADS:-1} -no_init -no_splash -exit $here/block.tcl"
+        if [ -n "$SOURCE_READBACK" ]; then
+            cp "$SOURCE_READBACK/block_source_${mode}_$corner.txt" "$SOURCE_READBACK/block_source_${mode}_$corner.log" "$out/" || failed=1
+            echo "read-back: block_source_${mode}_$corner taken from $SOURCE_READBACK" >&2
+        else
+            echo "block_source_${mode}_$corner CORNER=$corner MODE=$mode SDC=source sta -threads ${THREADS:-1} -no_init -no_splash -exit $here/block.tcl"
+        fi
+    done
+done > "$out/block_sessions.txt"
+run_sessions < "$out/block_sessions.txt"
+for mode in $modes; do
+    for corner in $corners; do
+        for log in "$out/block_${mode}_$corner.log" "$out/block_source_${mode}_$corner.log"; do
+            echo "read-back: $(basename "$log" .log)"
+            grep -E '^read-back: (Warning|worst|crossing)' "$log"
+            clean_log "$log" || failed=1
+        done
+    done
 done
 python3 $here/compare_sdc.py "$out" || failed=1
 
 # read the abstract and the timing view of each corner under a top, as the chip will
-for corner in slow typical fast; do
-    echo "read-back: abstract and timing view, $corner corner"
-    log=$out/model_$corner.log
-    CORNER=$corner openroad -no_init -no_splash -exit $here/model.tcl > "$log" 2>&1 || failed=1
-    sed -n '/^read-back: abstract/,$p' "$log" | grep -v '^read-back: sdc'
-    clean_log "$log" || failed=1
+echo "read-back: abstract and timing views in 6 sessions"
+for mode in $modes; do
+    for corner in $corners; do
+        echo "model_${mode}_$corner CORNER=$corner MODE=$mode openroad -threads ${THREADS:-1} -no_init -no_splash -exit $here/model.tcl"
+    done
+done > "$out/model_sessions.txt"
+run_sessions < "$out/model_sessions.txt"
+for mode in $modes; do
+    for corner in $corners; do
+        log=$out/model_${mode}_$corner.log
+        echo "read-back: abstract and timing view, $mode mode, $corner corner"
+        sed -n '/^read-back: abstract/,$p' "$log" | grep -v '^read-back: sdc\|^read-back: check_setup'
+        clean_log "$log" || failed=1
+    done
 done
 
 echo "read-back: GDS against the abstract"
