@@ -311,15 +311,16 @@ $(BUILD)/views/raw/celle_alf_%.lib: $(BUILD)/final/celle_alf.def $(BUILD)/views/
 		flow/view_libraries.tcl
 	CORNER=$* $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(BUILD)/logs/16_timing_view_$*.log
 
-# The timing model can read a long wire from an input pin looser than the block does at hold (up
-# to 7.2 ps in revision E, run 041). Time each input in the block, as sign-off does, and in the raw
-# view under the corner's view SDC, and raise every check that the view reads looser.
-$(BUILD)/views/raw/block_%.txt: $(BUILD)/views/celle_alf_%.spef $(SDC_FUNC) flow/view_margin.tcl flow/view_libraries.tcl
-	SIDE=block CORNER=$* $(LAYOUT) flow/view_margin.tcl 2>&1 | tee $(BUILD)/logs/16_view_margin_block_$*.log
+# The timing model reads some ports looser than the block, a long wire from an input pin at hold
+# by up to 11.8 ps (run 041). Time every port in the block, as sign-off does, and in the raw view
+# under the corner's view SDC, both in OpenSTA, and move every check that the view reads looser.
+TIMER = sta -no_init -no_splash -exit
+$(BUILD)/views/raw/block_%.txt: $(BUILD)/views/celle_alf_%.spef $(BUILD)/views/celle_alf.v $(SDC_FUNC) flow/view_margin.tcl
+	SIDE=block CORNER=$* $(TIMER) flow/view_margin.tcl 2>&1 | tee $(BUILD)/logs/16_view_margin_block_$*.log
 
 $(BUILD)/views/raw/view_%.txt: $(BUILD)/views/raw/celle_alf_%.lib $(BUILD)/views/celle_alf_func_%.sdc \
-		$(BUILD)/views/celle_alf.lef $(BUILD)/views/celle_alf.v flow/view_margin.tcl flow/view_libraries.tcl
-	SIDE=view CORNER=$* $(LAYOUT) flow/view_margin.tcl 2>&1 | tee $(BUILD)/logs/16_view_margin_view_$*.log
+		$(BUILD)/views/celle_alf.v flow/view_margin.tcl
+	SIDE=view CORNER=$* $(TIMER) flow/view_margin.tcl 2>&1 | tee $(BUILD)/logs/16_view_margin_view_$*.log
 
 $(BUILD)/views/celle_alf_%.lib: $(BUILD)/views/raw/celle_alf_%.lib $(BUILD)/views/raw/block_%.txt \
 		$(BUILD)/views/raw/view_%.txt flow/view_margin.py

@@ -1,22 +1,36 @@
-# Input slacks of the block or of its timing view
+# Port slacks of the block or of its timing view
 
-source flow/view_libraries.tcl
+set build $::env(BUILD)
+set corner $::env(CORNER)
 set side $::env(SIDE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set process [dict get {slow SS typical TT fast FF} $corner]
 
-# Read the block as sign-off reads it, or the raw timing view under a top with the corner's
-# functional view SDC, as the chip will read it.
+# Time the block with the corner's cells, read as sign-off reads it, or the raw timing view under a
+# top with the corner's functional view SDC, as the chip will read it. Both sessions run in
+# OpenSTA, whose port delays differ from the layout tool's by up to 29 ps on this block.
+# Read the cells ahead of the macros, whose libraries would set the session's time unit to ns.
+set releases {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SEQ 220123.lib SIMPLE 211120.lib.gz}
+foreach flavour {LVT RVT SLVT} {
+    dict for {group release} $releases {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_$release
+    }
+}
+foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+set file [open $build/views/celle_alf.v]
+set header [read $file 20000]
+close $file
 if {$side eq "block"} {
-    read_db $build/final/celle_alf.odb
+    read_verilog $build/views/celle_alf.v
+    link_design celle_alf
     read_spef $build/views/celle_alf_$corner.spef
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FUNC)
     read_spef $build/views/celle_alf_$corner.spef
 } else {
-    read_lef $build/views/celle_alf.lef
     read_liberty $build/views/raw/celle_alf_$corner.lib
-    set file [open $build/views/celle_alf.v]
-    set header [read $file 20000]
-    close $file
     set ports {}
     set declarations {}
     foreach {line direction range name} [regexp -all -inline -line {^\s*(input|output)\s*(\[\d+:\d+\])?\s*(\w+);} $header] {
@@ -35,9 +49,13 @@ if {$side eq "block"} {
     read_sdc $build/views/celle_alf_func_$corner.sdc
 }
 
-# write the worst setup and hold slack of every input's paths, in ps
+# write the worst setup and hold slack of every port's paths, in ps
 proc slack_of {port side} {
-    set paths [find_timing_paths -from $port -path_delay $side]
+    if {[get_property $port direction] eq "input"} {
+        set paths [find_timing_paths -from $port -path_delay $side]
+    } else {
+        set paths [find_timing_paths -to $port -path_delay $side]
+    }
     if {![llength $paths]} {
         return -
     }
@@ -45,9 +63,9 @@ proc slack_of {port side} {
 }
 set target $build/views/raw/${side}_$corner.txt
 set file [open $target w]
-foreach port [get_ports -filter "direction == input"] {
+foreach port [get_ports *] {
     if {[get_full_name $port] in {clk pclk}} continue
-    puts $file "[get_full_name $port] [slack_of $port max] [slack_of $port min]"
+    puts $file "[get_full_name $port] [get_property $port direction] [slack_of $port max] [slack_of $port min]"
 }
 close $file
-puts "view margin: wrote the input slacks of the $side to $target"
+puts "view margin: wrote the port slacks of the $side to $target"
