@@ -39,7 +39,7 @@ File                 What it does
 
 A difference is the view's slack less the block's. A view may read a port more strictly than the block, and every such difference beyond 2.0 ps is listed, but a view that reads a port more than 2.0 ps looser than the block, or leaves untimed a check that the block times, fails. The resets are compared like every other port, and the crossings between ``clk`` and ``pclk`` under the view SDC against the source constraints. A timing view holds no path inside the block, so the crossings are not in ``model.tcl``.
 
-``SOURCE_READBACK`` names the read-back folder of other views of the same layout. The source sessions are then taken from there rather than run again, which is how release 1.7's views were read in run 041.
+``SOURCE_READBACK`` names the read-back folder of other views of the same layout. The source sessions are then taken from there rather than run again, which is how release 1.7's views were read in run 041. With ``REUSE=1``, a block session whose slack table is newer than its SDC, the netlist, the SPEF and ``block.tcl`` is kept from the last run, so that new timing views are read back in about a minute. The sessions of the timing views always run.
 
 Each check was seen to fail once on a bad input: two pins swapped in a copy of the pin order, a pin renamed in a copy of the abstract, a port name that matches nothing in a copy of a view SDC, and the 1,250 MHz grade's views read without ``SDC_FUNC`` (run 018). The comparison with the block was seen to fail on a view SDC whose ``rst_n`` bound was loosened by 100 ps (run 041). To repeat that, copy the views of revision E and loosen the bound in one view SDC:
 

@@ -75,10 +75,30 @@ run_sessions() {
 # constraints as sign-off reads them. SOURCE_READBACK names the read-back folder of other views of
 # the same layout, whose source sessions are then taken instead of run again.
 echo "read-back: timing the block netlist, $sessions sessions at a time"
+# With REUSE=1, a session whose slack table is newer than its SDC, the netlist, the SPEF and
+# block.tcl is not run again.
+fresh() {
+    local table=$1 file
+    shift
+    [ "$REUSE" = 1 ] && [ -f "$table" ] || return 1
+    for file in "$@"; do
+        [ "$table" -nt "$file" ] || return 1
+    done
+}
 for mode in $modes; do
     for corner in $corners; do
-        echo "block_${mode}_$corner CORNER=$corner MODE=$mode sta -threads ${THREADS:-1} -no_init -no_splash -exit $here/block.tcl"
-        if [ -n "$SOURCE_READBACK" ]; then
+        if fresh "$out/block_${mode}_$corner.txt" "$build/views/celle_alf_${mode}_$corner.sdc" "$build/views/celle_alf.v" \
+                "$build/views/celle_alf_$corner.spef" $here/block.tcl; then
+            echo "read-back: block_${mode}_$corner kept from an earlier run" >&2
+        else
+            echo "block_${mode}_$corner CORNER=$corner MODE=$mode sta -threads ${THREADS:-1} -no_init -no_splash -exit $here/block.tcl"
+        fi
+        source_sdc=$SDC_FUNC
+        [ $mode = shift ] && source_sdc=$SDC_SHIFT
+        if fresh "$out/block_source_${mode}_$corner.txt" "$source_sdc" "$build/views/celle_alf.v" \
+                "$build/views/celle_alf_$corner.spef" $here/block.tcl; then
+            echo "read-back: block_source_${mode}_$corner kept from an earlier run" >&2
+        elif [ -n "$SOURCE_READBACK" ]; then
             cp "$SOURCE_READBACK/block_source_${mode}_$corner.txt" "$SOURCE_READBACK/block_source_${mode}_$corner.log" "$out/" || failed=1
             echo "read-back: block_source_${mode}_$corner taken from $SOURCE_READBACK" >&2
         else
