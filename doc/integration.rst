@@ -373,3 +373,27 @@ Worst static drop, VDD and VSS    1.90%, 1.88%          2.10%, 2.07%
 
 The stream figures come from run 039. Budget the chip's supply for the stream. The worst drop now lies at the delay line branch buffer of picture 1 on the south edge, 43 um below the feed row at y = 45 um. Take every view of a release 1.7 block from revision E: ``make views REV=E`` writes them into ``build/reve/views``. In shift, ``scan_en`` opens every macro gate as before, the branches pass every shift edge to every SRAM, and the chains are unchanged. The spare cells are revision D's, in the same places.
 
+Revision E at 1,250 MHz
+-----------------------
+
+Release 1.8 adds the 1,250 MHz grade of revision E: revision E's function synthesized for 800 ps and laid out in the same compact outline, with the same pins, pin order, keep-out and grid, and revision E's clock plan (:doc:`reve_1250`). An output transfer leaves on the same cycle with the same value as in revision C in every bench run. It has a netlist and layout of its own, so take every view from its own build: ``make views REV=E GRADE=1250`` writes them into ``build/1250/reve/views``, and its view SDCs are written from ``constraints/celle_alf_1250_func.sdc``. The clock insertion is close to that of revision E at 1,125 MHz (``clock_figures.txt``, run 043):
+
+======================== ===================== =====================
+Mean arrival (ps)        Revision E, 1,125 MHz Revision E, 1,250 MHz
+======================== ===================== =====================
+``clk`` at SS            280.2                 282.5
+``clk`` at FF            174.7                 174.9
+``pclk`` at SS           102.2                 99.5
+``pclk`` at FF           60.7                  59.1
+======================== ===================== =====================
+
+================================= ===================== =====================
+Figure (estimates)                Revision E, 1,125 MHz Revision E, 1,250 MHz
+================================= ===================== =====================
+Power at the workload             71.83 mW              76.46 mW
+Power of a stream, both slots     73.69 mW              78.81 mW
+busy
+Worst static drop, VDD and VSS    2.10%, 2.07%          2.25%, 2.20%
+================================= ===================== =====================
+
+The stream figures come from runs 039 and 043. Budget the chip's supply for the stream. The worst drop lies at the delay line branch buffer of picture 1 on the south edge, as at 1,125 MHz. The port budgets are those of the 1,250 MHz grade, with the half-period budgets (``scan_en``, chains 0 to 15 and ``rst_n``) at 400 ps. The spare cells are the grade's own: 42 groups, 851 cells, every logic cell within 27.5 um of a complete group (run 043).
