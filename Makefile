@@ -312,7 +312,7 @@ $(BUILD)/views/raw/celle_alf_%.lib: $(BUILD)/final/celle_alf.def $(BUILD)/views/
 	CORNER=$* $(LAYOUT) flow/timing_view.tcl 2>&1 | tee $(BUILD)/logs/16_timing_view_$*.log
 
 # The timing model reads some ports looser than the block, a long wire from an input pin at hold
-# by up to 11.8 ps (run 041). Time every port in the block, as sign-off does, and in the raw view
+# by up to 12.8 ps (run 041). Time every port in the block, as sign-off does, and in the raw view
 # under the corner's view SDC, both in OpenSTA, and move every check that the view reads looser.
 TIMER = sta -no_init -no_splash -exit
 $(BUILD)/views/raw/block_%.txt: $(BUILD)/views/celle_alf_%.spef $(BUILD)/views/celle_alf.v $(SDC_FUNC) flow/view_margin.tcl
