@@ -326,8 +326,10 @@ Make target    Script                      Work
 ``gds``        ``flow/gds.py``             GDS of the final layout
 ``views``      ``flow/abstract.tcl``       abstract LEF without the keep-out's obstructions
                ``flow/timing_view.tcl``    timing view and parasitics of one corner, in a session of its own
-               ``flow/clock_arrival.tcl``  mean clock arrival of one mode and corner, in a session of its own
-               ``flow/view_sdc.tcl``       hand-off SDC of one mode, with every port delay as a number
+               ``flow/view_margin.tcl``    input slacks of the block and of the raw timing view at one corner
+               ``flow/view_margin.py``     timing view with each input check raised where it reads looser than the block
+               ``flow/clock_arrival.tcl``  mean clock arrival and reset capture insertion of one mode and corner
+               ``flow/view_sdc.tcl``       hand-off SDC of one mode and corner, with every port delay and reset bound as a number
                ``flow/clock_figures.tcl``  insertion delay, skew and port register arrivals of one corner
 ``picture``    ``flow/layout_picture.py``  ``doc/layout.png``, the picture of the final layout
 ============== =========================== =========================================================

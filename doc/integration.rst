@@ -39,7 +39,7 @@ south   ``scan_en``, then ``scan_in[k]`` and ``scan_out[k]`` for each chain, fro
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout under ``build/views/``, and ``make GRADE=1250 views`` those of the 1,250 MHz grade under ``build/1250/views/``. ``make signoff`` builds them too. The files have the same names in both grades. The header of each grade's ``celle_alf_func.sdc`` names the constraints that it was written from, and its ``create_clock`` gives the grade's period.
+``make views`` writes the hand-off views of the final layout under ``build/views/``, and ``make GRADE=1250 views`` those of the 1,250 MHz grade under ``build/1250/views/``. ``make signoff`` builds them too. The files have the same names in both grades. The header of each view SDC names the constraints that it was written from, and its ``create_clock`` gives the grade's period.
 
 ================================= =========================================================================
 File                              View
@@ -51,31 +51,57 @@ File                              View
 ``celle_alf_typical.lib``         timing view at TT
 ``celle_alf_fast.lib``            timing view at FF
 ``celle_alf_CORNER.spef``         parasitics of the routed wires, one file for each of the three corners
-``celle_alf_func.sdc``            functional constraints
-``celle_alf_shift.sdc``           scan shift constraints
+``celle_alf_func_CORNER.sdc``     functional constraints, one file for each corner
+``celle_alf_shift_CORNER.sdc``    scan shift constraints, one file for each corner
 ``clock_figures.txt``             insertion delay, arrival spread and port register arrivals at SS and FF
 ================================= =========================================================================
 
-The SRAMs in the GDS are black boxes, so you must merge the macros' own layouts at the chip. Each timing view is written in a session that holds its corner alone, from the functional constraints without their input driving cells, so that an arc from a port carries no delay of a driver that the chip replaces with its own.
+The SRAMs in the GDS are black boxes, so you must merge the macros' own layouts at the chip. Each timing view is written in a session that holds its corner alone, from the functional constraints without their input driving cells and with ``scan_en`` free, so that an arc from a port carries no delay of a driver that the chip replaces with its own, and the view holds the checks of ``scan_en`` for the shift mode.
 
-The two SDC files are written by ``flow/view_sdc.tcl`` from the grade's mode constraints in ``constraints/``. They give every port delay as a number and need no other file. Clocks, uncertainty, case analysis, drivers, loads, derates and exceptions are those of the mode constraints. Read them with propagated clocks when you time the block's netlist with its SPEF.
+The six SDC files are written by ``flow/view_sdc.tcl`` from the grade's mode constraints in ``constraints/``. They give every port delay and bound as a number and need no other file. Clocks, uncertainty, case analysis, drivers, loads, derates and the other exceptions are those of the mode constraints. Read the file of the mode and corner that you time, with the timing view of that corner or with the block's netlist and SPEF, and with propagated clocks.
+
+Each port delay is taken from that corner's own clock arrivals, so each file gives sign-off's budgets at its own corner, for setup and hold alike. A single file for all corners can't do that, because the reference register's arrival moves by 45 to 115 ps between SS and FF. Release 1.7 and earlier had one file a mode, which was off by the difference of the arrivals at every corner but SS for setup and FF for hold (about 80 ps for hold at SS and 97 ps for setup at FF, run 018), judging inputs that much too strictly and outputs that much too loosely. Revision E's worst shift hold at SS read -46.0 ps there, where the block has +26.5 ps (run 041).
+
+Reset bounds
+~~~~~~~~~~~~
+
+The block bounds ``rst_n`` to one ``clk`` period and ``prst_n`` to one ``pclk`` period with clock latency ignored, and drops their hold check, because each reaches only its two-stage reset synchronizer. A timing view can't hold that bound as it stands, because its check arc at the pin already contains the clock insertion up to the synchronizer, which ``-ignore_clock_latency`` can't take out again. The view SDCs therefore state each bound with latency counted, as the period less the synchronizer's capture insertion at that corner plus the setup uncertainty of its clock, which a bound that counts latency subtracts. The value then means the same requirement in a reading of the netlist and of the timing view. In revision E at SS, for example, the ``rst_n`` bound is 655.3 ps (889 ps less 260.7 ps, plus 27 ps), and its slack is 78.8 ps under the view SDC and 78.95 ps in the block, against 335.4 ps in the view of release 1.7.
+
+Time the resets with the view SDC of the corner, either on the timing view or on the netlist. The bound counts from the clock edge at the block's ``clk`` or ``pclk`` pin, so if your clock reaches that pin later than your reset's launching clock reaches its register, take the difference out of the bound.
+
+Shift mode
+~~~~~~~~~~
+
+In shift, ``scan_en`` is a timed input like the other core ports, and each scan flop's select pin is held at 1 inside the block instead (:doc:`implementation`, Modes). The clock gates' test enables are then free, so OpenSTA passes the shift clock through every gate and times every register. Drive ``scan_en`` at 1 from your test controller in shift, and do not hold it by case analysis in your own shift constraints, or the registers behind the block's 256 gates are left unclocked in OpenSTA with the kit's Liberty.
+
+The timing view has a check arc of ``scan_en`` for every scan flop's select as well as for the gates' test enables, so in shift it reads ``scan_en`` up to 604 ps more strictly than the block, which holds the selects (run 041). With half a shift period of budget, that is far from binding.
+
+Crossings between the clocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The paths that cross between ``clk`` and ``pclk`` lie inside the block, through its synchronizers and qualified registers. The block bounds them to one ``clk`` period (one shift period in shift) with clock latency ignored and drops their hold check, in both directions, and the view SDCs keep those bounds. A timing view holds no path inside the block, so it can't hold the crossings, and the block's own sign-off closes them. Under the view SDC on the block's netlist and SPEF their slacks equal those under the source constraints at every corner (run 041, revision E at SS: 730.2 ps from ``clk`` to ``pclk`` and 666.6 ps from ``pclk`` to ``clk``).
+
+At the chip, ``clk`` and ``pclk`` must stay asynchronous to each other. Declare the clocks that drive them as asynchronous, or bound the paths between them, so that your own tool does not time the block's crossings as synchronous when you time the netlist flat. The block needs nothing else of you for them.
 
 Limits of the timing views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The SRAMs have typical views only, so every figure through them is an estimate.
 - The kit's extraction rules hold a single corner, so the three SPEF files hold the same parasitics.
-- The views leave out the crossing bounds between ``clk`` and ``pclk``, and the bounds on ``rst_n`` and ``prst_n``, which ignore clock latency. At SS a view reads the ``rst_n`` bound 207.0 ps looser than the block does in the 1,125 MHz grade (339.4 ps of slack against 132.5 ps) and 212.7 ps looser in the 1,250 MHz grade (295.0 ps against 82.3 ps). You should therefore time the reset paths on the block's netlist with the view SDC.
-- The delay arcs of a timing view are nominal, and its setup and hold tables already hold the block's derates. Apply the chip's cell derates to the block's arcs as to any other cell. Read so, with the view SDC, the port slacks of the view came close to the block's own at SS, TT and FF in the read-back of run 018 (``runs/018_views_readback.rst``), except at the west sample inputs and the east ``ready`` inputs. The table gives the view's slack less the block's, over all three corners.
+- The delay arcs of a timing view are nominal, and its setup and hold tables already hold the block's derates. Apply the chip's cell derates to the block's arcs as to any other cell.
+- The timing model reads some ports looser than the block, most of all an input with a long wire from its pin at hold (up to 12.8 ps, ``in0_sao_mode[0]`` in ECO 1 of the 1,125 MHz grade) and a few outputs by about 2 ps. After the model is written, ``make views`` times every port in the block as sign-off does and in the raw view with the view SDC of the corner, both in OpenSTA, and moves each check that the view reads looser to the block's own figure, with the constraints' driving cells and loads. The checks that the model reads more strictly keep their figure.
+- Read with the view SDC of its corner, every port check of the timing views is within 2.0 ps of the block's own or stricter, in both modes and at every corner, in every released configuration (run 041). The table gives the view's slack less the block's over the eleven configurations.
 
-  =========================================== ===================== =====================
-  Ports and check                             1,125 MHz             1,250 MHz
-  =========================================== ===================== =====================
-  every other port and check                  within 1.4 ps         within 1.8 ps
-  west sample inputs, setup                   -12.8 to +0.3 ps      -12.4 to +0.3 ps
-  west sample inputs, hold                    -17.1 to +11.8 ps     -17.2 to +5.7 ps
-  ``out0_ready`` and ``out1_ready``, hold     -5.8 to +0.05 ps      -6.9 to -2.7 ps
-  =========================================== ===================== =====================
+  =========================================== =================================================
+  Ports and check                             Difference
+  =========================================== =================================================
+  every other port and check                  -3.3 to +0.1 ps
+  west sample inputs, setup                   down to -13.1 ps (revision B ECO 2, 1,250 MHz, SS)
+  west sample inputs, hold                    down to -24.2 ps (revision E, SS)
+  ``out0_ready`` and ``out1_ready``, hold     down to -12.4 ps (revision B, 1,250 MHz, SS)
+  ``scan_en`` in shift, setup                 -20.8 to -604.1 ps, see Shift mode
+  ``scan_en`` in shift, hold                  -39.3 to -315.3 ps
+  =========================================== =================================================
 
   The largest differences are at SS. Allow for them when you close the west interface on the view.
 - The area of a timing view is the area of the block's cells (27,502.5 um2 in the 1,125 MHz grade, 27,547.2 um2 in the 1,250 MHz grade), not of its outline (51,970.3 um2). Take the outline from the abstract.
@@ -86,7 +112,7 @@ Port budgets
 
 Each budget in the constraints table of :doc:`implementation` is the time outside the block, counted from the clock edge at the block's registers. The budgets in ps are the same in both grades, except those that are half of the ``clk`` period (``scan_en``, chains 0 to 15 and ``rst_n``), which are 444.5 ps at 1,125 MHz and 400 ps at 1,250 MHz. The reference is the register whose clock arrives nearest the mean arrival of all the block's registers: its late arrival for setup and its early arrival for hold. An input must reach its pin no later than the budget after that edge, and an output leaves its pin early enough to give you the budget before the next one. The minimum is 0 on every port, so data may change at the pin right at that edge. Sign-off measures the reference in each corner's session, and the view SDCs repeat that measurement on the views' SPEF.
 
-The view SDCs turn each budget into a port delay against the clock at its port, with propagated clocks. An input delay is the budget plus the reference arrival, and an output delay is the budget less it. The arrival differs by corner, while a mode has one SDC, so every ``-max`` value takes the late arrival at SS, where setup binds, and every ``-min`` value the early arrival at FF, where hold binds. The arrivals are the same in both modes.
+The view SDCs turn each budget into a port delay against the clock at its port, with propagated clocks. An input delay is the budget plus the reference arrival, and an output delay is the budget less it. Each corner's file takes that corner's arrivals, the late one for every ``-max`` value and the early one for every ``-min`` value, and lists them in its header. The arrivals are the same in both modes. The release 1.1 figures follow.
 
 ======= ====== ====== ======== ========== ====== ======== ==========
 ..             1,125 MHz                  1,250 MHz
@@ -103,7 +129,7 @@ pclk    FF     65.9   59.7     72.2       65.0   60.1     69.8
 
 The mean is that of all the clock's registers, and early and late are the arrivals at the reference register, all in ps.
 
-The port delays of each grade's view SDCs follow.
+The port delays of release 1.1's view SDCs follow, the ``-max`` values from the slow corner's files and the ``-min`` values from the fast corner's. The files of the other corners differ by the difference of the reference arrivals.
 
 ============================================ ======= ========= =========== =========== ============ ============
 1,125 MHz ports                              Clock   Budget    Input       Input       Output       Output
@@ -132,19 +158,6 @@ chain 16, ``prst_n``                         pclk    2,000 ps  2,120.7 ps  60.1 
 every ``clk`` port in shift                  clk     5,000 ps  5,254.1 ps  134.3 ps    4,745.9 ps   -134.3 ps
 every ``pclk`` port in shift                 pclk    5,000 ps  5,120.7 ps  60.1 ps     4,879.3 ps   -60.1 ps
 ============================================ ======= ========= =========== =========== ============ ============
-
-At SS for ``-max`` and at FF for ``-min`` the view SDC gives the budgets of sign-off. At any other corner a value is off by the difference of the reference arrivals, and in every case the view SDC then judges the block's inputs that much too strictly and its outputs that much too loosely. You should therefore judge setup at SS and hold at FF, and allow for these differences at the other corners.
-
-========= ================== ================== ================== ==================
-..        1,125 MHz                             1,250 MHz
---------- ------------------------------------- -------------------------------------
-Timed at  ``-max`` values    ``-min`` values    ``-max`` values    ``-min`` values
-          (clk, pclk)        (clk, pclk)        (clk, pclk)        (clk, pclk)
-========= ================== ================== ================== ==================
-SS        exact              81.1 ps, 41.0 ps   exact              80.8 ps, 42.7 ps
-TT        62.6 ps, 32.4 ps   29.7 ps, 14.0 ps   62.4 ps, 33.2 ps   28.2 ps, 14.6 ps
-FF        95.5 ps, 49.5 ps   exact              97.0 ps, 50.9 ps   exact
-========= ================== ================== ================== ==================
 
 Sign-off extracts the wires itself. Its mean arrival of ``clk`` is 231.9 ps at SS and 143.1 ps at FF in the 1,125 MHz grade, and 237.0 ps at SS and 147.5 ps at FF in the 1,250 MHz grade, about 2 ps later than on the views' SPEF in both.
 
