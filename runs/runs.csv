@@ -60,3 +60,4 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 038,reve_signoff,routed; whole sign-off but record,sign-off,42.1,0,9.8,6,0,7299.4
 039,stream_power_revd_reve,final netlists; activity and power,sign-off's engine,,,,,,
 040,release_celle_alf_reve,revision E; whole sign-off and release run,sign-off,42.1,0,9.8,6,0,7299.4
+041,views,hand-off views of the eleven released layouts; read-back,OpenSTA on the views' SPEF and timing views,,,,,,
