@@ -61,3 +61,5 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 039,stream_power_revd_reve,final netlists; activity and power,sign-off's engine,,,,,,
 040,release_celle_alf_reve,revision E; whole sign-off and release run,sign-off,42.1,0,9.8,6,0,7299.4
 041,views,hand-off views of the eleven released layouts; read-back,OpenSTA on the views' SPEF and timing views,,,,,,
+042,reve_1250_first_build,routed; whole sign-off but record,sign-off,26.2,0,7.9,1,0,7467.7
+043,reve_1250_signoff,routed; whole sign-off but record,sign-off,26.9,0,8.0,5,0,7463.2
