@@ -115,3 +115,5 @@ Not run
 -------
 
 The whole sign-off of the eleven configurations with the new shift constraints was not run. Only revision E's ``sdc``, ``constrained``, ``exceptions`` and ``slack`` checks and its early run were. Release 1.7's views were remade from the final layouts by release 1.7's scripts rather than taken from the release, which kept no views but revision E's. The read-back does not cover the views' power and supply data, the abstract's obstructions or the SRAM layouts that the chip merges into the GDS.
+
+The whole sign-off of the eleven configurations under the new shift constraints ran in the release run of 1.8 (run 044), and each passed.

@@ -63,3 +63,4 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 041,views,hand-off views of the eleven released layouts; read-back,OpenSTA on the views' SPEF and timing views,,,,,,
 042,reve_1250_first_build,routed; whole sign-off but record,sign-off,26.2,0,7.9,1,0,7467.7
 043,reve_1250_signoff,routed; whole sign-off but record,sign-off,26.9,0,8.0,5,0,7463.2
+044,release_1.8,twelve configurations; whole sign-offs and release run of revision E at 1,250 MHz,sign-off,26.9,0,8.0,5,0,7463.2
