@@ -10,13 +10,13 @@ Step                                                                          Ex
 ``make eco ECO=1``, ``make eco ECO=1 GRADE=1250``                             0, 0   14.7, 15.9 s
 ``make gds REV=B``, ``make gds REV=B GRADE=1250``                             0, 0   96.9, 128.9 s
 ``make eco ECO=2 REV=B``, ``make eco ECO=2 REV=B GRADE=1250``                 0, 0   14.4, 16.1 s
-``make gds REV=C``, ``make gds REV=D``, ``make gds REV=E``                    0, 0, 0 119.8, 120.2,
+``make gds REV=C``, ``make gds REV=D``, ``make gds REV=E``                    0      119.8, 120.2,
                                                                                      513.0 s
 ``sha256sum -c runs/release_1.7.sha256``                                      0      0.9 s
 ``make gds REV=E GRADE=1250``                                                 0      262.9 s
 the same thirteen makes on commit 5630a38                                     0      16.3 s
 ``make signoff REV=E GRADE=1250 SIGNOFF_ARGS="--record -j 4"``                0      3,222.8 s
-``signoff run signoff/celle_alf_1250_reve.toml -D build=build/1250 --release`` 0      2,387.4 s
+``signoff run ... celle_alf_1250_reve.toml --release``                        0      2,387.4 s
 ``make equivalence REV=E GRADE=1250``                                         0      13.4 s
 ``make drc-draws REV=E GRADE=1250``                                           0      4,193 s
 read-back of revision E at 1,250 MHz                                          0      503.0 s
