@@ -16,7 +16,7 @@ for flavour in LVT RVT SLVT; do
         libraries+=($(ls $platform/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*))
     done
 done
-for macro in fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64; do
+for macro in ${SRAM_MACROS:-fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64}; do
     libraries+=($platform/$macro.lib)
 done
 
