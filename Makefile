@@ -40,27 +40,40 @@ tree_parts = Makefile design.json designs constraints rtl tb tests model checks 
 # C's outline and floorplan, in build/revd.
 # REV=E selects revision E: revision D's sources, netlist and placement, with the SRAMs clocked on
 # branches of their own from the clock tree stage on (flow/reve), in build/reve.
+# REV=F selects revision F: revision E with each row store built from two 256x128 macros
+# (eco/revf_*.patch), laid out with the floorplan stages of flow/revf, in build/revf.
 REV ?=
 SIGNOFF_BUILD = $(BUILD)
+ROW_STORE_MACRO = fakeram7_256x256
 FLOORPLAN_FLOW = flow
 HOT_SPOTS = flow/hot_spots.txt
 TIMING_SETTINGS = flow/timing_settings.tcl
 ifneq ($(REV),)
-ifneq ($(filter C D E,$(REV)),)
+ifneq ($(filter C D E F,$(REV)),)
 ifneq ($(GRADE),1125)
 ifneq ($(REV)$(GRADE),E1250)
-$(error revisions C and D are built at 1,125 MHz alone, revision E at 1,125 and 1,250 MHz)
+$(error revisions C, D and F are built at 1,125 MHz alone, revision E at 1,125 and 1,250 MHz)
 endif
 endif
 ifneq ($(ECO),)
-$(error revisions C, D and E take no ECO)
+$(error revisions C, D, E and F take no ECO)
 endif
-REV_NAME = rev$(if $(filter C,$(REV)),c,$(if $(filter D,$(REV)),d,e))
+REV_NAME = rev$(if $(filter C,$(REV)),c,$(if $(filter D,$(REV)),d,$(if $(filter E,$(REV)),e,f)))
 ifeq ($(REV),E)
 TIMING_SETTINGS = flow/reve/timing_settings$(if $(filter 1250,$(GRADE)),_1250).tcl
 endif
 FLOORPLAN_FLOW = flow/revc
 HOT_SPOTS = flow/revc/hot_spots.txt
+# Revision F's row stores are pairs of 256x128 macros, which its own constraints, floorplan stages
+# and timing settings name.
+ifeq ($(REV),F)
+TIMING_SETTINGS = flow/revf/timing_settings.tcl
+FLOORPLAN_FLOW = flow/revf
+HOT_SPOTS = flow/revf/hot_spots.txt
+SDC_FUNC = constraints/celle_alf_revf_func.sdc
+SDC_SHIFT = constraints/celle_alf_revf_shift.sdc
+ROW_STORE_MACRO = fakeram_256x128
+endif
 # Each row store channel takes two pin edges, so spare groups stand 2 um clear of them, not 5 um.
 export SPARE_PIN_EDGE_CLEARANCE = 2.0
 # ECO 2's gate logic used up its groups' flops, AND2 and AND4, so the gate gets two groups of its own.
@@ -71,7 +84,7 @@ $(error revision B takes ECO=2 alone)
 endif
 REV_NAME = revb
 else
-$(error REV must be B, C, D or E)
+$(error REV must be B, C, D, E or F)
 endif
 # A sub-make inherits the revision's folder as BUILD, so take the grade's folder back from it.
 GRADE_BUILD := $(patsubst %/$(REV_NAME),%,$(BUILD))
@@ -80,8 +93,9 @@ override BUILD := $(GRADE_BUILD)/$(REV_NAME)
 override NETLIST := $(BUILD)/synth/celle_alf.v
 REV_TREE = $(BUILD)/tree
 REV_PATCHES = eco/eco1_rtl.patch eco/eco1_tests.patch $(if $(filter C D E,$(REV)),eco/eco2_rtl.patch eco/eco2_tests.patch) \
-	$(if $(filter D E,$(REV)),$(sort $(wildcard eco/revd_*.patch))) \
-	$(if $(filter E,$(REV)),$(if $(filter 1250,$(GRADE)),eco/reve_1250_tests.patch))
+	$(if $(filter D E F,$(REV)),$(sort $(wildcard eco/revd_*.patch))) \
+	$(if $(filter E,$(REV)),$(if $(filter 1250,$(GRADE)),eco/reve_1250_tests.patch)) \
+	$(if $(filter F,$(REV)),$(sort $(wildcard eco/revf_*.patch)))
 override RTL := $(addprefix $(REV_TREE)/,$(RTL))
 CONFIG = signoff/$(LEVEL)_$(REV_NAME).toml
 SPARES = 1
@@ -112,7 +126,10 @@ SPARES ?=
 STITCH_START = $(BUILD)/place/$(if $(SPARES),7_spares,7_global).odb
 export STITCH_START
 
-export BUILD NETLIST SDC_FUNC SDC_SHIFT HOT_SPOTS TIMING_SETTINGS
+# the set of SRAM macros that the scripts read
+SRAM_MACROS = $(ROW_STORE_MACRO) fakeram7_64x256 fakeregfile_128x64
+
+export BUILD NETLIST SDC_FUNC SDC_SHIFT HOT_SPOTS TIMING_SETTINGS ROW_STORE_MACRO SRAM_MACROS
 
 include tools/tools.mk
 
@@ -381,10 +398,10 @@ CONGESTION_LAYOUT = $(if $(ECO),$(ECO_BUILD)/final/celle_alf,$(BUILD)/route/11_g
 congestion:
 	python3 flow/congestion_nets.py $(CONGESTION_LAYOUT).guide $(CONGESTION_LAYOUT).def $(BOX) \
 		$(wildcard $(lefs)/asap7sc7p5t_28_*_1x_220121a.lef) \
-		$(foreach macro,fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64,$(lefs)/$(macro).lef)
+		$(foreach macro,$(SRAM_MACROS),$(lefs)/$(macro).lef)
 
 # floorplan and scan targets on the placed layout, the compact outline's for revision C
-TARGETS_ARGS = $(if $(filter C D E,$(REV)),--compact)
+TARGETS_ARGS = $(if $(filter C D E F,$(REV)),--compact)
 check: $(BUILD)/place/celle_alf.def
 	python3 checks/layout_targets.py $(TARGETS_ARGS) $(BUILD)/place/celle_alf.def
 
@@ -658,13 +675,13 @@ rev-signoff: $(BUILD)/final/celle_alf.gds views $(if $(filter B,$(REV)),frozen-s
 		$(BUILD)/route/hot_spots.txt
 	signoff run $(CONFIG) -D build=$(SIGNOFF_BUILD) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full; \
 	result=$$?; \
-	$(MAKE) -C $(REV_TREE) -k own-checks REV= GRADE=$(GRADE) BUILD=$(abspath $(BUILD)) \
+	$(MAKE) -C $(REV_TREE) -k own-checks REV= GRADE=$(GRADE) BUILD=$(abspath $(BUILD)) ROW_STORE_MACRO=$(ROW_STORE_MACRO) \
 	    CHECK_NETLIST=$(abspath $(BUILD))/final/celle_alf.v CHECK_DEF=$(abspath $(BUILD))/final/celle_alf.def \
 	    || result=1; \
 	python3 checks/spares.py --final --hot-spots $(HOT_SPOTS) --hot-spots $(BUILD)/route/hot_spots.txt \
 	    $(BUILD)/final/celle_alf.def || result=1; \
-	$(if $(filter C D E,$(REV)),python3 checks/layout_targets.py --compact $(BUILD)/final/celle_alf.def || result=1;) \
-	$(if $(filter D E,$(REV)),$(MAKE) gds REV=C GRADE=1125 BUILD=$(REVC_BUILD) && $(MAKE) compare-revc COMPARE=netlist || result=1;) \
+	$(if $(filter C D E F,$(REV)),python3 checks/layout_targets.py $(TARGETS_ARGS) $(BUILD)/final/celle_alf.def || result=1;) \
+	$(if $(filter D E F,$(REV)),$(MAKE) gds REV=C GRADE=1125 BUILD=$(REVC_BUILD) && $(MAKE) compare-revc COMPARE=netlist || result=1;) \
 	exit $$result
 
 # Revision D's or E's output transfers against revision C's, cycle by cycle in every bench run, with
@@ -676,7 +693,7 @@ compare-revc: $(BUILD)/design.json $(REVC_BUILD)/revc/design.json $(if $(filter 
 	checks/compare_revisions --reference $(REVC_BUILD)/revc --revised $(BUILD) $(if $(filter netlist,$(COMPARE)),--netlist) \
 	    --work $(BUILD)/compare/$(COMPARE)
 
-ifneq ($(filter D E,$(REV)),)
+ifneq ($(filter D E F,$(REV)),)
 $(REVC_BUILD)/revc/design.json:
 	$(MAKE) $@ REV=C GRADE=1125 BUILD=$(REVC_BUILD)
 endif
@@ -724,7 +741,7 @@ metal-trial: $(BUILD)/final/celle_alf.def
 # that RTL and whose synthesis stages are revision B's.
 REV_EQ_NETLIST ?= $(BUILD)/final/celle_alf.v
 rev-equivalence: $(REV_EQ_NETLIST)
-	$(MAKE) -C $(realpath $(REV_TREE)) equivalence REV= BUILD=$(realpath $(BUILD)) \
+	$(MAKE) -C $(realpath $(REV_TREE)) equivalence REV= BUILD=$(realpath $(BUILD)) ROW_STORE_MACRO=$(ROW_STORE_MACRO) \
 	    EQ_NETLIST=$(realpath $(REV_EQ_NETLIST))
 
 # README picture of the final layout with the spare groups marked

@@ -32,7 +32,7 @@ if {[info commands suppress_message] ne ""} {
     suppress_msg 1212
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
-set macros {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64}
+set macros [expr {[info exists ::env(SRAM_MACROS)] ? $::env(SRAM_MACROS) : "fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64"}]
 puts "fanout: reading libraries"
 foreach flavour {LVT RVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {

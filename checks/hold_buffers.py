@@ -9,7 +9,7 @@ import sys
 import time
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
-SRAM_CLASSES = {"fakeram7_256x256": "row stores", "fakeram7_64x256": "delay lines"}
+SRAM_CLASSES = {"fakeram7_256x256": "row stores", "fakeram_256x128": "row stores", "fakeram7_64x256": "delay lines"}
 COEFFICIENT_STORE = "fakeregfile_128x64"
 PORT_CLASSES = {"rclk": "coefficient store read", "wclk": "coefficient store write"}
 SRAM_ORDER = ["row stores", "delay lines", "coefficient store read", "coefficient store write"]

@@ -12,7 +12,7 @@ if {![file exists $design]} {
     exit 1
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
-set macros {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64}
+set macros [expr {[info exists ::env(SRAM_MACROS)] ? $::env(SRAM_MACROS) : "fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64"}]
 
 # read the layout views where OpenROAD is running
 if {[info commands read_lef] ne ""} {

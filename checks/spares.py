@@ -27,7 +27,7 @@ KINDS = {
     "tielo": "TIELOx1_ASAP7_75t_R",
 }
 LOGIC_KINDS = [kind for kind in KINDS if kind != "tielo"]
-MACROS = {"fakeram7_256x256", "fakeram7_64x256", "fakeregfile_128x64"}
+MACROS = {"fakeram7_256x256", "fakeram_256x128", "fakeram7_64x256", "fakeregfile_128x64"}
 HALO = 2.0
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 NOT_LOGIC = re.compile(r"^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)")

@@ -24,7 +24,9 @@ foreach flavour {RVT LVT SLVT} {
 if {[info exists ::env(POWER_MACRO_LIBS)]} {
     lappend libraries {*}$::env(POWER_MACRO_LIBS)
 } else {
-    foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
+    # SRAM macros of the configuration, the released set unless the build names another
+    set sram_macros [expr {[info exists ::env(SRAM_MACROS)] ? $::env(SRAM_MACROS) : "fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64"}]
+    foreach macro $sram_macros {
         lappend libraries $platform/lib/NLDM/$macro.lib
     }
 }

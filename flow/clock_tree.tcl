@@ -24,8 +24,10 @@ foreach inst [$block getInsts] {
         if {[[$iterm getMTerm] getName] in {clk wclk rclk} && [$iterm getNet] ne "NULL"} {
             set driver [[$iterm getNet] getFirstOutput]
             if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
-                [$driver getInst] swapMaster $strong_gate
                 set iterm [[$driver getInst] findITerm CLK]
+                # A gate that drives two macros is taken off once.
+                if {[$iterm getNet] eq "NULL"} continue
+                [$driver getInst] swapMaster $strong_gate
                 incr macro_gates
             }
             lappend macro_clocks [list $iterm [[$iterm getNet] getName]]

@@ -20,7 +20,8 @@ config = options.lefdef_config
 lef = os.path.join(platform, "lef")
 config.lef_files = [os.path.join(lef, "asap7_tech_1x_201209.lef")] + \
     [os.path.join(lef, f"asap7sc7p5t_28_{flavour}_1x_220121a.lef") for flavour in ("L", "R", "SL")] + \
-    [os.path.join(lef, f"{macro}.lef") for macro in ("fakeram7_256x256", "fakeram7_64x256", "fakeregfile_128x64")]
+    [os.path.join(lef, f"{macro}.lef") for macro in
+     os.environ.get("SRAM_MACROS", "fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64").split()]
 config.read_lef_with_def = False
 
 # Draw the cells from their own layouts, never from LEF abstracts. The SRAMs have no layout and

@@ -26,7 +26,8 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.08
 
 # join the row stores' M4 supply pins to the core's M5 straps that cross them
-define_pdn_grid -name row_stores -macro -cells fakeram7_256x256 -voltage_domains CORE -halo {2 2 2 2}
+set row_store [expr {[info exists ::env(ROW_STORE_MACRO)] ? $::env(ROW_STORE_MACRO) : "fakeram7_256x256"}]
+define_pdn_grid -name row_stores -macro -cells $row_store -voltage_domains CORE -halo {2 2 2 2}
 add_pdn_connect -grid row_stores -layers {M4 M5}
 
 # Give the delay lines and the coefficient store M5 straps of their own, two and four times as dense

@@ -36,7 +36,7 @@ proc endpoint_class {pin} {
     set master [get_property $cell ref_name]
     set name [get_property $pin lib_pin_name]
     switch -glob -- $master {
-        fakeram7_256x256 { return row_store }
+        fakeram7_256x256 - fakeram_256x128 { return row_store }
         fakeram7_64x256 { return delay_line }
         fakeregfile_128x64 { return [expr {[string match w* $name] ? "coefficient_write" : "coefficient_read"}] }
         ICG* { return clock_gate }

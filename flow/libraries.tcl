@@ -9,7 +9,9 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach flavour {L R SL} {
     read_lef $platform/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
 }
-foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
+# SRAM macros of the configuration, the released set unless the build names another
+set sram_macros [expr {[info exists ::env(SRAM_MACROS)] ? $::env(SRAM_MACROS) : "fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64"}]
+foreach macro $sram_macros {
     read_lef $platform/lef/$macro.lef
 }
 
@@ -19,7 +21,7 @@ foreach flavour {LVT RVT SLVT} {
         read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_SS_nldm_*.lib*]
     }
 }
-foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
+foreach macro $sram_macros {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 

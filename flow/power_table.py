@@ -7,7 +7,7 @@ import csv
 import re
 import sys
 
-MACRO_FIXED_MW = {"fakeram7_256x256": 5.0, "fakeram7_64x256": 4.0, "fakeregfile_128x64": 1.5}
+MACRO_FIXED_MW = {"fakeram7_256x256": 5.0, "fakeram_256x128": 2.5, "fakeram7_64x256": 4.0, "fakeregfile_128x64": 1.5}
 REGISTER = re.compile(r"^(SDF|DFF|DHL|DLL|ICG)")
 CLOCK_BUFFER = re.compile(r"^clk(buf|load)_")
 

@@ -10,7 +10,7 @@ import re
 import sys
 
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
-MACROS = {"fakeram7_256x256", "fakeram7_64x256", "fakeregfile_128x64"}
+MACROS = {"fakeram7_256x256", "fakeram_256x128", "fakeram7_64x256", "fakeregfile_128x64"}
 HALO = 2.0
 # A channel that takes two pin edges has room for a group only with less clearance.
 PIN_EDGE_CLEARANCE = float(os.environ.get("SPARE_PIN_EDGE_CLEARANCE", "5.0"))
