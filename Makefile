@@ -46,6 +46,8 @@ REV ?=
 SIGNOFF_BUILD = $(BUILD)
 ROW_STORE_MACRO = fakeram7_256x256
 FLOORPLAN_FLOW = flow
+FLOORPLAN_EXTRA =
+PIN_ORDER = $(FLOORPLAN_FLOW)/pin_order.txt
 HOT_SPOTS = flow/hot_spots.txt
 TIMING_SETTINGS = flow/timing_settings.tcl
 ifneq ($(REV),)
@@ -73,9 +75,13 @@ HOT_SPOTS = flow/revf/hot_spots.txt
 SDC_FUNC = constraints/celle_alf_revf_func.sdc
 SDC_SHIFT = constraints/celle_alf_revf_shift.sdc
 ROW_STORE_MACRO = fakeram_256x128
+# Its floorplan and pin stages run revision C's with its own sizes, in revision C's pin order.
+FLOORPLAN_EXTRA = flow/revc/floorplan.tcl
+PIN_ORDER = flow/revc/pins.tcl flow/revc/pin_order.txt
 endif
 # Each row store channel takes two pin edges, so spare groups stand 2 um clear of them, not 5 um.
-export SPARE_PIN_EDGE_CLEARANCE = 2.0
+# Revision F's channels have rows only 2.9 um wide between the halos, where the groups stand at the halo.
+export SPARE_PIN_EDGE_CLEARANCE = $(if $(filter F,$(REV)),0.0,2.0)
 # ECO 2's gate logic used up its groups' flops, AND2 and AND4, so the gate gets two groups of its own.
 export SPARE_GATE_GROUPS = 2
 else ifeq ($(REV),B)
@@ -161,9 +167,9 @@ $(NETLIST): $(BUILD)/stamps/synth
 	$(SYNTH) $(BUILD)/synth $(RTL) 2>&1 | tee $(BUILD)/logs/synth.log
 
 # floorplan: outline, macros, pins, taps, grid and scan flops
-floorplan_inputs = $(FLOORPLAN_FLOW)/floorplan.tcl flow/libraries.tcl $(NETLIST)
+floorplan_inputs = $(FLOORPLAN_FLOW)/floorplan.tcl $(FLOORPLAN_EXTRA) flow/libraries.tcl $(NETLIST)
 macros_inputs = $(FLOORPLAN_FLOW)/macros.tcl flow/libraries.tcl $(BUILD)/floorplan/1_floorplan.odb
-pins_inputs = $(FLOORPLAN_FLOW)/pins.tcl $(FLOORPLAN_FLOW)/pin_order.txt flow/libraries.tcl $(BUILD)/floorplan/2_macros.odb
+pins_inputs = $(FLOORPLAN_FLOW)/pins.tcl $(PIN_ORDER) flow/libraries.tcl $(BUILD)/floorplan/2_macros.odb
 taps_inputs = flow/taps.tcl flow/libraries.tcl $(BUILD)/floorplan/3_pins.odb
 grid_inputs = flow/grid.tcl flow/libraries.tcl $(BUILD)/floorplan/4_taps.odb
 scan_swap_inputs = flow/scan_swap.tcl flow/libraries.tcl $(BUILD)/floorplan/5_grid.odb

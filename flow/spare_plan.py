@@ -292,6 +292,7 @@ def main(def_path, hot_spot_path, plan_path):
     for x, y in pins:
         x = min(max(x, core[0] + inset), core[2] - inset)
         y = min(max(y, core[1] + inset), core[3] - inset)
+        pin_x = x
         for x0, y0, x1, y1 in macro_boxes:
             if x0 < x < x1 and y0 < y < y1:
                 x = x0 - inset if x - x0 < x1 - x else x1 + inset
@@ -305,6 +306,10 @@ def main(def_path, hot_spot_path, plan_path):
             candidates = [(bx, by) for x0, y0, x1, y1 in macro_boxes
                           for bx, by in ((x0 - inset, y), (x1 + inset, y), (x, y0 - inset), (x, y1 + inset))
                           if not blocked(bx, by)]
+            # Channels narrower than twice the side step leave no place beside the macros: take the
+            # place below them.
+            if not candidates:
+                candidates = [(pin_x, y0 - inset) for x0, y0, x1, y1 in macro_boxes if not blocked(pin_x, y0 - inset)]
             x, y = min(candidates, key=lambda point: abs(point[0] - x) + abs(point[1] - y))
         logic.append((x / units, y / units))
     for name, master, status, x, y, orient in components:

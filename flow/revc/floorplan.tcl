@@ -30,9 +30,11 @@ set margin [expr {8 * $row_height}]
 
 # Take the smallest even number of rows whose 3:2 core holds the six row stores side by side with
 # three channels of at least 14 um, each of which takes two pin edges. The die must stay within the
-# outline's area.
-set row_store [[ord::get_db] findMaster fakeram7_256x256]
-set least_width [expr {6 * [$row_store getWidth] / double($dbu) + 3 * 14.0}]
+# outline's area. A revision with other row stores gives its own least width.
+if {![info exists least_width]} {
+    set row_store [[ord::get_db] findMaster fakeram7_256x256]
+    set least_width [expr {6 * [$row_store getWidth] / double($dbu) + 3 * 14.0}]
+}
 set rows [expr {2 * int(ceil($least_width / 1.5 / $row_height / 2))}]
 while {[expr {int(ceil(1.5 * $rows * $row_height / $site_width)) * $site_width}] < $least_width} {
     incr rows 2

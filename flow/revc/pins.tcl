@@ -8,13 +8,14 @@ set die [$block getDieArea]
 
 # Find the band below the row stores, the channels between them, the free part of the east edge
 # above the keep-out, and the west edge of the macros on the south edge.
+set row_store [expr {[info exists ::env(ROW_STORE_MACRO)] ? $::env(ROW_STORE_MACRO) : "fakeram7_256x256"}]
 set band_top [$die yMax]
 set macros_west [$die xMax]
 set channels {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    if {[[$inst getMaster] getName] eq "fakeram7_256x256"} {
+    if {[[$inst getMaster] getName] eq $row_store} {
         set band_top [expr {min($band_top, [$box yMin])}]
         if {[$inst getOrient] eq "MY"} {
             lappend channels [$box xMax]
@@ -26,8 +27,15 @@ foreach inst [$block getInsts] {
 set keepout_top [[[lindex [$block getBlockages] 0] getBBox] yMax]
 set channels [lsort -integer $channels]
 set channel_width [expr {[lindex [lsort -integer [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] getName] eq "fakeram7_256x256" && [$inst getOrient] eq "R0" ? [[$inst getBBox] xMin] : [$die xMax]}
+    expr {[[$inst getMaster] getName] eq $row_store && [$inst getOrient] eq "R0" ? [[$inst getBBox] xMin] : [$die xMax]}
 }]] 0] - [lindex $channels 0]}]
+set north_centres [list [expr {[lindex $channels 1] + $channel_width / 2.0}] [expr {[lindex $channels 2] + $channel_width / 2.0}]]
+
+# A revision with other row store channels keeps these north runs where the revision that it
+# replaces has them, in um, so that its abstract's pins stay the same.
+if {[info exists north_runs]} {
+    set north_centres [lmap centre $north_runs {expr {round($centre * $dbu)}}]
+}
 
 # Name the anchors of the runs in microns. The west and east pins stay within the band, so that no
 # port wire has to cross a row store, and the north runs are centred on the channels that hold
@@ -43,8 +51,8 @@ set anchors [dict create \
     west_corner   [expr {[$die xMin] * $to_um + $clearance}] \
     east_corner   [expr {[$die xMax] * $to_um - $clearance}] \
     middle        [expr {([$die xMin] + [$die xMax]) / 2.0 * $to_um}] \
-    channel2      [expr {([lindex $channels 1] + $channel_width / 2.0) * $to_um}] \
-    channel3      [expr {([lindex $channels 2] + $channel_width / 2.0) * $to_um}] \
+    channel2      [expr {[lindex $north_centres 0] * $to_um}] \
+    channel3      [expr {[lindex $north_centres 1] * $to_um}] \
     macros        [expr {$macros_west * $to_um - $clearance}]]
 
 # Put west and east pins on M4 and north and south pins on M5, each on its layer's tracks, at the
