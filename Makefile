@@ -92,7 +92,7 @@ SIGNOFF_BUILD = $(GRADE_BUILD)
 override BUILD := $(GRADE_BUILD)/$(REV_NAME)
 override NETLIST := $(BUILD)/synth/celle_alf.v
 REV_TREE = $(BUILD)/tree
-REV_PATCHES = eco/eco1_rtl.patch eco/eco1_tests.patch $(if $(filter C D E,$(REV)),eco/eco2_rtl.patch eco/eco2_tests.patch) \
+REV_PATCHES = eco/eco1_rtl.patch eco/eco1_tests.patch $(if $(filter C D E F,$(REV)),eco/eco2_rtl.patch eco/eco2_tests.patch) \
 	$(if $(filter D E F,$(REV)),$(sort $(wildcard eco/revd_*.patch))) \
 	$(if $(filter E,$(REV)),$(if $(filter 1250,$(GRADE)),eco/reve_1250_tests.patch)) \
 	$(if $(filter F,$(REV)),$(sort $(wildcard eco/revf_*.patch)))
