@@ -495,3 +495,45 @@ The plan of revision E at 1,250 MHz (:doc:`reve_1250`) was reviewed by a reviewe
      - ``checks/slvt_share.tcl``; ``checks/layout_targets.py --compact``; run 043
 
 Checked and found sound by the review, on the first build: SRAM input setup at SS (delay line addresses +211.3 and +230.2 ps, row store write data at least +113.4 ps, read address +417.3 ps, write port over 2.5 ns) and hold at FF (at least +30.2 ps on ``clk``, +23.0 ps on the write port), with 1 hold buffer on SRAM inputs; read-path hold at SS (delay lines +56.2 and +61.3 ps, coefficient store +72.5 ps, row stores +74.9 to +83.0 ps) and at FF (at least +104.9 ps); every offset at FF between the hold bounds and 90 ps; the gate enables at SS (row store gates at least +198.5 ps, read gate +329.6 ps, write gate about 3.1 ns); the ALF stages (+83.2 ps and more) and the reset bound (+26.2 ps) at SS; every port budget (west +72.7, east +51.5, gate out +95.0, scan in +133.5 and out +150.4, crossings +494 ps) with 12.9 ps of port register skew; shift setup (at least +4,541 ps) and hold equal to the functional mode's; the drop (2.25% on VDD and 2.20% on VSS, at picture 1's delay line branch buffer); register skew 28.7 ps; no clock pin over 60 ps at TT (worst 41.6 ps); and the plan's arithmetic apart from G6.
+
+Revision F review
+-----------------
+
+The plan of revision F (:doc:`revf`) was reviewed by a reviewer with no part in it, who had the requirements, the specification, :doc:`reve`, :doc:`revc` and the plan, the kit's views of both row store macros, the patched RTL and the scripts, and revision E's release build, read-only. The reviewer worked each channel's capacity against its pins, the read path at SS from the farther half, hold at the halves' inputs at FF, the clock branch with twelve row store pins, scan shift through the new gates, the drop at the halves, the keep-out and the die goal, and power at the workload and on a stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - F1
+     - medium
+     - ``checks/layout_targets.py --compact`` finds the row stores by the 256x256 macro's name. On revision F it reads no row store and stops, so the own checks and CI's floorplan check fail on every build of revision F, and nothing holds its channels: 53 sites of rows between the halos, about 239 um2 each, against revision E's 847 um2.
+     - The check holds revision F to its own floorplan with ``--halves``: twelve halves in MY and R0 pairs on one north row, six channels of at least 6.808 um each taking one row store's two pin edges, and the channel and band densities. A bad layout with two halves of one row store on different channels fails it.
+     - ``make check REV=F``; CI's landing checks of revision F; tests/checks/run_bad_inputs.sh
+   * - F2
+     - low
+     - Two clock pins across a 6.912 um channel load one gate with 51.0 to 51.3 fF, which the ICGx8DC's table at TT gives 59.0 to 59.8 ps for input edges of 20 to 40 ps, not 63 ps. One pin gives 31.3 to 31.8 ps (31.3 ps in run 040), not 29 ps.
+     - The plan gives about 59.5 ps, under 1 ps from the target and a shared gate clocks both halves later, so the decision of one gate for each half stands, and about 31 ps for one pin.
+     - ``make clock-slews REV=F``
+   * - F3
+     - low
+     - Six gate pins (35.6 fF) and about 95 um of wire (13.7 fF) give the row store branch buffer 49.3 fF, 39.3 to 39.7 ps at TT at its own output, and the outer gates see a slower edge. Its delay at FF rises from 18.4 to 23.4 ps, so the halves come 6 to 8 ps later than revision E's row stores, not a few ps.
+     - The plan gives 40 to 45 ps at TT and 6 to 8 ps later at FF. Every clock pin stays under 60 ps.
+     - ``make clock-slews REV=F``; ``make macro-clocks REV=F``
+   * - F4
+     - low
+     - A later half clock gives the halves' own inputs more setup, not less, so the plan's "over +170 ps" for write data and address is backwards. The address pins are driven by ``access_address`` through wire alone, not through logic: revision E's worst row store input hold at FF is such a path, +28.9 ps at ``addr_in[3]``.
+     - The plan gives at least revision E's +180 ps for write data and address and names the address as the wire-driven input. Its fan-out across a picture's three channels keeps about +21 to +23 ps of hold; the first build's tree log gives each half's worst unbuffered input.
+     - clock tree log (each half's worst input hold before repair); sign-off hold at FF
+   * - F5
+     - low
+     - The channel pitch of 40.352 um drifts against the 8.64 um M7 pitch, so channels 2 and 5 hold no M7 pair and channels 3 and 6 one M5 strap, not one or two M5 straps and one M7 pair each.
+     - The plan is corrected. Capacity and drop are averages over a row store's width and do not change.
+     - global route log; sign-off ``ir``
+
+The review also found that record addresses 48 to 63 would select no macro (``3'b001 << 3`` is zero). This is not a fault: ``coef_loader`` forms the record address from the component (0 to 2) and four bits of the CTU, so it never exceeds 47. Checked and found sound by the review: the two macros' views apart from width, area and pins; the outline's derivation (598 rows, 4,486 sites, 40,875.4 um2) and the die check; every macro place; about 1,490 tracks for 534 pins at a channel; the read paths (revision E keeps at least +496.9 ps of setup and +84.9 ps of hold at SS on the same geometry); which half each access needs and the saving of a per-half enable (0.004 mW); power at the workload (about 72.7 mW) and on a stream (about 74.6 mW); the drop at the halves (revision E's row of stores drops about 0.7%); scan through both new gates.

@@ -49,7 +49,7 @@ Data words hold twelve 20-bit groups and reach bit 239, so every data access nee
 A clock gate for each half
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each half has a gate of its own, both with the store's enable. The largest gate of the library, ICGx8DC, gives a load of two clock pins (50 fF and the wire between them) an edge of about 63 ps at TT, over the 60 ps that every clock pin must keep, while one pin keeps revision E's 29 ps. A buffer behind one shared gate would clock the halves about 12 ps later at FF, which the hold offsets below cannot spare. The six added gates draw about 0.6 uW each (revision E's gates in run 040's power report), so they cost 0.004 mW.
+Each half has a gate of its own, both with the store's enable. The largest gate of the library, ICGx8DC, gives a load of two clock pins (51 fF with the wire across the channel) an edge of about 59.5 ps at TT, less than 1 ps under the 60 ps that every clock pin must keep, while one pin keeps about 31 ps, as in revision E (31.3 ps, run 040). A buffer behind one shared gate would clock the halves about 12 ps later at FF, which the hold offsets below cannot spare. The six added gates draw about 0.6 uW each (revision E's gates in run 040's power report), so they cost 0.004 mW.
 
 No enable of its own for the high half
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -108,7 +108,7 @@ The pins are revision E's, in revision C's order and places. Revision E's north 
 Power grid
 ----------
 
-The grid and the feeds are revision E's: M1 and M2 rails, M5 straps every 4.32 um, M6 straps every 8.64 um, M7 pairs every 8.64 um that carry the supply pins, and the chip's M8 straps crossing them every 50 um, where sign-off feeds each rail (rows at y = 45, 95 and 145 um). The macro grid joins each half's M4 supply pins to the M5 straps that cross it, within a 2 um halo, as it joined each row store's. Over each half run three or four M5 straps, about ten M6 straps and two M7 pairs, and each channel holds one or two M5 straps and one M7 pair.
+The grid and the feeds are revision E's: M1 and M2 rails, M5 straps every 4.32 um, M6 straps every 8.64 um, M7 pairs every 8.64 um that carry the supply pins, and the chip's M8 straps crossing them every 50 um, where sign-off feeds each rail (rows at y = 45, 95 and 145 um). The macro grid joins each half's M4 supply pins to the M5 straps that cross it, within a 2 um halo, as it joined each row store's. Over each half run three or four M5 straps, about ten M6 straps and two M7 pairs. The channel pitch of 40.352 um drifts against the 8.64 um M7 pitch, so channels 1, 3, 4 and 6 hold one M7 pair and channels 2 and 5 none, and channels 3 and 6 hold one M5 strap and the others two.
 
 The specification's 5 mW a row store is shared as 2.5 mW a half, so the current for each um2 of macro is revision E's, and each half is crossed by the feed rows at y = 95 and 145 um. The worst drop is expected where revision E has it, at picture 1's delay line branch buffer on the south edge, 43 um below the feed row at y = 45 um, at about revision E's 2.10%.
 
@@ -121,16 +121,16 @@ The clock tree stage is revision E's (``flow/sram_branches.tcl``): two BUFx8 of 
 Figure                              Revision E          Revision F, planned
 =================================== =================== ========================================
 gate output load                    25 fF and the wire  25 fF and the wire to the pin, one half
-gate output edge at TT              29 ps               29 ps
+gate output edge at TT              31.3 ps             about 31 ps
 row store branch buffer load        3 gate pins,        6 gate pins, 35.6 fF, and about 90 um
                                     17.8 fF, and wire   of wire over three channels
-branch buffer edge at TT            under 30 ps         under 40 ps
+branch buffer edge at TT            under 30 ps         40 to 45 ps, 49 fF
 =================================== =================== ========================================
 
 Offsets and hold bounds
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The hold bounds of revision E hold for each half, because a half's input pins have the same 50 ps of hold and the branch leaves the tree at the same point. A half must be clocked at least 41.5 ps before the register mean at FF for a register that drives its pin through a wire alone, and at most about 90 ps at FF (140 ps at SS), where the read paths' hold at SS takes the rest. Revision E's row stores were clocked 43.7 to 54.3 ps early at FF and 74.3 to 100.3 ps at SS, within both. The heavier branch buffer is expected to add a few ps to the halves' arrival, so they should stand 40 to 52 ps early at FF. The tightest input of a half is reached through logic (write data through the word multiplexer, address and enables from ``access_*`` registers across the channel), so a few ps under 41.5 ps need no hold buffer. Placement wires in revision E left every row store input at least +26 ps of unbuffered hold.
+The hold bounds of revision E hold for each half, because a half's input pins have the same 50 ps of hold and the branch leaves the tree at the same point. A half must be clocked at least 41.5 ps before the register mean at FF for a register that drives its pin through a wire alone, and at most about 90 ps at FF (140 ps at SS), where the read paths' hold at SS takes the rest. Revision E's row stores were clocked 43.7 to 54.3 ps early at FF and 74.3 to 100.3 ps at SS, within both. The heavier branch buffer adds about 5 ps of delay at FF and each gate 1 to 3 ps, so the halves should come 6 to 8 ps later than revision E's row stores, about 36 to 48 ps early at FF. The address is the wire-driven input: ``access_address`` drives the address pins of a picture's six halves from its registers through wire alone. Its fan-out across three channels delays it, so it should keep about +21 to +23 ps of unbuffered hold (revision E's worst row store input, ``addr_in[3]``, kept +28.9 ps). Write data passes the word multiplexer. Placement wires in revision E left every row store input at least +26 ps of unbuffered hold.
 
 The read paths of the farther half of a row store are no longer than the nearer half's, because both halves face the same channel and their read data pins stand at the same heights. From a read data pin, a path runs down at most 37 um of channel and about 60 um of band to ``u_current``, and across the three channels of a picture, 81 um apart, to the read multiplexer. Revision E's read multiplexer spanned two channels 80.7 um apart, so the read paths keep revision E's margin, over +400 ps at SS.
 
@@ -174,7 +174,7 @@ Path class                          Revision E          Revision F, expected
 ALF lanes, reset bound (worst)      +42.1               about +42, repaired to 35 ps in the
                                                         routed ECO
 row store read, farther half        over +400           over +390
-row store write data and address    over +180           over +170, clocked a few ps later
+row store write data and address    over +180           over +180, clocked 6 to 8 ps later
 row store gate enables              over +270           over +270
 =================================== =================== ======================================
 
