@@ -72,6 +72,23 @@ expect_failure compact_outline "44200.0 um2, at most 41577 um2" \
 expect_failure transfers_altered "first difference at line 21 of the transfer logs" \
     checks/compare_revisions --logs tests/cases/bad/transfers_revc.log tests/cases/bad/transfers_altered.log
 
+# Revision F with the high halves of its row stores on the free clock, in RTL against revision C. The
+# copies are made from the patches in eco/, which a patched copy does not hold, so it runs in the
+# project's own checkout alone.
+if [ -d eco ]; then
+    scratch="$CHECKS_WORK/revf_free_clock"
+    rm -rf "$scratch"
+    mkdir -p "$scratch"
+    echo "bad input revf_free_clock: making the copies of revisions C and F"
+    env -u MAKEFLAGS -u MAKELEVEL make -s REV=C BUILD="$scratch" "$scratch/revc/design.json" > "$scratch/copies.log" 2>&1
+    env -u MAKEFLAGS -u MAKELEVEL make -s REV=F BUILD="$scratch" "$scratch/revf/design.json" >> "$scratch/copies.log" 2>&1
+    sed -i '/u_high_half (/,/);/ s/\.clk(macro_clk)/.clk(clk)/' "$scratch/revf/tree/rtl/sram_256x256.sv"
+    expect_failure revf_free_clock "u_high_half.u_clock_check: 1 gated clk edges at [0-9.]+ ns without an access" \
+        checks/compare_revisions --reference "$scratch/revc" --revised "$scratch/revf" --work "$scratch/compare"
+else
+    echo "bad input revf_free_clock: not run, this copy holds no eco/ patches"
+fi
+
 # hold buffer whose output net was cut
 expect_failure hold_buffer_cut "hold3 output line_held reaches no endpoint" \
     python3 checks/hold_buffers.py tests/checks/hold_buffer_cut.v
