@@ -311,3 +311,31 @@ own checks in the patched copy                  fan-out, SLVT, four-state, laten
 =============================================== ======================================== =================================
 
 The comparison takes revision C at 1,125 MHz as its reference, run at the grade's period, because revision C exists in that grade alone. ``eco/reve_1250_tests.patch`` adds the reset bench to the grade's design description, as revision D's test patch does for the 1,125 MHz one, and changes no test.
+
+Revision F
+----------
+
+Revision F is revision E with each row store built from two ``fakeram_256x128`` macros, ``u_low_half`` (bits 127 to 0) and ``u_high_half`` (bits 255 to 128), both behind the wrapper's one clock gate and both on the store's enable, write and address. Its test change is ``eco/revf_tests.patch``, which make applies after ``eco/revf_rtl.patch`` to the copy in ``build/revf/tree``. It adds the project's own model of the half (``tb/models/fakeram_256x128.sv``), because the kit's model writes by OR, binds the clock check to each of the twelve halves and names the half in the copy's macro list. The check stays bound to ``fakeram7_256x256`` as well, which adds no check where the design holds no such macro, in the simulator and in Verilator alike. The comparison and the stream power check take a model that only the copy holds from the copy, and the released revisions read the same models as before.
+
+The tests below ran on the RTL of the copy:
+
+=============================================== ======================================== =================================
+Test                                            What it shows                            Result
+=============================================== ======================================== =================================
+``make bench REV=F``                            sign-off's lock, design, bench,          passed, 16 of 16 bench items,
+                                                coverage and mutants, with the reset     100% of lines and branches,
+                                                bench as an extra bench                  28 of 30 and 20 of 20 mutants
+``make compare-revc REV=F``                     every output transfer equal to revision  13 runs, 691,959 transfers
+                                                C's, with the clock checks on all        equal, 36 s
+                                                twelve halves
+``checks/four_state`` in the copy               no control output unknown after reset    passed, 12 outputs
+workload run of ``checks/gate_latency``         latency in RTL                           11 cycles
+bad input ``revf_free_clock``                   the high halves on the free clock fail   fails on a high half's check,
+                                                the comparison                           gated edge without an access
+=============================================== ======================================== =================================
+
+Every one of the twelve checks prints its first access after each reset release in the comparison's logs, with the accesses that it has judged. A wrapper whose high half takes ``write`` as its enable fails the comparison as well, on an access without a gated edge.
+
+The mutants check leaves two survivors. Number 30 is the known one in ``coef_loader`` (see Mutants). Number 13 holds ``we_in`` of the high half of ``macros[1]`` in picture 0 at 1, so that every read of that half also writes the staging word into the word being read. The read still returns the old word, and every word that a band reads is written again later in the same band, after the kept rows of its three pairs, before any later band reads it. A probe in a scratch copy, not kept in the repository, held ``we_in`` of all twelve high halves at 1 and all 13 runs of the comparison still passed with equal transfers, while a copy in which ``macros[1]`` of both pictures is never written fails the edges run on unknown output bits, so those words are read. No test can reach number 13 for that reason, and no test was added for it.
+
+The netlist tests were not run, because revision F has no final netlist yet: sign-off's gatesim, the comparison with ``COMPARE=netlist``, the netlist run of ``checks/gate_latency``, the scan shift, fan-out and SLVT checks and the stream power. ``checks/layout_targets.py --compact`` still expects six ``fakeram7_256x256`` row stores and needs a rule for the twelve halves once revision F's floorplan is set.
