@@ -9,6 +9,9 @@ import sys
 PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7")
 CHANNEL = 15.0
 CHANNEL_COMPACT = 14.0
+HALO = 2.0
+# A channel of revision F holds one row between the halos: an ICGx8DC between two tap cells.
+CHANNEL_HALVES = 2 * HALO + 2.592 + 2 * 0.108
 COMPACT_DIE_AREA = 41577.0
 COMPACT_UTILIZATION = 0.75
 KEEPOUT = (36.504, 36.72)
@@ -191,7 +194,99 @@ def released_floorplan(design, sizes):
         check(gap >= CHANNEL - 0.01, f"{name} ({orientation}) faces a channel of {gap:.2f} um")
 
 
-def compact_floorplan(design, sizes):
+def paired_row(macros, boxes, die, core, middle):
+    """Revision C's row of six row stores in back-to-back pairs, each pin edge facing a channel"""
+    stores = sorted((boxes[n][0], n) for n, c in macros.items() if c[0] == "fakeram7_256x256")
+    check(len(stores) == 6, f"six row stores ({len(stores)} read)")
+    if len(stores) != 6:
+        return None
+    band_top = min(boxes[n][1] for _, n in stores)
+    for index, (x, name) in enumerate(stores):
+        master, _, y, orientation = macros[name]
+        expected = "FN" if index % 2 == 0 else "N"
+        check(abs(boxes[name][3] - (die[3] - 2.16)) < 0.1, f"{name} is flush with the north edge")
+        check(orientation == expected, f"{name} is {orientation}, its pins facing {'east' if expected == 'FN' else 'west'}")
+        check((boxes[name][0] < middle) == name.startswith("u_picture0"), f"{name} is in its picture's half")
+    channels = [(boxes[stores[index][1]][2], boxes[stores[index + 1][1]][0]) for index in range(0, 6, 2)]
+    for index, (east_face, west_face) in zip(range(0, 6, 2), channels):
+        check(west_face - east_face >= CHANNEL_COMPACT - 0.01,
+              f"channel between {stores[index][1]} and {stores[index + 1][1]} is {west_face - east_face:.3f} um")
+    centres = [(west + east) / 2 for west, east in channels]
+    return {"band_top": band_top, "boundary": centres[1],
+            "band_split": boxes[stores[2][1]][2] + CHANNEL_COMPACT / 2, "north_runs": centres[1:3],
+            "channels": [(f"channel {index + 1}", west, east) for index, (west, east) in enumerate(channels)]}
+
+
+def halves_row(macros, boxes, die, core, middle):
+    """Revision F's row of twelve halves, each row store's two pin edges facing one channel"""
+    stores = {}
+    for name, (master, x, y, orientation) in macros.items():
+        found = re.match(r"(.*)\.u_(low|high)_half$", name)
+        if master == "fakeram_256x128" and found:
+            stores.setdefault(found.group(1), {})[found.group(2)] = name
+    count = sum(len(pair) for pair in stores.values())
+    complete = len(stores) == 6 and all(len(pair) == 2 for pair in stores.values())
+    check(complete and count == 12, f"twelve row store halves, two for each of six row stores ({count} read in {len(stores)})")
+    if not complete:
+        return None
+    halves = [name for pair in stores.values() for name in pair.values()]
+    band_top = min(boxes[n][1] for n in halves)
+
+    # halves flush north, low half MY and high half R0
+    for store in sorted(stores):
+        for half, expected in (("low", "FN"), ("high", "N")):
+            name = stores[store][half]
+            orientation = macros[name][3]
+            check(abs(boxes[name][3] - (die[3] - 2.16)) < 0.1, f"{name} is flush with the north edge")
+            check(orientation == expected, f"{name} is {orientation}, its pins facing {'east' if expected == 'FN' else 'west'}")
+
+    # follow each half's pin edge to the macro or core edge that it faces
+    def facing(name):
+        box = boxes[name]
+        faces_west = macros[name][3] in ("N", "FS")
+        edge = box[0] if faces_west else box[2]
+        gap, neighbour = (edge - core[0], None) if faces_west else (core[2] - edge, None)
+        for other, that in boxes.items():
+            if other != name and that[1] < box[3] and box[1] < that[3]:
+                distance = edge - that[2] if faces_west else that[0] - edge
+                if 0 <= distance < gap:
+                    gap, neighbour = distance, other
+        return gap, neighbour
+
+    # one channel for each row store, between its own halves
+    order = sorted(stores, key=lambda store: boxes[stores[store]["low"]][0])
+    channels = []
+    for store in order:
+        low, high = stores[store]["low"], stores[store]["high"]
+        low_gap, low_neighbour = facing(low)
+        high_gap, high_neighbour = facing(high)
+        shared = low_neighbour == high and high_neighbour == low
+        check(shared, f"{store} has both pin edges on one channel" + ("" if shared else
+              f" (the low half faces {low_neighbour or 'the core edge'}, the high half {high_neighbour or 'the core edge'})"))
+        check(min(low_gap, high_gap) >= CHANNEL_HALVES - 0.001,
+              f"{store}'s channel is {min(low_gap, high_gap):.3f} um, at least {CHANNEL_HALVES:.2f} um")
+        channels.append((boxes[low][2], boxes[high][0]))
+
+    # neighbouring row stores back to back, picture 0 west of picture 1
+    extent = {store: (min(boxes[n][0] for n in stores[store].values()), max(boxes[n][2] for n in stores[store].values()))
+              for store in order}
+    for west, east in zip(order, order[1:]):
+        gap = extent[east][0] - extent[west][1]
+        check(abs(gap) < 0.01 or gap >= CHANNEL_COMPACT - 0.01,
+              f"{west} and {east} stand back to back, {gap:.3f} um apart, closed or at least {CHANNEL_COMPACT:.0f} um")
+    pictures = [store.split(".")[0] for store in order]
+    check(pictures == sorted(pictures) and pictures.count("u_picture0") == 3,
+          "picture 0's row stores stand west of picture 1's, three each")
+    seams = [(extent[west][1] + extent[east][0]) / 2 for west, east in zip(order, order[1:])]
+
+    # Measure each channel over its rows between the halos, which leave 2.9 of its 6.9 um. Over the
+    # whole channel the 60% bound would allow more cells than the rows hold.
+    return {"band_top": band_top, "boundary": seams[2], "band_split": seams[2], "north_runs": [seams[2], seams[4]],
+            "channels": [(f"channel {index + 1} (rows between the halos)", west + HALO, east - HALO)
+                         for index, (west, east) in enumerate(channels)]}
+
+
+def compact_floorplan(design, sizes, halves=False):
     components = design["components"]
 
     # outline and keep-out
@@ -221,25 +316,14 @@ def compact_floorplan(design, sizes):
     utilization = area / free
     check(utilization <= COMPACT_UTILIZATION, f"utilization {100 * utilization:.1f}% is at most {100 * COMPACT_UTILIZATION:.0f}%")
 
-    # macros: one row of row stores flush north in back-to-back pairs, each pin edge facing a channel
+    # macros: one row of row stores flush north, with the channels between them
     macros = {n: c for n, c in components.items() if c[0].startswith("fake")}
     boxes = {n: [x, y, x + sizes[m][0], y + sizes[m][1]] for n, (m, x, y, o) in macros.items()}
     middle = (die[0] + die[2]) / 2
-    stores = sorted((boxes[n][0], n) for n, c in macros.items() if c[0] == "fakeram7_256x256")
-    check(len(stores) == 6, f"six row stores ({len(stores)} read)")
-    band_top = min((boxes[n][1] for _, n in stores), default=core[3])
-    for index, (x, name) in enumerate(stores):
-        master, _, y, orientation = macros[name]
-        expected = "FN" if index % 2 == 0 else "N"
-        check(abs(boxes[name][3] - (die[3] - 2.16)) < 0.1, f"{name} is flush with the north edge")
-        check(orientation == expected, f"{name} is {orientation}, its pins facing {'east' if expected == 'FN' else 'west'}")
-        check((boxes[name][0] < middle) == name.startswith("u_picture0"), f"{name} is in its picture's half")
-    for index in range(0, 6, 2):
-        if index + 1 < len(stores):
-            east_face = boxes[stores[index][1]][2]
-            west_face = boxes[stores[index + 1][1]][0]
-            check(west_face - east_face >= CHANNEL_COMPACT - 0.01,
-                  f"channel between {stores[index][1]} and {stores[index + 1][1]} is {west_face - east_face:.3f} um")
+    row = (halves_row if halves else paired_row)(macros, boxes, die, core, middle)
+    if row is None:
+        return
+    band_top = row["band_top"]
     for name, (master, x, y, orientation) in macros.items():
         box = boxes[name]
         if master == "fakeram7_64x256":
@@ -247,19 +331,19 @@ def compact_floorplan(design, sizes):
             check((box[0] < middle) == name.startswith("u_picture0"), f"{name} is in its picture's half")
             check(box[3] < band_top, f"{name} is in the band below the row stores")
         elif master == "fakeregfile_128x64":
-            check(box[0] < (boxes[stores[2][1]][2] + boxes[stores[3][1]][0]) / 2 < box[2] + 0.1 and orientation == "N",
+            check(box[0] < row["boundary"] < box[2] + 0.1 and orientation == "N",
                   f"{name} stands on the boundary of the halves and faces west")
 
     # pin sides: west and east pins within the band, north and south as released
     keepout_top = keepout[3]
     band_centre = (die[1] + band_top) / 2
     east_centre = (keepout_top + band_top) / 2
-    channel_centres = [(boxes[stores[i][1]][2] + boxes[stores[i + 1][1]][0]) / 2 for i in range(0, len(stores) - 1, 2)]
+    north_runs = row["north_runs"]
     rules = [(r"in0_", "W", lambda x, y: band_centre < y < band_top), (r"in1_", "W", lambda x, y: y < band_centre),
              (r"(clk|rst_n)$", "W", lambda x, y: abs(y - band_centre) < 5),
              (r"out0_", "E", lambda x, y: east_centre < y < band_top), (r"out1_", "E", lambda x, y: keepout_top < y < east_centre),
-             (r"(csr_|pclk|prst_n)", "N", lambda x, y: abs(x - channel_centres[1]) < NORTH_RUN),
-             (r"gate_", "N", lambda x, y: abs(x - channel_centres[2]) < NORTH_RUN), (r"scan_", "S", lambda x, y: True)]
+             (r"(csr_|pclk|prst_n)", "N", lambda x, y: abs(x - north_runs[0]) < NORTH_RUN),
+             (r"gate_", "N", lambda x, y: abs(x - north_runs[1]) < NORTH_RUN), (r"scan_", "S", lambda x, y: True)]
     wrong = []
     for name, (direction, layer, x, y) in design["pins"].items():
         if name in special:
@@ -271,10 +355,10 @@ def compact_floorplan(design, sizes):
     check(len(design["pins"]) >= 300 and not wrong, f"every pin on its side and layer ({len(design['pins'])} read) {' '.join(wrong[:5])}")
 
     # local density of each region
-    regions = {"picture 0 band": [core[0], core_south, boxes[stores[2][1]][2] + CHANNEL_COMPACT / 2, band_top],
-               "picture 1 band": [boxes[stores[2][1]][2] + CHANNEL_COMPACT / 2, core_south, core_east, band_top]}
-    for index in range(0, 6, 2):
-        regions[f"channel {index // 2 + 1}"] = [boxes[stores[index][1]][2], band_top, boxes[stores[index + 1][1]][0], die[3] - 2.16]
+    regions = {"picture 0 band": [core[0], core_south, row["band_split"], band_top],
+               "picture 1 band": [row["band_split"], core_south, core_east, band_top]}
+    for region, west, east in row["channels"]:
+        regions[region] = [west, band_top, east, die[3] - 2.16]
     for region, box in regions.items():
         blocked_area = sum(max(0, min(box[2], b[2]) - max(box[0], b[0])) * max(0, min(box[3], b[3]) - max(box[1], b[1]))
                            for b in list(boxes.values()) + [keepout])
@@ -290,14 +374,14 @@ def compact_floorplan(design, sizes):
               f"at most {100 * REGION_DENSITY:.0f}%")
 
 
-def main(path, compact=False):
+def main(path, compact=False, halves=False):
     sizes, outputs = read_lef()
     design = read_def(path)
     components = design["components"]
     print(f"layout targets: {path}")
 
     if compact:
-        compact_floorplan(design, sizes)
+        compact_floorplan(design, sizes, halves)
     else:
         released_floorplan(design, sizes)
 
@@ -393,6 +477,7 @@ def main(path, compact=False):
 
 if __name__ == "__main__":
     arguments = sys.argv[1:]
-    compact = "--compact" in arguments
-    arguments = [a for a in arguments if a != "--compact"]
-    sys.exit(main(arguments[0], compact))
+    halves = "--halves" in arguments
+    compact = "--compact" in arguments or halves
+    arguments = [a for a in arguments if a not in ("--compact", "--halves")]
+    sys.exit(main(arguments[0], compact, halves))

@@ -68,6 +68,10 @@ expect_failure spares_used_chain "spare_port0_dff_0 QN on spare_port0_dff_0_scan
 expect_failure compact_outline "44200.0 um2, at most 41577 um2" \
     python3 checks/layout_targets.py --compact tests/cases/bad/compact_outline.def
 
+# revision F with two row stores' high halves swapped
+expect_failure revf_crossed_halves "has both pin edges on one channel \(the low half faces" \
+    python3 checks/layout_targets.py --compact --halves tests/cases/bad/revf_crossed_halves.def
+
 # revision D's transfer log with one result bit flipped
 expect_failure transfers_altered "first difference at line 21 of the transfer logs" \
     checks/compare_revisions --logs tests/cases/bad/transfers_revc.log tests/cases/bad/transfers_altered.log
