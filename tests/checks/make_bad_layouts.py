@@ -65,3 +65,7 @@ crossed = [(picture, {(0, 0): 1, (0, 1): 0}.get((picture, store), store) if half
            for picture, store, half, x, orientation in HALVES]
 write("revf_crossed_halves.def", "Revision F with the high halves of picture 0's row stores 0 and 1 swapped",
       crossed, PINS)
+
+# Move the register port's csr_addr[4] one pin pitch (0.48 um) east of revision E's place.
+moved = [(pin, direction, layer, x + 480 if pin == "csr_addr[4]" else x, y) for pin, direction, layer, x, y in PINS]
+write("revf_pin_moved.def", "Revision F with csr_addr[4] one pin pitch east of revision E's place", HALVES, moved)

@@ -72,6 +72,10 @@ expect_failure compact_outline "44200.0 um2, at most 41577 um2" \
 expect_failure revf_crossed_halves "has both pin edges on one channel \(the low half faces" \
     python3 checks/layout_targets.py --compact --halves tests/cases/bad/revf_crossed_halves.def
 
+# revision F with a north pin moved one pitch
+expect_failure revf_pin_moved "csr_addr\[4\] differs" \
+    python3 checks/same_pins.py tests/cases/bad/revf_crossed_halves.def tests/cases/bad/revf_pin_moved.def
+
 # revision D's transfer log with one result bit flipped
 expect_failure transfers_altered "first difference at line 21 of the transfer logs" \
     checks/compare_revisions --logs tests/cases/bad/transfers_revc.log tests/cases/bad/transfers_altered.log
