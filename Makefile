@@ -400,8 +400,9 @@ congestion:
 		$(wildcard $(lefs)/asap7sc7p5t_28_*_1x_220121a.lef) \
 		$(foreach macro,$(SRAM_MACROS),$(lefs)/$(macro).lef)
 
-# floorplan and scan targets on the placed layout, the compact outline's for revision C
-TARGETS_ARGS = $(if $(filter C D E F,$(REV)),--compact)
+# floorplan and scan targets on the placed layout, the compact outline's for revision C, with
+# revision F's row of halves
+TARGETS_ARGS = $(if $(filter C D E F,$(REV)),--compact)$(if $(filter F,$(REV)), --halves)
 check: $(BUILD)/place/celle_alf.def
 	python3 checks/layout_targets.py $(TARGETS_ARGS) $(BUILD)/place/celle_alf.def
 
@@ -507,7 +508,7 @@ check-bad-inputs:
 own-checks: check-fanout check-slvt check-four-state check-gate-latency check-scan check-bad-inputs
 
 # Landing checks of both grades, of revision B in both grades, ECO 2's bench in both grades,
-# revisions C, D and E, and revision E at 1,250 MHz. The mutants and coverage run on ECO 2's patched RTL and bench, the newest, since the
+# revisions C to F, and revision E at 1,250 MHz. The mutants and coverage run on ECO 2's patched RTL and bench, the newest, since the
 # frozen RTL and benches cannot change. The checks run in two halves side by side, each in its own
 # build folders and each one step at a time, so that the whole stays well within 20 minutes; each
 # half's log is printed when both have ended, a failed half's last, and the run fails if either did.
@@ -525,7 +526,8 @@ ci: test-model test-units
 	echo "ci: first half exit $$first, second half exit $$second"; \
 	[ -z "$$failed" ]
 
-# both grades and revisions C, D and E; revision E after D, whose netlist and layout it compares
+# both grades and revisions C to F; revision E after D, whose netlist and layout it compares, and
+# revision F after E, whose pins it compares
 ci-first:
 	$(MAKE) bench ci-flow equivalence BENCH_CHECKS=lock,design,bench
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
@@ -533,6 +535,7 @@ ci-first:
 	$(MAKE) ci-rev REV=C
 	$(MAKE) ci-rev REV=D
 	$(MAKE) ci-rev REV=E
+	$(MAKE) ci-rev REV=F
 
 # revision B in both grades, ECO 2's bench in both grades, and revision E at 1,250 MHz
 ci-second:
@@ -554,18 +557,20 @@ ci-revb:
 	$(MAKE) equivalence REV_EQ_NETLIST=$(BUILD)/place/celle_alf_stitched.v
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 
-# Landing checks of revisions C, D and E: the design description of the copy, the flow through the
+# Landing checks of revisions C to F: the design description of the copy, the flow through the
 # spare stage and scan stitching with the compact outline's targets and the spare check, equivalence of
 # the stitched netlist and the early sign-off. Revision C's RTL and bench are ECO 2's, whose bench runs
 # in the other half, so only revision D's bench runs here, with its comparison with revision C in RTL.
 # Revision E's copy is revision D's, so its netlist and stitched layout are compared with revision D's
 # in place of a bench. At 1,250 MHz revision E has a netlist of its own, whose copy is revision D's RTL.
+# Revision F's stitched layout is held to revision E's pins.
 comma := ,
 REV_BENCH_CHECKS = lock$(comma)design$(if $(filter D,$(REV)),$(comma)bench)
 ci-rev:
 	$(MAKE) bench ci-flow check-spares BENCH_CHECKS=$(REV_BENCH_CHECKS)
 	$(if $(filter D,$(REV)),$(MAKE) compare-revc)
 	$(if $(filter E1125,$(REV)$(GRADE)),$(MAKE) check-start START_FILES="synth/celle_alf.v place/8_stitched.def")
+	$(if $(filter F,$(REV)),$(MAKE) check-pins)
 	$(MAKE) equivalence REV_EQ_NETLIST=$(BUILD)/place/celle_alf_stitched.v
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 
@@ -708,6 +713,15 @@ check-start: $(addprefix $(BUILD)/,$(START_FILES))
 	    cmp $(GRADE_BUILD)/revd/$$file $(BUILD)/$$file || { echo "check start: $$file differs from revision D's"; exit 1; }; \
 	    echo "check start: $$file is revision D's, $$(sha256sum < $(BUILD)/$$file | cut -c1-16)"; \
 	done
+endif
+
+# Revision F takes revision E's place in the chip, so its stitched layout must have revision E's
+# pins exactly.
+ifeq ($(REV),F)
+.PHONY: check-pins
+check-pins: $(BUILD)/place/8_stitched.odb
+	$(MAKE) $(GRADE_BUILD)/reve/place/8_stitched.odb REV=E BUILD=$(GRADE_BUILD)
+	python3 checks/same_pins.py $(GRADE_BUILD)/reve/place/8_stitched.def $(BUILD)/place/8_stitched.def
 endif
 
 # the spare check on the placed layout, as CI runs it, and on the final layout
