@@ -11,18 +11,26 @@ set core [$block getCoreArea]
 # that the clock tree stage sizes it to. Left to placement, a gate sank 70 um down a channel whose top
 # the register port's registers took, and its half's inputs lost 60 ps of hold.
 set strong_gate [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_R]
+set channels {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $::env(ROW_STORE_MACRO) && [$inst getOrient] eq "R0"} {
+        set box [$inst getBBox]
+        set low [$block findInst [string map {u_high_half u_low_half} [$inst getName]]]
+        dict set channels [$inst getName] [list [[$low getBBox] xMax] [$box xMin]]
+        dict set channels [$low getName] [list [[$low getBBox] xMax] [$box xMin]]
+    }
+}
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set site_width [[lindex [$block getRows] 0] getSpacing]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::env(ROW_STORE_MACRO)} continue
     set gate [[[[$inst findITerm clk] getNet] getFirstOutput] getInst]
     $gate swapMaster $strong_gate
-    set box [$inst getBBox]
+    lassign [dict get $channels [$inst getName]] channel_x0 channel_x1
     set y [expr {[$core yMax] - ([$inst getOrient] eq "MY" ? 1 : 2) * $row_height}]
-    set x [expr {[$inst getOrient] eq "MY" ? [$box xMax] : [$box xMin] - round(6.912 * $dbu)}]
     foreach row [$block getRows] {
         set row_box [$row getBBox]
-        if {[$row_box yMin] == $y && [$row_box xMin] >= $x && [$row_box xMax] <= $x + round(6.912 * $dbu)} break
+        if {[$row_box yMin] == $y && [$row_box xMin] >= $channel_x0 && [$row_box xMax] <= $channel_x1} break
     }
     set free_width [expr {[$row_box dx] - 2 * $site_width}]
     set left [expr {[$row_box xMin] + $site_width + ($free_width - [$strong_gate getWidth]) / 2 / $site_width * $site_width}]
@@ -36,23 +44,22 @@ foreach inst [$block getInsts] {
 # wires of each channel's pins have its lower rows and mouth to themselves. The gates stay beside
 # the clock pins at the top. The blockages are soft, so legalizing may still use the rows, and they
 # are removed once the cells are placed.
-set channels {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $::env(ROW_STORE_MACRO) && [$inst getOrient] eq "MY"} {
-        set box [$inst getBBox]
-        set blockage [odb::dbBlockage_create $block [$box xMax] [$box yMin] \
-            [expr {[$box xMax] + round(6.912 * $dbu)}] [expr {[$core yMax] - round(10.0 * $dbu)}]]
-        $blockage setSoft
-        lappend channels $blockage
-    }
+set blockages {}
+foreach {name channel} $channels {
+    if {![string match *u_low_half $name]} continue
+    lassign $channel channel_x0 channel_x1
+    set blockage [odb::dbBlockage_create $block $channel_x0 [[[$block findInst $name] getBBox] yMin] \
+        $channel_x1 [expr {[$core yMax] - round(10.0 * $dbu)}]]
+    $blockage setSoft
+    lappend blockages $blockage
 }
-puts "global placement: [llength $channels] channels kept clear of logic below their top 10 um"
+puts "global placement: [llength $blockages] channels kept clear of logic below their top 10 um"
 
 # place at 60% local density, timing driven, and legalize so that the chains are stitched by the
 # cells' own rows
 global_placement -timing_driven -density 0.6
 detailed_placement
-foreach blockage $channels {
+foreach blockage $blockages {
     odb::dbBlockage_destroy $blockage
 }
 
