@@ -34,7 +34,8 @@ for name in os.listdir(lef_folder):
 layout = db.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("celle_alf")
-keys = ("logic", "SRAM macros", "keep-out", "area groups", "grid groups", "die", "text", "SRAM clock buffers")
+keys = ("logic", "SRAM macros", "keep-out", "area groups", "grid groups", "die", "text", "SRAM clock buffers",
+        "high halves")
 layers = {key: layout.layer(number, 0) for number, key in enumerate(keys, start=1)}
 regions = {key: db.Region() for key in keys}
 groups = collections.defaultdict(db.DBox)
@@ -78,6 +79,8 @@ for line in open(def_file):
             group = found.group(1) + found.group(2)
             groups[group] += box
             kinds[group] = "grid groups" if found.group(1) == "grid" else "area groups"
+        elif name.endswith("u_high_half"):
+            regions["high halves"].insert(box.to_itype(layout.dbu))
         elif master.startswith("fake"):
             regions["SRAM macros"].insert(box.to_itype(layout.dbu))
         else:
@@ -111,13 +114,18 @@ generator = db.TextGenerator.default_generator()
 x = die.left
 y = die.bottom - 16.0
 counts = collections.Counter(kinds.values())
-for key in ("logic", "SRAM macros", "keep-out", "area groups", "grid groups", "SRAM clock buffers"):
+halves = regions["high halves"].count()
+second_line = "high halves" if halves else "SRAM clock buffers"
+for key in ("logic", "SRAM macros", "keep-out", "area groups", "grid groups", "high halves", "SRAM clock buffers"):
     if key == "SRAM clock buffers" and not branches:
+        continue
+    if key == "high halves" and not halves:
         continue
     text = f"spare {key} ({counts[key]})" if key.endswith("groups") else key
     text = f"{key} ({branches})" if key == "SRAM clock buffers" else text
+    text = f"row store {key} ({halves})" if key == "high halves" else text
     label = generator.text(text, layout.dbu, 5.0 / (generator.height() * generator.dbu()))
-    if key == "SRAM clock buffers":
+    if key == second_line:
         x = die.left
         y -= 10.0
     regions[key].insert(db.DBox(x, y, x + 6.0, y + 6.0).to_itype(layout.dbu))
@@ -125,7 +133,7 @@ for key in ("logic", "SRAM macros", "keep-out", "area groups", "grid groups", "S
     regions["text"].insert(label)
     x += 10.0 + label.bbox().width() * layout.dbu + 6.0
 for key, region in regions.items():
-    top.shapes(layers[key]).insert(region if key == "SRAM macros" else region.merged())
+    top.shapes(layers[key]).insert(region if key in ("SRAM macros", "high halves") else region.merged())
 
 # render with the groups on top
 view = lay.LayoutView()
@@ -135,13 +143,17 @@ index = view.create_layout(False)
 view.cellview(index).layout().assign(layout)
 view.select_cell(view.cellview(index).layout().cell("celle_alf").cell_index(), index)
 colours = {"die": 0x404040, "logic": 0xc8c8c8, "SRAM macros": 0x8a8a8a, "keep-out": 0xb03030,
-           "area groups": 0xe0201a, "grid groups": 0x1f5fd0, "text": 0x202020, "SRAM clock buffers": 0x1a9a3a}
-for key in ("die", "logic", "SRAM macros", "keep-out", "area groups", "grid groups", "SRAM clock buffers", "text"):
+           "area groups": 0xe0201a, "grid groups": 0x1f5fd0, "text": 0x202020, "SRAM clock buffers": 0x1a9a3a,
+           "high halves": 0x5a5a5a}
+for key in ("die", "logic", "SRAM macros", "high halves", "keep-out", "area groups", "grid groups", "SRAM clock buffers",
+            "text"):
+    if key == "high halves" and not halves:
+        continue
     node = lay.LayerPropertiesNode()
     info = layout.get_info(layers[key])
     node.source = f"{info.layer}/{info.datatype}@{index + 1}"
     node.fill_color = colours[key]
-    node.frame_color = 0x202020 if key in ("area groups", "grid groups", "SRAM macros", "die") else colours[key]
+    node.frame_color = 0x202020 if key in ("area groups", "grid groups", "SRAM macros", "high halves", "die") else colours[key]
     node.dither_pattern = 1 if key == "die" else (5 if key == "keep-out" else 0)
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
