@@ -431,3 +431,10 @@ hold margin in the ECO          10 ps                      5 ps
 =============================== ========================== ==========================
 
 With ``branch`` the tree stage runs ``flow/sram_branches.tcl`` after the register tree stands. It puts two BUFx8 ahead of the trunk driver, whose net feeds the tree's two halves, so that every register is clocked about 35 ps later, and it clocks the row stores from a BUFx16f beside the trunk driver, ahead of that delay, through a BUFx12f halfway to the north edge and a BUFx12f at each picture's three gates. The delay lines and the read port hang on the trunk through a BUFx8 each, and the write gate stays on the port clock's trunk. The margins come from ``make hold-margin`` on revision D's layout (run 036). ``make hold-buffers``, ``make macro-clocks`` and ``make clock-slews`` report the hold buffers by class, the SRAMs' arrivals and every clock pin's edge on a final layout.
+
+Revision F
+----------
+
+Revision F (``REV=F``) is revision E with each row store built from two ``fakeram_256x128`` macros (:doc:`revf`). Make applies ``eco/revf_rtl.patch`` and ``eco/revf_tests.patch`` after revision E's six patches and builds the copy in ``build/revf``. Its constraints, ``constraints/celle_alf_revf_func.sdc`` and ``constraints/celle_alf_revf_shift.sdc``, are revision E's with the half in place of the 256x256 macro in the macro derates, and make passes the row store macro to every script as ``ROW_STORE_MACRO`` and the macro set as ``SRAM_MACROS``, which the released configurations leave at their own.
+
+Its floorplan stages stand in ``flow/revf``. The floorplan and pin scripts run revision C's with revision F's least width and revision E's north run centres, so the die and the pins are revision E's, and ``make check-pins REV=F`` compares the placed pins with revision E's. ``flow/revf/macros.tcl`` puts each row store's low half (MY) and high half (R0) on one channel of 6.912 um. ``flow/revf/global_place.tcl`` places each half's gate at the top of its channel beside the half's clock pin, fixed and sized to ICGx8DC, and keeps logic out of the channels below their top 10 um with soft blockages while it places, which it removes afterwards. The spare groups stand at the 2 um halo in the channels (``SPARE_PIN_EDGE_CLEARANCE`` of 0). The stages after placement are revision E's, with the margins of ``flow/revf/timing_settings.tcl``. ``checks/layout_targets.py --compact --halves`` holds the placed and final layouts to this floorplan.

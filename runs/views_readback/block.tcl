@@ -15,7 +15,9 @@ foreach flavour {LVT RVT SLVT} {
         read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${flavour}_${process}_nldm_$release
     }
 }
-foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
+# SRAM macros of the configuration, the released set unless the build names another
+set sram_macros [expr {[info exists ::env(SRAM_MACROS)] ? $::env(SRAM_MACROS) : "fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64"}]
+foreach macro $sram_macros {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_verilog $build/views/celle_alf.v

@@ -16,13 +16,15 @@ proc fail {message} {
 puts "read-back: $mode mode, $corner corner, abstract and timing view"
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
-foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
+# SRAM macros of the configuration, the released set unless the build names another
+set sram_macros [expr {[info exists ::env(SRAM_MACROS)] ? $::env(SRAM_MACROS) : "fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64"}]
+foreach macro $sram_macros {
     read_lef $platform/lef/$macro.lef
 }
 read_lef $build/views/celle_alf.lef
 set process [dict get {slow SS typical TT fast FF} $corner]
 read_liberty $platform/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${process}_nldm_220122.lib.gz
-foreach macro {fakeram7_256x256 fakeram7_64x256 fakeregfile_128x64} {
+foreach macro $sram_macros {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_liberty $build/views/celle_alf_$corner.lib
