@@ -315,7 +315,7 @@ The comparison takes revision C at 1,125 MHz as its reference, run at the grade'
 Revision F
 ----------
 
-Revision F is revision E with each row store built from two ``fakeram_256x128`` macros, ``u_low_half`` (bits 127 to 0) and ``u_high_half`` (bits 255 to 128), both behind the wrapper's one clock gate and both on the store's enable, write and address. Its test change is ``eco/revf_tests.patch``, which make applies after ``eco/revf_rtl.patch`` to the copy in ``build/revf/tree``. It adds the project's own model of the half (``tb/models/fakeram_256x128.sv``), because the kit's model writes by OR, binds the clock check to each of the twelve halves and names the half in the copy's macro list. The check stays bound to ``fakeram7_256x256`` as well, which adds no check where the design holds no such macro, in the simulator and in Verilator alike. The comparison and the stream power check take a model that only the copy holds from the copy, and the released revisions read the same models as before.
+Revision F is revision E with each row store built from two ``fakeram_256x128`` macros, ``u_low_half`` (bits 127 to 0) and ``u_high_half`` (bits 255 to 128), each behind a clock gate of its own, and both on the store's enable, write and address. Its test change is ``eco/revf_tests.patch``, which make applies after ``eco/revf_rtl.patch`` to the copy in ``build/revf/tree``. It adds the project's own model of the half (``tb/models/fakeram_256x128.sv``), because the kit's model writes by OR, binds the clock check to each of the twelve halves and names the half in the copy's macro list. The check stays bound to ``fakeram7_256x256`` as well, which adds no check where the design holds no such macro, in the simulator and in Verilator alike. The comparison and the stream power check take a model that only the copy holds from the copy, and the released revisions read the same models as before.
 
 The tests below ran on the RTL of the copy:
 
@@ -338,4 +338,6 @@ Every one of the twelve checks prints its first access after each reset release 
 
 The mutants check leaves two survivors. Number 30 is the known one in ``coef_loader`` (see Mutants). Number 13 holds ``we_in`` of the high half of ``macros[1]`` in picture 0 at 1, so that every read of that half also writes the staging word into the word being read. The read still returns the old word, and every word that a band reads is written again later in the same band, after the kept rows of its three pairs, before any later band reads it. A probe in a scratch copy, not kept in the repository, held ``we_in`` of all twelve high halves at 1 and all 13 runs of the comparison still passed with equal transfers, while a copy in which ``macros[1]`` of both pictures is never written fails the edges run on unknown output bits, so those words are read. No test can reach number 13 for that reason, and no test was added for it.
 
-The netlist tests were not run, because revision F has no final netlist yet: sign-off's gatesim, the comparison with ``COMPARE=netlist``, the netlist run of ``checks/gate_latency``, the scan shift, fan-out and SLVT checks and the stream power. ``checks/layout_targets.py --compact`` still expects six ``fakeram7_256x256`` row stores and needs a rule for the twelve halves once revision F's floorplan is set.
+The table above was first run on a wrapper with one gate for both halves. With a gate for each half (commit 18e2149) ``make bench REV=F`` passed again with the same figures, 28 of 30 and 20 of 20 mutants, and the same two survivors (run 046).
+
+``checks/layout_targets.py --compact --halves`` holds revision F's placed and final layouts to its floorplan (:doc:`revf`), and ``checks/same_pins.py`` holds its pins to revision E's. Each fails a bad input of its own, made by ``tests/checks/make_bad_layouts.py``: a layout with the high halves of picture 0's row stores 0 and 1 swapped, so that each row store's two pin edges face different channels, and a layout with ``csr_addr[4]`` moved by one pitch. The netlist tests on the final netlist are recorded with the release run.
