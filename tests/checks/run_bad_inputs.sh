@@ -90,7 +90,11 @@ if [ -d eco ]; then
     echo "bad input revf_free_clock: making the copies of revisions C and F"
     env -u MAKEFLAGS -u MAKELEVEL make -s REV=C BUILD="$scratch" "$scratch/revc/design.json" > "$scratch/copies.log" 2>&1
     env -u MAKEFLAGS -u MAKELEVEL make -s REV=F BUILD="$scratch" "$scratch/revf/design.json" >> "$scratch/copies.log" 2>&1
-    sed -i '/u_high_half (/,/);/ s/\.clk(macro_clk)/.clk(clk)/' "$scratch/revf/tree/rtl/sram_256x256.sv"
+    sed -i '/u_high_half (/,/);/ s/\.clk(high_clk)/.clk(clk)/' "$scratch/revf/tree/rtl/sram_256x256.sv"
+    if ! sed -n '/u_high_half (/,/);/p' "$scratch/revf/tree/rtl/sram_256x256.sv" | grep -q '\.clk(clk)'; then
+        echo "bad input revf_free_clock: FAILED, the wrapper's high half was not moved to the free clock"
+        failed=$((failed + 1))
+    fi
     expect_failure revf_free_clock "u_high_half.u_clock_check: 1 gated clk edges at [0-9.]+ ns without an access" \
         checks/compare_revisions --reference "$scratch/revc" --revised "$scratch/revf" --work "$scratch/compare"
 else
