@@ -3,15 +3,34 @@
 # The router's own rounds do not move a fault at a macro's pins or supply shapes. Remove the wires of
 # each signal net that a fault names, and of the nets on that macro's pins within a micron of it, so
 # that the pins there get room, and route them again, once a round, until the report is empty. Stop
-# the stage if a fault is left after the last round.
-proc route_faults {report rounds} {
+# the stage if a fault is left after the last round. With check set, each round reads the faults that
+# a fresh check of the whole layout finds, fixed shapes included, that name a signal net, because
+# the router does not report a signal wire too near a macro's own supply shapes.
+proc route_faults {report rounds {check 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set reach [expr {1.0 * $dbu}]
     for {set round 1} {1} {incr round} {
+        if {$check} {
+            drt::check_drc -output_file $report
+        }
         set file [open $report]
         set text [read $file]
         close $file
+        if {$check} {
+            set kept {}
+            foreach fault [regexp -all -inline {violation type:[^\n]*\n[^\n]*srcs:[^\n]*\n[^\n]*bbox[^\n]*} $text] {
+                foreach {all name} [regexp -all -inline {net:(\S+)} $fault] {
+                    set net [$block findNet $name]
+                    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                        append kept $fault "\n"
+                        break
+                    }
+                }
+            }
+            set text $kept
+            puts "route faults: round $round, the check finds [regexp -all {violation type} $text] faults on signal nets"
+        }
         if {$round > $rounds} {
             if {[regexp {violation type} $text]} {
                 error "route faults: [regexp -all {violation type} $text] faults are left in $report after $rounds rounds"
