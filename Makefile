@@ -80,8 +80,10 @@ FLOORPLAN_EXTRA = flow/revc/floorplan.tcl
 PIN_ORDER = flow/revc/pins.tcl flow/revc/pin_order.txt
 endif
 # Each row store channel takes two pin edges, so spare groups stand 2 um clear of them, not 5 um.
-# Revision F's channels have rows only 2.9 um wide between the halos, where the groups stand at the halo.
+# Revision F's channels have rows only 2.9 um wide between the halos, where the groups stand at the halo,
+# and its groups also reach the south edge, where repair buffers the long scan input nets (run 046).
 export SPARE_PIN_EDGE_CLEARANCE = $(if $(filter F,$(REV)),0.0,2.0)
+export SPARE_EDGES = $(if $(filter F,$(REV)),south)
 # ECO 2's gate logic used up its groups' flops, AND2 and AND4, so the gate gets two groups of its own.
 export SPARE_GATE_GROUPS = 2
 else ifeq ($(REV),B)

@@ -319,6 +319,17 @@ def main(def_path, hot_spot_path, plan_path):
         edge = x - inset if orient in ("N", "FS") else x + width + inset
         for step in range(0, height + 1, round(EDGE_STEP * units)):
             logic.append((edge / units, (y + step) / units))
+
+    # Repair buffers the long nets of a side's pins along that side of the core, away from the pins
+    # themselves. Where SPARE_EDGES names sides, reach every free place along them too.
+    for side in os.environ.get("SPARE_EDGES", "").split():
+        along = range(core[0] + inset, core[2] - inset + 1, round(EDGE_STEP * units)) if side in ("south", "north") \
+            else range(core[1] + inset, core[3] - inset + 1, round(EDGE_STEP * units))
+        for position in along:
+            point = {"south": (position, core[1] + inset), "north": (position, core[3] - inset),
+                     "west": (core[0] + inset, position), "east": (core[2] - inset, position)}[side]
+            if not any(x0 < point[0] < x1 and y0 < point[1] < y1 for x0, y0, x1, y1 in macro_boxes + blockages):
+                logic.append((point[0] / units, point[1] / units))
     print(f"spare plan: {len(logic)} logic cells, pins and macro pin edge points to reach within {REACH:.0f} um")
 
     # bins whose centre can take a basic group's block
