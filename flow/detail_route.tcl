@@ -21,6 +21,10 @@ if {[info exists route_fault_rounds]} {
     source flow/route_faults.tcl
     route_faults $build/route/12_route_drc.rpt $route_fault_rounds
 }
+if {[info exists checked_route_fault_rounds]} {
+    source flow/route_faults.tcl
+    route_faults $build/route/12_route_check.rpt $checked_route_fault_rounds 1
+}
 
 # Write the database and the DEF ahead of extraction, which drops the router's patches.
 write_db $build/route/12_routed.odb

@@ -95,9 +95,9 @@ if {[info exists route_fault_rounds]} {
     source flow/route_faults.tcl
     route_faults $build/final/eco_drc.rpt $route_fault_rounds
 }
-if {[info exists eco_route_fault_rounds]} {
+if {[info exists checked_route_fault_rounds]} {
     source flow/route_faults.tcl
-    route_faults $build/final/eco_check.rpt $eco_route_fault_rounds 1
+    route_faults $build/final/eco_check.rpt $checked_route_fault_rounds 1
 }
 
 # Write the final database, DEF and netlist ahead of extraction, which drops the router's patches.

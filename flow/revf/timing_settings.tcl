@@ -19,7 +19,7 @@ set global_hold_margin 8
 set eco_setup_margin 35
 set eco_hold_margin 6
 
-# Rounds of detailed routing in the ECO on the nets of the faults that a fresh check of the layout
-# finds. The router leaves a signal wire at the coefficient store's read data pins too near the
-# macro's own supply shapes without counting it, which sign-off's routing check found (run 046).
-set eco_route_fault_rounds 3
+# Rounds of detailed routing, after the detail route and in the ECO, on the nets of the faults that
+# a fresh check of the layout finds. The router leaves a signal wire at the coefficient store's read
+# data pins too near the macro's own supply shapes, uncounted or as a short (runs 046 and 047).
+set checked_route_fault_rounds 3
