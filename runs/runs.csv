@@ -64,3 +64,6 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 042,reve_1250_first_build,routed; whole sign-off but record,sign-off,26.2,0,7.9,1,0,7467.7
 043,reve_1250_signoff,routed; whole sign-off but record,sign-off,26.9,0,8.0,5,0,7463.2
 044,release_1.8,twelve configurations; whole sign-offs and release run of revision E at 1,250 MHz,sign-off,26.9,0,8.0,5,0,7463.2
+045,revf_builds,four builds to GDS; floorplan stages written,flow's extraction,49.9,0,7.8,0,0,
+046,revf_first_signoff,routed; whole sign-off but record and routing,sign-off,46.6,0,7.6,0,3,7484.6
+047,revf_second_build,routed; whole sign-off but record,sign-off,27.8,0,8.4,0,0,7469.2
