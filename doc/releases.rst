@@ -1,9 +1,9 @@
 Releases
 ========
 
-Celle-ALF comes in two speed grades that share the RTL, the outline, the pins, the floorplan and the filter latency of 11 cycles: the 1,125 MHz design of release 1.0 (889 ps) and the 1,250 MHz grade (800 ps). Release 1.2 adds a per-slot filter bypass, the register CONTROL, to both grades by ECO 1, a script on each grade's routed 1.1 database. Release 1.3 adds revision B of both grades: the function of release 1.2 synthesized whole and laid out anew, with spare cells in its base layers so that a later change can be made in metal alone. Release 1.4 adds WHOLE, a per-slot fallback of the dependency gate that makes the later picture wait for the whole earlier one, to revision B of both grades by ECO 2, a change of metal and vias alone that takes its logic from the spare cells. Release 1.5 adds revision C of the 1,125 MHz design, a fifth less area in a compact outline. Release 1.6 adds revision D, revision C with the clocks of its row stores and coefficient store gated. Release 1.7 adds revision E at 1,125 MHz, revision D with its SRAMs clocked ahead of the registers. Release 1.8 adds revision E at 1,250 MHz, whose table of targets stands in the README beside that of revision E at 1,125 MHz.
+Celle-ALF comes in two speed grades that share the RTL, the outline, the pins, the floorplan and the filter latency of 11 cycles: the 1,125 MHz design of release 1.0 (889 ps) and the 1,250 MHz grade (800 ps). Release 1.2 adds a per-slot filter bypass, the register CONTROL, to both grades by ECO 1, a script on each grade's routed 1.1 database. Release 1.3 adds revision B of both grades: the function of release 1.2 synthesized whole and laid out anew, with spare cells in its base layers so that a later change can be made in metal alone. Release 1.4 adds WHOLE, a per-slot fallback of the dependency gate that makes the later picture wait for the whole earlier one, to revision B of both grades by ECO 2, a change of metal and vias alone that takes its logic from the spare cells. Release 1.5 adds revision C of the 1,125 MHz design, a fifth less area in a compact outline. Release 1.6 adds revision D, revision C with the clocks of its row stores and coefficient store gated. Release 1.7 adds revision E at 1,125 MHz, revision D with its SRAMs clocked ahead of the registers. Release 1.8 adds revision E at 1,250 MHz, revision E's RTL synthesized for 800 ps in the same compact outline. Release 1.9 adds revision F, revision E at 1,125 MHz with each row store built from two 256x128 macros, whose table of targets stands in the README.
 
-Each release keeps the configurations of the one before it. The sections below give the pictures and the table of targets against measured results of the configurations that releases 1.0 to 1.7 added, what each release closed, and the open items that bear only on its configurations. The README lists every release's commit and release run, and the items still open on revision E. When a new release puts its own table in the README, the table that it replaces moves here unchanged, as a section after the last one, and the open items that no longer bear on the newest configurations move to the end of their release's section.
+Each release keeps the configurations of the one before it. The sections below give the pictures and the table of targets against measured results of the configurations that releases 1.0 to 1.8 added, what each release closed, and the open items that bear only on its configurations. The README lists every release's commit and release run, and the items still open on revisions E and F. When a new release puts its own table in the README, the table that it replaces moves here unchanged, as a section after the last one, and the open items that no longer bear on the newest configurations move to the end of their release's section.
 
 Releases 1.0 and 1.1
 --------------------
@@ -433,3 +433,71 @@ Closed at release 1.7:
 - the power of a picture stream at the full rate, measured for revisions D and E after the method gave sign-off's workload figure within 0.09%: 73.70 and 73.69 mW with both slots busy, under the goal of 75.0 mW (run 039, estimates);
 - every clock pin's edge checked against 60 ps at TT, the tree's own pins included (``make clock-slews``): none over it in revision E;
 - CI now runs revision E's landing checks and shows that its netlist and stitched layout are revision D's.
+
+Revision E at 1,250 MHz (release 1.8)
+-------------------------------------
+
+.. figure:: layout_1250_reve.png
+   :width: 420
+
+   Revision E at 1,250 MHz (``make picture REV=E GRADE=1250``)
+
+Revision E keeps revision C's outline of 246.564 x 165.78 um and its floorplan in both grades (``doc/revc.rst``): the six row stores stand in one row along the north edge in back-to-back pairs, with three channels of 14.2 um that each take two pin edges, and the two pictures lie side by side in the band below them. The picture shows the placed logic, the nine SRAM macros and the keep-out at the south-east corner, marks each spare group by a square, red for the area groups and blue for the grid groups, and draws the SRAM clock buffers in green with a line to each of their sinks. Revision E at 1,125 MHz is drawn in the section of release 1.7.
+
+Revision E clocks its SRAMs ahead of the registers on branches of their own (``doc/reve.rst``). At 1,250 MHz it is revision E's RTL synthesized for 800 ps, with the same clock structure, hold margins measured on its own first build and the bounds of its SRAM clocks derived again for the shorter period (``doc/reve_1250.rst``). ``make signoff REV=E GRADE=1250`` builds and signs it off (level ``celle_alf_1250_reve``). The figures of revision E at 1,125 MHz come from run 040, the release run of 1.7 on commit 2eed28b. Those of the 1,250 MHz grade come from run 044, the release run of 1.8 on commit 5630a38, whose final netlist and DEF equal the development build of run 043. Figures marked as estimates rest on the SRAMs' typical views and the specification's macro powers.
+
+=============================================== =========================== =========================== ==========================
+Target                                          1,125 MHz, run 040          1,250 MHz, run 044          Measured by
+=============================================== =========================== =========================== ==========================
+Sign-off                                        SIGNOFF PASS, 28 passed;    SIGNOFF PASS, 28 passed;    ``make signoff REV=E``;
+                                                release run 29 passed       release run 29 passed       ``signoff run --release``
+Power at the workload at most 75.0 mW (1,250    71.8 mW, 73.7 mW on a       76.5 mW, 78.8 mW on a       sign-off power;
+MHz: 78.9 mW)                                   stream (estimates)          stream (estimates)          ``make stream-power``
+Die area at most 41,577 um2, 3:2, keep-out of   40,875.4 um2, keep-out      40,875.4 um2, keep-out      sign-off size;
+36.504 x 36.72 um clear of cells and wires      clear                       clear                       ``checks/layout_targets.py``
+Setup at SS, TT, FF (func)                      +42.1, +166.4, +215.6 ps    +26.9, +113.4, +158.7 ps    sign-off slack
+Hold at SS, TT, FF (func)                       +26.4, +16.7, +9.8 ps       +19.9, +12.1, +8.0 ps       sign-off slack
+Scan shift at 100 MHz, setup at SS              +4,488.5 ps, hold as func   +3,549.8 ps, hold as func   sign-off slack
+Latency exactly 11 cycles, spread 0             11, RTL and netlist         11, RTL and netlist         goals; ``checks/gate_latency``
+At least 1.42 samples a cycle                   1.752                       1.752                       sign-off bench and goals
+Output transfers equal to revision C's          691,959 in 13 runs          692,157 in 13 runs          ``make compare-revc``
+SLVT at most 28% of cells                       7.8%                        22.4%                       ``checks/slvt_share.tcl``
+Static IR drop within 3% per rail               2.10% (estimate)            2.25% (estimate)            sign-off ir
+At most 24 loads on lane and fan-out registers  worst 23                    worst 23                    ``checks/fanout.tcl``
+Every scan chain shifts                         17 chains                   17 chains                   ``checks/scan_shift``
+DRC and LVS clean, signals on M1 to M7          yes, drc seeds 1 to 4 too   yes, drc seeds 1 to 4 too   sign-off drc, lvs, routing;
+                                                                                                        ``make drc-draws``
+Own equivalence proof decides                   EQUIVALENT                  EQUIVALENT                  ``make equivalence``
+Spare area at most 2% of the cell area          1.24%, 40 groups            1.26%, 42 groups, reach     ``checks/spares.py``
+                                                                            27.5 um
+=============================================== =========================== =========================== ==========================
+
+The grade's own targets, against revision E at 1,125 MHz and revision B at 1,250 MHz (run 023), measured by sign-off and the project's scripts:
+
+=============================================== =========== =========== =========== ===========================
+Target of the grade                             E, 1,125    E, 1,250    B, 1,250    Measured by
+=============================================== =========== =========== =========== ===========================
+Setup at SS met with OCV (ps)                   +42.1       +26.9       +24.0       sign-off slack
+Power at the workload at most 78.9 mW           71.83       76.46       101.56      sign-off power (estimates)
+Hold buffers on SRAM inputs at most 10          3           1           not counted ``make hold-buffers``
+Hold buffers, all classes                       1,731       1,481       not counted ``make hold-buffers``
+No clock pin over 60 ps at TT                   0           0           not counted ``make clock-slews``
+Register clock skew at most 31.5 ps             23.8        26.6        not counted sign-off clocks
+Tightest global-route area at most 111%         105%        98%         119%        global route log
+Spares within 2% of the cell area               1.24%       1.26%       1.56%       ``checks/spares.py``
+Placed cells                                    42,223      42,691      49,191      sign-off size
+=============================================== =========== =========== =========== ===========================
+
+Setup at SS of the grade ends on the reset bound (``rst_n``, +26.9 ps) and the gate inputs (+28.2 ps), whose budgets are fixed in ps, as the plan foretold (+25 ps); the ALF product stages that bound revision B keep +83.0 ps, because synthesis at 800 ps gave them SLVT cells (22.4% of the cells). The hold buffers by class, the SRAM offsets and the power by component are in run 043.
+
+Closed at release 1.8:
+
+- revision E at 1,250 MHz in the compact outline, planned (``doc/reve_1250.rst``), reviewed (``doc/design_review.rst``, G1 to G7) and built twice: the hold margins measured on its first build (5, 6 and 4 ps), the route fault rounds that clear a short at the coefficient store's read data pins, and every target of the grade held (runs 042 and 043);
+- the shift constraints, under which OpenSTA now times every register with the kit's own Liberty: the scan flops' own select is held at 1 rather than ``scan_en``, which left the registers behind the clock gates unclocked (run 041);
+- the hand-off timing views: one view SDC for each mode and corner, the reset bounds stated as the block states them, the crossings between ``clk`` and ``pclk`` timed under the view SDC, and a read-back of both modes at all three corners held to 2.0 ps of the block (run 041).
+- the eleven released configurations rebuilt with release 1.7's hashes and, since their shift constraints changed, signed off whole again, each with SIGNOFF PASS (run 044).
+
+Open items:
+
+- At 1,250 MHz the router's faults at the coefficient store's read data pins, which stand 24 nm from the macro's own supply straps, are cleared by routing the nets around them again (``flow/route_faults.tcl``), which treats the symptom; the stage stops if one is left (runs 042 and 043).
+- Revision E at 1,250 MHz draws 78.81 mW on a picture stream with both slots busy, 0.09 mW under the workload's goal of 78.9 mW (run 043, estimate). Its tree's hold margin of 5 ps, set on the first build, is 0.1 ps under the 99% of its own build, which the global routes' repair covers.
