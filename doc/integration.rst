@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Celle-ALF is a flat block of 278.154 x 186.84 um (246.564 x 165.78 um in revisions C and D, see the last sections) with its pins on all four sides, a keep-out at its south-east corner that belongs to the chip, and one supply pair on its M7 straps. The decoder carries four instances. The pins and the register map are in :doc:`interface`, and the floorplan and constraints in :doc:`implementation`.
+Celle-ALF is a flat block of 278.154 x 186.84 um (246.564 x 165.78 um in revisions C to F, see the last sections) with its pins on all four sides, a keep-out at its south-east corner that belongs to the chip, and one supply pair on its M7 straps. The decoder carries four instances. The pins and the register map are in :doc:`interface`, and the floorplan and constraints in :doc:`implementation`.
 
 The block comes in two speed grades, built from the same RTL into the same outline. Pins, keep-out, supplies, resets and the register port are the same in both. Each grade has its own netlist and layout, so its timing views, port delays and clock figures are its own, and you must take every view from the grade that you integrate.
 
@@ -410,3 +410,38 @@ Worst static drop, VDD and VSS    2.10%, 2.07%          2.25%, 2.20%
 ================================= ===================== =====================
 
 The stream figures come from runs 039 and 043. Budget the chip's supply for the stream. The worst drop lies at the delay line branch buffer of picture 1 on the south edge, as at 1,125 MHz. The port budgets are those of the 1,250 MHz grade, with the half-period budgets (``scan_en``, chains 0 to 15 and ``rst_n``) at 400 ps. The spare cells are the grade's own: 42 groups, 851 cells, every logic cell within 27.5 um of a complete group (run 043).
+
+Revision F
+----------
+
+Release 1.9 adds revision F: revision E at 1,125 MHz for a chip whose single-port SRAMs hold at most 128 bits a word (:doc:`revf`). Each row store is built from two ``fakeram_256x128`` macros in place of one ``fakeram7_256x256``, so the block holds fifteen macros. The function, the register map, the latency of 11 cycles, the outline, the keep-out, the supply pins and the port budgets are revision E's, and an output transfer leaves on the same cycle with the same value as in revision C in every bench run. Revision F takes revision E's place in the decoder without a change to the chip.
+
+The pins are revision E's in name, direction, layer, shape and position, and so in order. ``make check-pins REV=F`` compares the pins of revision F's stitched layout with those of revision E's by ``checks/same_pins.py`` and fails on any difference, and CI runs it on every landing.
+
+It has a netlist and layout of its own, so take every view of a release 1.9 block from revision F: ``make views REV=F`` writes them into ``build/revf/views``. Its view SDCs are written from ``constraints/celle_alf_revf_func.sdc`` and ``constraints/celle_alf_revf_shift.sdc``, which differ from revision E's only in the name of the row store macro. The clock plan is revision E's with six more gates on the row store branches, and the mean arrivals at the registers are these (``clock_figures.txt``, runs 040 and 047):
+
+======================== ===================== =====================
+Mean arrival (ps)        Revision E            Revision F
+======================== ===================== =====================
+``clk`` at SS            280.2                 280.5
+``clk`` at FF            174.7                 175.8
+``pclk`` at SS           102.2                 124.6
+``pclk`` at FF           60.7                  76.0
+======================== ===================== =====================
+
+The insertion of ``clk`` is within 1.1 ps of revision E's, so a chip balanced for revision E needs no change on ``clk``. ``pclk`` reaches the registers 22.4 ps later at SS and 15.3 ps later at FF. If your register port clock is balanced to the block's registers, give ``pclk`` that much more insertion, or take the difference out of the budget. The view SDCs give every port delay against these arrivals.
+
+The port budgets in ps are revision E's, including the half-period budgets of 444.5 ps (``scan_en``, chains 0 to 15 and ``rst_n``). At the block's pins the worst port slack is FIGURE for setup at SS and FIGURE for hold at FF (run 047).
+
+================================= ===================== =====================
+Figure (estimates)                Revision E            Revision F
+================================= ===================== =====================
+Power at the workload             71.83 mW              FIGURE
+Power of a stream, both slots     73.69 mW              FIGURE
+busy
+Worst static drop, VDD and VSS    2.10%, 2.07%          FIGURE
+================================= ===================== =====================
+
+Revision E's figures come from runs 040 and 039, revision F's from run 047. Each half draws the leakage and the clock energy of a whole 256x256 macro, so the row stores draw about twice what they draw in revision E. The drop analysis shares the specification's 5 mW of a row store as 2.5 mW a half, so the macros' total is unchanged. Budget the chip's supply for the stream.
+
+In shift, ``scan_en`` opens every macro gate, the six added ones too, so each half is clocked at every shift edge. The gates join no chain, and the chains are revision E's, 17 on the same pins. The spare cells are revision F's own, placed for its netlist by the released spare stage: FIGURE groups and FIGURE cells, FIGURE of the cell area (run 047).
