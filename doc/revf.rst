@@ -179,3 +179,34 @@ row store gate enables              over +270           over +270
 =================================== =================== ======================================
 
 So setup at SS is expected at about revision E's +42.1 ps, limited by the same ALF and reset paths, and no row store path is expected within 150 ps of it.
+
+Measured against the plan
+-------------------------
+
+Revision F was built four times while its floorplan stages were written (run 045), signed off on the third build (run 046), whose own hold margins the fourth build takes (run 047), and released from that fourth build (run 048). The review's findings are rows F1 to F5 of :doc:`design_review`. Figures are from run 048, and every power figure is an estimate.
+
+=================================== ======================== ======================== ===========================
+Figure                              Planned                  Measured                 Reason for a difference
+=================================== ======================== ======================== ===========================
+row store macros' power             1.68 mW                  1.68 mW
+power at the workload               72.7 mW                  73.79 mW                 lanes and clock tree, see
+                                                                                      below
+tightest global-route area          105% or less             94%, on picture 1's
+                                                             delay line pin edge
+wire length                         about 385,000 um         431,744 um               the channels hold no
+                                                                                      registers
+static drop, VDD                    about 2.10%              2.36%
+setup at SS                         about +42 ps             +27.8 ps, reset bound    the synchronizer stands
+                                                                                      228 um from its pin
+row store read paths at SS          over +390 ps             at least +564.9 ps
+halves' offset at FF                36 to 48 ps early        50.8 to 58.6 ps early
+halves' offset at SS                                         81.7 to 89.1 ps early
+hold buffers on SRAM inputs         none on the halves       4, all on the write port
+clock pins over 60 ps at TT         none                     1, 63.66 ps              a leaf on a long net of
+                                                                                      the tree
+placed cells                        about 42,300             42,767
+=================================== ======================== ======================== ===========================
+
+The plan kept the channels' rows for the gates and whatever placement put there. Placement filled them with the row stores' staging and read registers, 450 to 580 cells a channel, and the global routes' tightest area rose to 112% at a channel's mouth, where those registers' own pins and the 534 buses met (run 045). The kept floorplan fixes each half's gate at the top of its channel and keeps logic out of the channels below their top 10 um while placing, so the registers stand in the band. That cleared the mouths, but the buses now run the length of a channel, so the wire is 12% longer than revision E's, and the lanes, which share the band with about 1,000 um2 of row store logic, draw 0.58 mW more in their registers and 0.22 mW more in their logic. With the clock tree's 0.20 mW more, revision F draws 1.96 mW more than revision E at the workload, 1.21 mW under the goal.
+
+The spare groups in the channels carry a flop each, and the tree reaches them up the channels on long nets. One leaf buffer's input edge is over 60 ps at TT in each build, and four changes to the tree moved such edges to other pins without removing them (run 046). The halves stand earlier than planned, because the register tree's insertion grew (300.1 ps at SS against 280.2 ps) while the SRAM branch did not, and every half's inputs keep at least +93.5 ps of hold at FF.

@@ -203,3 +203,20 @@ celle_alf_reve,setup_slack_ns,0.042142
 celle_alf_reve,synth_cells,36225
 celle_alf_reve,timed_endpoints,48532
 celle_alf_reve,wire_length_um,383871
+celle_alf_revf,bench_cycles,34975
+celle_alf_revf,bench_latency_cycles,11
+celle_alf_revf,bench_samples_per_cycle,1.752
+celle_alf_revf,cell_area_um2,7469.19
+celle_alf_revf,core_area_um2,39112.7
+celle_alf_revf,die_area_um2,40875.4
+celle_alf_revf,excepted_endpoints,746
+celle_alf_revf,exceptions,16
+celle_alf_revf,hold_slack_ns,0.008351
+celle_alf_revf,latency_spread_cycles,0
+celle_alf_revf,max_delays_ns,14.889
+celle_alf_revf,period_ns,0.889
+celle_alf_revf,power_mw,73.7852
+celle_alf_revf,setup_slack_ns,0.02775
+celle_alf_revf,synth_cells,35976
+celle_alf_revf,timed_endpoints,48698
+celle_alf_revf,wire_length_um,431744
