@@ -93,7 +93,12 @@ Hashes
 
 ``runs/release_1.9.sha256`` holds the hashes of all thirteen configurations' final netlists and DEFs: release 1.8's 24 unchanged and revision F's two.
 
+CI
+--
+
+``.ci/run`` in a fresh clone of commit 09087c1, with an empty ``HOME`` and ``CI=true``, passed in 1,094 s (18.2 minutes), within the 20 minutes that CI aims at. Revision F's landing checks ran in the first half after revision E's: the layout targets with ``--halves`` (0 failures), the spare check, ``check-pins`` (0 differences), equivalence of the stitched netlist and ``signoff run --early`` on the stitched DEF (SIGNOFF PARTIAL, 5 passed). The first minutes overlapped the end of this release run's read-back, so the time is somewhat longer than on an idle machine. Release 1.8's landing was not measured, so there is no figure to compare with. Commit 66f5c15 and later change only documents and run records, which no CI step reads.
+
 What was not run
 ----------------
 
-No released configuration's whole sign-off ran again, because none of their files, constraints or sign-off configurations changed. CI was measured separately (below).
+No released configuration's whole sign-off ran again, because none of their files, constraints or sign-off configurations changed.
