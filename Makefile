@@ -568,12 +568,13 @@ ci-revb:
 # Landing checks of revisions C to F: the design description of the copy, the flow through the
 # spare stage and scan stitching with the compact outline's targets and the spare check, equivalence of
 # the stitched netlist and the early sign-off. Revision C's RTL and bench are ECO 2's, whose bench runs
-# in the other half, so only revision D's bench runs here, with its comparison with revision C in RTL.
-# Revision E's copy is revision D's, so its netlist and stitched layout are compared with revision D's
-# in place of a bench. At 1,250 MHz revision E has a netlist of its own, whose copy is revision D's RTL.
-# Revision F's stitched layout is held to revision E's pins.
+# in the other half, so revision C's bench does not run here. Revision D's bench runs with its comparison
+# with revision C in RTL. Revision E's copy is revision D's, so its netlist and stitched layout are
+# compared with revision D's in place of a bench. At 1,250 MHz revision E has a netlist of its own, whose
+# copy is revision D's RTL. Revision F's RTL and bench equal no other level's, so its bench runs, and its
+# stitched layout is held to revision E's pins.
 comma := ,
-REV_BENCH_CHECKS = lock$(comma)design$(if $(filter D,$(REV)),$(comma)bench)
+REV_BENCH_CHECKS = lock$(comma)design$(if $(filter D F,$(REV)),$(comma)bench)
 ci-rev:
 	$(MAKE) bench ci-flow check-spares BENCH_CHECKS=$(REV_BENCH_CHECKS)
 	$(if $(filter D,$(REV)),$(MAKE) compare-revc)

@@ -340,4 +340,6 @@ The mutants check leaves two survivors. Number 30 is the known one in ``coef_loa
 
 The table above was first run on a wrapper with one gate for both halves. With a gate for each half (commit 18e2149) ``make bench REV=F`` passed again with the same figures, 28 of 30 and 20 of 20 mutants, and the same two survivors (run 046).
 
+CI's landing checks of revision F run sign-off's lock, design and bench checks on the copy (``make bench REV=F BENCH_CHECKS=lock,design,bench``, 52 s), because revision F's RTL and bench equal no other level's. A copy of ``eco/revf_rtl.patch`` whose halves return each other's read data fails that check in the port reset and stored case runs (``band 1 component 0 pair 0 row 60: expected data 94a53 ... got 6899a``).
+
 ``checks/layout_targets.py --compact --halves`` holds revision F's placed and final layouts to its floorplan (:doc:`revf`), and ``checks/same_pins.py`` holds its pins to revision E's. Each fails a bad input of its own, made by ``tests/checks/make_bad_layouts.py``: a layout with the high halves of picture 0's row stores 0 and 1 swapped, so that each row store's two pin edges face different channels, and a layout with ``csr_addr[4]`` moved by one pitch. The netlist tests on the final netlist are recorded with the release run.
