@@ -42,25 +42,29 @@ tree_parts = Makefile design.json designs constraints rtl tb tests model checks 
 # branches of their own from the clock tree stage on (flow/reve), in build/reve.
 # REV=F selects revision F: revision E with each row store built from two 256x128 macros
 # (eco/revf_*.patch), laid out with the floorplan stages of flow/revf, in build/revf.
+# REV=G selects revision G: revision F with SAO and ALF as the AVS3 standard defines them
+# (eco/revg_*.patch), laid out with revision F's floorplan and its own pins (flow/revg), in build/revg.
 REV ?=
 SIGNOFF_BUILD = $(BUILD)
 ROW_STORE_MACRO = fakeram7_256x256
 FLOORPLAN_FLOW = flow
 FLOORPLAN_EXTRA =
+MACROS_EXTRA =
+GLOBAL_EXTRA =
 PIN_ORDER = $(FLOORPLAN_FLOW)/pin_order.txt
 HOT_SPOTS = flow/hot_spots.txt
 TIMING_SETTINGS = flow/timing_settings.tcl
 ifneq ($(REV),)
-ifneq ($(filter C D E F,$(REV)),)
+ifneq ($(filter C D E F G,$(REV)),)
 ifneq ($(GRADE),1125)
 ifneq ($(REV)$(GRADE),E1250)
-$(error revisions C, D and F are built at 1,125 MHz alone, revision E at 1,125 and 1,250 MHz)
+$(error revisions C, D, F and G are built at 1,125 MHz alone, revision E at 1,125 and 1,250 MHz)
 endif
 endif
 ifneq ($(ECO),)
-$(error revisions C, D, E and F take no ECO)
+$(error revisions C, D, E, F and G take no ECO)
 endif
-REV_NAME = rev$(if $(filter C,$(REV)),c,$(if $(filter D,$(REV)),d,$(if $(filter E,$(REV)),e,f)))
+REV_NAME = rev$(if $(filter C,$(REV)),c,$(if $(filter D,$(REV)),d,$(if $(filter E,$(REV)),e,$(if $(filter F,$(REV)),f,g))))
 ifeq ($(REV),E)
 TIMING_SETTINGS = flow/reve/timing_settings$(if $(filter 1250,$(GRADE)),_1250).tcl
 endif
@@ -79,20 +83,36 @@ ROW_STORE_MACRO = fakeram_256x128
 FLOORPLAN_EXTRA = flow/revc/floorplan.tcl
 PIN_ORDER = flow/revc/pins.tcl flow/revc/pin_order.txt
 endif
+# Revision G keeps revision F's macros, floorplan, placement and timing settings, with its own pins
+# and constraints, since its west inputs and the path from rst_n to the ready pins are new.
+ifeq ($(REV),G)
+TIMING_SETTINGS = flow/revf/timing_settings.tcl
+FLOORPLAN_FLOW = flow/revg
+HOT_SPOTS = flow/revf/hot_spots.txt
+SDC_FUNC = constraints/celle_alf_revg_func.sdc
+SDC_SHIFT = constraints/celle_alf_revg_shift.sdc
+ROW_STORE_MACRO = fakeram_256x128
+FLOORPLAN_EXTRA = flow/revf/floorplan.tcl flow/revc/floorplan.tcl
+MACROS_EXTRA = flow/revf/macros.tcl
+GLOBAL_EXTRA = flow/revf/global_place.tcl
+PIN_ORDER = flow/revc/pins.tcl flow/revg/pin_order.txt
+endif
 # Each row store channel takes two pin edges, so spare groups stand 2 um clear of them, not 5 um.
 # Revision F's channels have rows only 2.9 um wide between the halos, where the groups stand at the halo,
 # and its groups also reach the south edge, where repair buffers the long scan input nets (run 046).
-export SPARE_PIN_EDGE_CLEARANCE = $(if $(filter F,$(REV)),0.0,2.0)
-export SPARE_EDGES = $(if $(filter F,$(REV)),south)
+export SPARE_PIN_EDGE_CLEARANCE = $(if $(filter F G,$(REV)),0.0,2.0)
+export SPARE_EDGES = $(if $(filter F G,$(REV)),south)
 # ECO 2's gate logic used up its groups' flops, AND2 and AND4, so the gate gets two groups of its own.
 export SPARE_GATE_GROUPS = 2
+# Revision G keeps two SAO records and two ALF enables a picture, so its record groups stand at those.
+export SPARE_RECORDS = $(if $(filter G,$(REV)),$(foreach picture,0 1,$(foreach entry,0 1,^u_picture$(picture)\.u_loader\.(records\[$(entry)\]\.u_sao\.groups\[0\]\.stored\[[012]\]|alf_on_sets\[$(entry)\]))))
 else ifeq ($(REV),B)
 ifneq ($(filter-out 2,$(ECO)),)
 $(error revision B takes ECO=2 alone)
 endif
 REV_NAME = revb
 else
-$(error REV must be B, C, D, E or F)
+$(error REV must be B, C, D, E, F or G)
 endif
 # A sub-make inherits the revision's folder as BUILD, so take the grade's folder back from it.
 GRADE_BUILD := $(patsubst %/$(REV_NAME),%,$(BUILD))
@@ -100,10 +120,13 @@ SIGNOFF_BUILD = $(GRADE_BUILD)
 override BUILD := $(GRADE_BUILD)/$(REV_NAME)
 override NETLIST := $(BUILD)/synth/celle_alf.v
 REV_TREE = $(BUILD)/tree
-REV_PATCHES = eco/eco1_rtl.patch eco/eco1_tests.patch $(if $(filter C D E F,$(REV)),eco/eco2_rtl.patch eco/eco2_tests.patch) \
-	$(if $(filter D E F,$(REV)),$(sort $(wildcard eco/revd_*.patch))) \
+REV_PATCHES = eco/eco1_rtl.patch eco/eco1_tests.patch $(if $(filter C D E F G,$(REV)),eco/eco2_rtl.patch eco/eco2_tests.patch) \
+	$(if $(filter D E F G,$(REV)),$(sort $(wildcard eco/revd_*.patch))) \
 	$(if $(filter E,$(REV)),$(if $(filter 1250,$(GRADE)),eco/reve_1250_tests.patch)) \
-	$(if $(filter F,$(REV)),$(sort $(wildcard eco/revf_*.patch)))
+	$(if $(filter F G,$(REV)),$(sort $(wildcard eco/revf_*.patch))) \
+	$(if $(filter G,$(REV)),$(sort $(wildcard eco/revg_*.patch)))
+# Revision G's stored cases are written again by its own model, so its copy takes them whole.
+REV_CASES = $(if $(filter G,$(REV)),$(sort $(wildcard eco/revg_cases/*.hex)))
 override RTL := $(addprefix $(REV_TREE)/,$(RTL))
 CONFIG = signoff/$(LEVEL)_$(REV_NAME).toml
 SPARES = 1
@@ -170,7 +193,7 @@ $(NETLIST): $(BUILD)/stamps/synth
 
 # floorplan: outline, macros, pins, taps, grid and scan flops
 floorplan_inputs = $(FLOORPLAN_FLOW)/floorplan.tcl $(FLOORPLAN_EXTRA) flow/libraries.tcl $(NETLIST)
-macros_inputs = $(FLOORPLAN_FLOW)/macros.tcl flow/libraries.tcl $(BUILD)/floorplan/1_floorplan.odb
+macros_inputs = $(FLOORPLAN_FLOW)/macros.tcl $(MACROS_EXTRA) flow/libraries.tcl $(BUILD)/floorplan/1_floorplan.odb
 pins_inputs = $(FLOORPLAN_FLOW)/pins.tcl $(PIN_ORDER) flow/libraries.tcl $(BUILD)/floorplan/2_macros.odb
 taps_inputs = flow/taps.tcl flow/libraries.tcl $(BUILD)/floorplan/3_pins.odb
 grid_inputs = flow/grid.tcl flow/libraries.tcl $(BUILD)/floorplan/4_taps.odb
@@ -205,7 +228,7 @@ $(BUILD)/floorplan/6_scan.odb: $(BUILD)/stamps/scan_swap
 
 # placement: global, scan chains, repair and detailed placement
 constraints = flow/constraints.tcl $(SDC_FUNC)
-global_inputs = $(FLOORPLAN_FLOW)/global_place.tcl flow/libraries.tcl $(constraints) $(BUILD)/floorplan/6_scan.odb
+global_inputs = $(FLOORPLAN_FLOW)/global_place.tcl $(GLOBAL_EXTRA) flow/libraries.tcl $(constraints) $(BUILD)/floorplan/6_scan.odb
 spares_inputs = flow/spares.tcl flow/spare_plan.py $(HOT_SPOTS) flow/libraries.tcl $(BUILD)/place/7_global.odb
 stitch_inputs = flow/scan_stitch.tcl flow/libraries.tcl $(STITCH_START)
 repair_inputs = flow/repair.tcl flow/libraries.tcl $(constraints) $(BUILD)/place/8_stitched.odb
@@ -409,8 +432,8 @@ congestion:
 		$(foreach macro,$(SRAM_MACROS),$(lefs)/$(macro).lef)
 
 # floorplan and scan targets on the placed layout, the compact outline's for revision C, with
-# revision F's row of halves
-TARGETS_ARGS = $(if $(filter C D E F,$(REV)),--compact)$(if $(filter F,$(REV)), --halves)
+# the row of halves of revisions F and G
+TARGETS_ARGS = $(if $(filter C D E F G,$(REV)),--compact)$(if $(filter F G,$(REV)), --halves)
 check: $(BUILD)/place/celle_alf.def
 	python3 checks/layout_targets.py $(TARGETS_ARGS) $(BUILD)/place/celle_alf.def
 
@@ -545,13 +568,14 @@ ci-first:
 	$(MAKE) ci-rev REV=E
 	$(MAKE) ci-rev REV=F
 
-# revision B in both grades, ECO 2's bench in both grades, and revision E at 1,250 MHz
+# revision B in both grades, ECO 2's bench in both grades, revision E at 1,250 MHz and revision G
 ci-second:
 	$(MAKE) ci-revb REV=B BENCH_CHECKS=lock,design,bench
 	$(MAKE) ci-revb REV=B GRADE=1250 BUILD=$(BUILD)/1250 BENCH_CHECKS=lock,design,bench
 	$(MAKE) bench ECO=2 REV=B
 	$(MAKE) bench ECO=2 REV=B GRADE=1250 BUILD=$(BUILD)/1250 BENCH_CHECKS=lock,design,bench
 	$(MAKE) ci-rev REV=E GRADE=1250 BUILD=$(BUILD)/1250
+	$(MAKE) ci-rev REV=G
 
 # The faster grade shares the RTL, so its landing checks leave out mutants and coverage.
 ci-grade:
@@ -565,16 +589,17 @@ ci-revb:
 	$(MAKE) equivalence REV_EQ_NETLIST=$(BUILD)/place/celle_alf_stitched.v
 	$(MAKE) signoff-early EARLY_DEF=$(BUILD)/place/8_stitched.def
 
-# Landing checks of revisions C to F: the design description of the copy, the flow through the
+# Landing checks of revisions C to G: the design description of the copy, the flow through the
 # spare stage and scan stitching with the compact outline's targets and the spare check, equivalence of
 # the stitched netlist and the early sign-off. Revision C's RTL and bench are ECO 2's, whose bench runs
 # in the other half, so revision C's bench does not run here. Revision D's bench runs with its comparison
 # with revision C in RTL. Revision E's copy is revision D's, so its netlist and stitched layout are
 # compared with revision D's in place of a bench. At 1,250 MHz revision E has a netlist of its own, whose
 # copy is revision D's RTL. Revision F's RTL and bench equal no other level's, so its bench runs, and its
-# stitched layout is held to revision E's pins.
+# stitched layout is held to revision E's pins. Revision G's RTL, bench and cases are its own, so its
+# bench runs too.
 comma := ,
-REV_BENCH_CHECKS = lock$(comma)design$(if $(filter D F,$(REV)),$(comma)bench)
+REV_BENCH_CHECKS = lock$(comma)design$(if $(filter D F G,$(REV)),$(comma)bench)
 ci-rev:
 	$(MAKE) bench ci-flow check-spares BENCH_CHECKS=$(REV_BENCH_CHECKS)
 	$(if $(filter D,$(REV)),$(MAKE) compare-revc)
@@ -663,7 +688,7 @@ endif
 ifneq ($(REV),)
 
 # Copy the frozen sources and apply ECO 1's patches, as ECO 1 does.
-tree_inputs = $(REV_PATCHES) eco/design_paths.py $(shell find $(tree_parts) -type f | sort)
+tree_inputs = $(REV_PATCHES) $(REV_CASES) eco/design_paths.py $(shell find $(tree_parts) -type f | sort)
 $(BUILD)/design.json: $(BUILD)/stamps/tree
 	rm -rf $(REV_TREE)
 	mkdir -p $(REV_TREE)
@@ -672,6 +697,7 @@ $(BUILD)/design.json: $(BUILD)/stamps/tree
 	    echo "revision $(REV): applying $$patch"; \
 	    patch -d $(REV_TREE) -p1 --no-backup-if-mismatch --quiet < $$patch || exit 1; \
 	done
+	$(if $(REV_CASES),rm -f $(REV_TREE)/tests/cases/*.hex && cp $(REV_CASES) $(REV_TREE)/tests/cases/)
 	find $(REV_TREE) -exec touch -h -d @0 {} +
 	python3 eco/design_paths.py $(REV_TREE) $(REV_TREE)/$(DESIGN) $@
 
@@ -694,7 +720,7 @@ rev-signoff: $(BUILD)/final/celle_alf.gds views $(if $(filter B,$(REV)),frozen-s
 	    || result=1; \
 	python3 checks/spares.py --final --hot-spots $(HOT_SPOTS) --hot-spots $(BUILD)/route/hot_spots.txt \
 	    $(BUILD)/final/celle_alf.def || result=1; \
-	$(if $(filter C D E F,$(REV)),python3 checks/layout_targets.py $(TARGETS_ARGS) $(BUILD)/final/celle_alf.def || result=1;) \
+	$(if $(filter C D E F G,$(REV)),python3 checks/layout_targets.py $(TARGETS_ARGS) $(BUILD)/final/celle_alf.def || result=1;) \
 	$(if $(filter D E F,$(REV)),$(MAKE) gds REV=C GRADE=1125 BUILD=$(REVC_BUILD) && $(MAKE) compare-revc COMPARE=netlist || result=1;) \
 	exit $$result
 

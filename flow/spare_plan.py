@@ -53,11 +53,15 @@ AREAS = [
                                r"^u_port\.g_geometry\[\d\]\.control_value\["]),
     ("copy", PAIR, "clk", 2, [r"^u_slots\.g_slot\[0\]\.(control_copy|width_copy)\["]),
     ("copy", PAIR, "clk", 2, [r"^u_slots\.g_slot\[1\]\.(control_copy|width_copy)\["]),
-    ("record", RECORD, "clk", 1, [r"^u_picture0\.u_loader\.entries\[1\]" + RECORD_BITS]),
-    ("record", RECORD, "clk", 1, [r"^u_picture0\.u_loader\.entries\[3\]" + RECORD_BITS]),
-    ("record", RECORD, "clk", 1, [r"^u_picture1\.u_loader\.entries\[1\]" + RECORD_BITS]),
-    ("record", RECORD, "clk", 1, [r"^u_picture1\.u_loader\.entries\[3\]" + RECORD_BITS]),
 ]
+
+# one record group for each CTU record of each picture, at the record's mode and ALF enable bits,
+# or at the registers that a revision names in SPARE_RECORDS, one pattern a group
+RECORDS = os.environ.get("SPARE_RECORDS", "").split() or [
+    r"^u_picture0\.u_loader\.entries\[1\]" + RECORD_BITS, r"^u_picture0\.u_loader\.entries\[3\]" + RECORD_BITS,
+    r"^u_picture1\.u_loader\.entries\[1\]" + RECORD_BITS, r"^u_picture1\.u_loader\.entries\[3\]" + RECORD_BITS]
+for pattern in RECORDS:
+    AREAS.append(("record", RECORD, "clk", 1, [pattern]))
 
 # Revision C carries ECO 2's gate logic, the only area that ECO 2 emptied of flops, AND2 and AND4,
 # so it asks for gate groups with SPARE_GATE_GROUPS.

@@ -86,6 +86,14 @@ foreach line $kept {
         set line [format "%sset_%s_delay -clock %s -%s %.1f %s" $indent $direction $clock $side $delay $ports]
         incr resolved
     }
+    # A bound to the reset synchronizers alone, where the reset also feeds an output, names registers
+    # that a timing view does not hold. The view keeps the port's clocked check instead, which reads
+    # it more strictly than the bound.
+    if {[regexp {^set_(max_delay -ignore_clock_latency \S+|false_path -hold) -from \[get_ports (\w+)\] -to \[all_registers -async_pins\]$} $line -> kind port]} {
+        lappend written "# The source bounds $port to the reset synchronizers alone ([lindex $kind 0]). A timing view holds no"
+        lappend written "# register, so it times $port as a clocked input, against its input delay above."
+        continue
+    }
     if {[regexp {^set_max_delay -ignore_clock_latency (\S+) -from \[get_ports (\w+)\]$} $line -> bound port]} {
         if {![dict exists $bounds $port]} {
             error "view sdc: no capture insertion of $port at the $corner corner"

@@ -74,9 +74,12 @@ foreach {side name} $layers {
     set inset($side) [expr {$length / 2.0 * $to_um}]
 }
 
-# read the runs of the pin order
+# Read the runs of the pin order, revision C's unless a revision gives its own.
+if {![info exists pin_order]} {
+    set pin_order flow/revc/pin_order.txt
+}
 set runs {}
-set file [open flow/revc/pin_order.txt]
+set file [open $pin_order]
 foreach line [split [read $file] \n] {
     set line [string trim $line]
     if {$line eq "" || [string index $line 0] eq "#"} continue

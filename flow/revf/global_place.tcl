@@ -55,6 +55,32 @@ foreach {name channel} $channels {
 }
 puts "global placement: [llength $blockages] channels kept clear of logic below their top 10 um"
 
+# Place the core reset synchronizer beside the rst_n pin where a revision asks for it, because
+# placement otherwise pulls it towards the registers that its output clears, far from the pin whose
+# path to it is bounded to half a period.
+if {[info exists reset_beside_pin]} {
+    set pin_box [[lindex [[$block findBTerm rst_n] getBPins] 0] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set nearest ""
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] != [$core xMin]} continue
+        if {$nearest eq "" || abs([$row_box yMin] - $pin_y) < abs([[$nearest getBBox] yMin] - $pin_y)} {
+            set nearest $row
+        }
+    }
+    set x [expr {[$core xMin] + round(1.0 * $dbu) / $site_width * $site_width}]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+        if {![string match u_core_reset.* [$inst getName]]} continue
+        $inst setOrient [$nearest getOrient]
+        $inst setLocation $x [[$nearest getBBox] yMin]
+        $inst setPlacementStatus LOCKED
+        puts [format "global placement: %s at %.3f %.3f" [$inst getName] [expr {$x / double($dbu)}] \
+            [expr {[[$nearest getBBox] yMin] / double($dbu)}]]
+        set x [expr {$x + [[$inst getMaster] getWidth] + $site_width}]
+    }
+}
+
 # place at 60% local density, timing driven, and legalize so that the chains are stitched by the
 # cells' own rows
 global_placement -timing_driven -density 0.6
