@@ -35,6 +35,8 @@ close $source
 foreach {line port} $bounds {
     set insertion ""
     foreach path [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 100 -endpoint_path_count 1] {
+        # Skip the unclocked copy of a path that a bound to named pins makes end inside the block.
+        if {[get_property $path endpoint_clock] eq ""} continue
         set clock [get_name [get_property $path endpoint_clock]]
         set cell [get_cells -of_objects [get_property $path endpoint]]
         foreach clock_pin [get_pins -of_objects $cell -filter "is_register_clock == 1"] {
