@@ -438,3 +438,14 @@ Revision F
 Revision F (``REV=F``) is revision E with each row store built from two ``fakeram_256x128`` macros (:doc:`revf`). Make applies ``eco/revf_rtl.patch`` and ``eco/revf_tests.patch`` after revision E's six patches and builds the copy in ``build/revf``. Its constraints, ``constraints/celle_alf_revf_func.sdc`` and ``constraints/celle_alf_revf_shift.sdc``, are revision E's with the half in place of the 256x256 macro in the macro derates, and make passes the row store macro to every script as ``ROW_STORE_MACRO`` and the macro set as ``SRAM_MACROS``, which the released configurations leave at their own.
 
 Its floorplan stages stand in ``flow/revf``. The floorplan and pin scripts run revision C's with revision F's least width and revision E's north run centres, so the die and the pins are revision E's, and ``make check-pins REV=F`` compares the placed pins with revision E's. ``flow/revf/macros.tcl`` puts each row store's low half (MY) and high half (R0) on one channel of 6.912 um. ``flow/revf/global_place.tcl`` places each half's gate at the top of its channel beside the half's clock pin, fixed and sized to ICGx8DC, and keeps logic out of the channels below their top 10 um with soft blockages while it places, which it removes afterwards. The spare groups stand at the 2 um halo in the channels (``SPARE_PIN_EDGE_CLEARANCE`` of 0). The stages after placement are revision E's, with the margins of ``flow/revf/timing_settings.tcl``. ``checks/layout_targets.py --compact --halves`` holds the placed and final layouts to this floorplan.
+
+Revision G
+----------
+
+Revision G (``REV=G``) is revision F with SAO and ALF as the AVS3 standard defines them (:doc:`revg`). Make applies ``eco/revg_rtl.patch`` and ``eco/revg_tests.patch`` after revision F's eight patches, replaces the copy's stored cases with those of ``eco/revg_cases``, which its own model writes, and builds the copy in ``build/revg``. The level is ``celle_alf_revg``, signed off by ``signoff/celle_alf_revg.toml``.
+
+Revision G keeps revision F's macros, floorplan and settings. Its outline and macro stages run revision F's scripts, its global placement places the half gates and keeps the channels clear as revision F's does, and it takes revision F's timing settings (``flow/revf/timing_settings.tcl``), tightest areas (``flow/revf/hot_spots.txt``) and spare settings. Only the spare groups of the loader's records stand at revision G's own records, two SAO records and two ALF enables a picture (``SPARE_RECORDS``). ``checks/layout_targets.py --compact --halves`` holds its placed and final layouts to revision F's floorplan. Three things are its own:
+
+- Pins. ``flow/revg/pins.tcl`` runs revision C's pin script with revision F's north run centres and revision G's own order, ``flow/revg/pin_order.txt``. The order adds the second band position of each input after the first and puts each input's handshake next to ``clk`` and ``rst_n`` at the centre of the west edge.
+- Reset placement. ``flow/revg/global_place.tcl`` asks ``flow/revf/global_place.tcl`` to place the core reset synchronizer beside ``rst_n``. The script puts the two flops of ``u_core_reset`` side by side in the row nearest the pin, about 1 um in from the core's west edge, and locks them before placement, because placement otherwise pulls the synchronizer towards the registers that it clears (:doc:`revg`, Reset path). The two gates from ``rst_n`` to the ready pins are left to timing-driven placement.
+- Constraints. ``constraints/celle_alf_revg_func.sdc`` is revision F's with the ``rst_n`` bound and its dropped hold check limited to the reset synchronizers (``-to [all_registers -async_pins]``), so that the paths from ``rst_n`` through the gates to ``in0_ready`` and ``in1_ready`` are timed with the reset's input budget and the ready pins' output budget (:doc:`revg`, Reset path). ``constraints/celle_alf_revg_shift.sdc`` equals revision F's shift constraints. The view SDCs leave the limited bound out, because a timing view holds no register for it (:doc:`integration`, Revision G).

@@ -1,7 +1,7 @@
 Integration
 ===========
 
-Celle-ALF is a flat block of 278.154 x 186.84 um (246.564 x 165.78 um in revisions C to F, see the last sections) with its pins on all four sides, a keep-out at its south-east corner that belongs to the chip, and one supply pair on its M7 straps. The decoder carries four instances. The pins and the register map are in :doc:`interface`, and the floorplan and constraints in :doc:`implementation`.
+Celle-ALF is a flat block of 278.154 x 186.84 um (246.564 x 165.78 um in revisions C to G, see the last sections) with its pins on all four sides, a keep-out at its south-east corner that belongs to the chip, and one supply pair on its M7 straps. The decoder carries four instances. The pins and the register map are in :doc:`interface`, and the floorplan and constraints in :doc:`implementation`.
 
 The block comes in two speed grades, built from the same RTL into the same outline. Pins, keep-out, supplies, resets and the register port are the same in both. Each grade has its own netlist and layout, so its timing views, port delays and clock figures are its own, and you must take every view from the grade that you integrate.
 
@@ -445,3 +445,25 @@ Worst static drop, VDD and VSS    2.10%, 2.07%          2.36%, 2.21%
 Revision E's figures come from runs 040 and 039, revision F's from run 048. The worst drop of both lies at picture 1's delay line branch buffer on the south edge. Each half draws the leakage and the clock energy of a whole 256x256 macro, so the row stores draw about twice what they draw in revision E. The drop analysis shares the specification's 5 mW of a row store as 2.5 mW a half, so the macros' total is unchanged. Budget the chip's supply for the stream.
 
 In shift, ``scan_en`` opens every macro gate, the six added ones too, so each half is clocked at every shift edge. The gates join no chain, and the chains are revision E's, 17 on the same pins. The spare cells are revision F's own, placed for its netlist by the released spare stage with the south edge reached too: 53 groups and 1,050 cells, 1.55% of the cell area (run 048).
+
+Revision G
+----------
+
+Revision G is revision F with SAO and ALF as the AVS3 standard defines them (:doc:`revg`). Its filter rules are in :doc:`specification`, and its pins and registers in :doc:`interface`. The outline, keep-out, supply pins, macros, port budgets and the latency of 11 cycles are revision F's, and the register map is revision F's with PATCH added. The west port changes. Each input has a second band position (``in0_sao_second_band`` and ``in1_sao_second_band``, 5 bits), and the SAO fields of every transfer give the parameters of the next pair that the deblocker sends (:doc:`interface`, Sample inputs). So revision G takes revision F's place only with a deblocker that drives the new pins and sends its SAO fields one pair ahead.
+
+The pins are placed from ``flow/revg/pin_order.txt``, on revision F's layers and pitches. The east, north and south runs are revision F's. On the west edge each picture's handshake stands next to the centre, and the second band position follows the first:
+
+======= ============================================================================ ========= ===================
+Side    Run, in order from the first anchor                                          Pitch     Span (um)
+======= ============================================================================ ========= ===================
+west    ``clk``, ``in0_ready``, ``in0_valid``, ``in0_first``, ``in0_alf_on``,        0.528 um  40.044 to 73.836
+        ``in0_sao_mode``, ``in0_sao_band``, ``in0_sao_second_band``,
+        ``in0_sao_offset``, ``in0_data``, from the centre up
+west    ``rst_n``, then picture 1's pins in the same order, from the centre down     0.528 um  39.516 to 5.724
+======= ============================================================================ ========= ===================
+
+``rst_n`` stands at 39.516 um with ``in1_ready`` below it at 38.460 um, and ``in0_ready`` is at 41.100 um, above ``clk``, so the path from ``rst_n`` to each ready pin stays at the centre of the west edge. Route ``rst_n`` to its pin from a source timed to ``clk``, so that its fall reaches the pin within 444.5 ps after a ``clk`` edge. Both ready pins are then low at the next edge, and no transfer is taken while the core is in reset (:doc:`interface`, Core reset at the pins). The hold times and the order of release are those of the released configurations.
+
+``constraints/celle_alf_revg_func.sdc`` bounds ``rst_n`` to one ``clk`` period with clock latency ignored, and drops its hold check, on its paths to the reset synchronizers alone (``-to [all_registers -async_pins]``). Its paths through the gates to ``in0_ready`` and ``in1_ready`` are timed as port paths, with the reset's input budget of 444.5 ps and the ready pins' output budget of 355 ps (:doc:`revg`, Reset path). A timing view holds no register that the bound could name, so the view SDCs give ``rst_n`` no bound and time it as a clocked input against its input delay, which reads it more strictly than the bound. They restate the ``prst_n`` bound as for revision F. Time ``rst_n`` with the view SDC of the corner, against the clock that launches it.
+
+It has a netlist and layout of its own, so take every view from revision G's build: ``make views REV=G`` writes them into ``build/revg/views``, with the view SDCs written from ``constraints/celle_alf_revg_func.sdc`` and ``constraints/celle_alf_revg_shift.sdc``. Its clock arrivals, power and static drop are not yet recorded. To start a picture with patch boundaries, write the slot's PATCH words with the geometry, before START. BUSY stays set until the slot's scan has ended as well as until its last result has left, so wait for it as before.

@@ -3,6 +3,8 @@ Celle-ALF specification
 
 Celle-ALF applies sample adaptive offset (SAO) and the adaptive loop filter (ALF) to two pictures at once, for one vertical quarter of an 8K AVS3 picture. Each picture is handled by its own slot: its own input, two lanes, memories and output. The slots share the coefficient store, the register port and the dependency gate. The core clock is 889 ps. Pins and registers are in :doc:`interface`.
 
+The rules are those of revision G (level ``celle_alf_revg``), which filters as the AVS3 standard does. Where the released configurations, releases 1.0 to 1.9, behave differently, the rule says so.
+
 Video format
 ------------
 
@@ -35,21 +37,35 @@ For example, a luma picture of 1920 x 200 has four bands. Band 1 scans luma rows
 Units and boundaries
 --------------------
 
-The filtered rows of a band form a unit. The boundary between two units, four rows above a CTU row boundary, is a virtual boundary. The top and bottom of the picture and its left and right columns bound the units too. Neither filter reads a sample outside the unit of the sample that it filters.
+The filtered rows of a band form a unit, from row ``top`` to row ``bot``, except at a patch boundary (see Patch boundaries). The boundary between two units, four rows above a CTU row boundary, is a virtual boundary. ALF reads no sample outside the unit of the sample that it filters. SAO reads across a virtual boundary and stops only at the edges of the picture and at a patch boundary.
 
-For a sample at row ``y`` and column ``x`` of a unit from row ``top`` to row ``bot``:
-
-- a neighbour at row ``y+dy`` and column ``x+dx`` is available when ``top <= y+dy <= bot`` and ``0 <= x+dx <= Wc-1``;
-- ``dv = min(y - top, bot - y, 3)`` and ``dh = min(x, Wc - 1 - x, 3)``.
+For a sample at row ``y`` and column ``x`` of a unit, ALF can reach ``dt = min(y - top, 3)`` rows up, ``db = min(bot - y, 3)`` rows down, ``dl = min(x, 3)`` columns to the left and ``dr = min(Wc - 1 - x, 3)`` columns to the right.
 
 The left and right columns of the received width are treated as picture edges even where they are overlap columns. Overlap columns are not owned, so their results are not sent.
+
+Releases 1.0 to 1.9 stop SAO at a virtual boundary as well, so that neither filter reads outside the sample's unit.
+
+Patch boundaries
+~~~~~~~~~~~~~~~~
+
+A picture can be coded in patches with cross-patch loop filtering off. The block filters such a picture when every patch is a run of whole CTU rows of the received width, and the PATCH registers mark each CTU row that begins a patch (:doc:`interface`, PATCH). The scan is the same as without patches. When CTU row ``n`` begins a patch, band ``n`` scans its carried rows as usual, and:
+
+- no SAO neighbour is available across the boundary, between rows ``Bn-1`` and ``Bn``;
+- the carried rows ``Bn-4`` to ``Bn-1`` take no ALF, so their results are their SAO results;
+- the unit of band ``n`` starts at row ``Bn``.
+
+The unit of band ``n-1`` still ends at row ``Bn-5``, so the four rows above the boundary belong to no unit. They take the SAO parameters of CTU row ``n`` like any carried row, and their results are sent in band ``n``. A picture whose patches also split CTU rows into columns, with cross-patch loop filtering off, is outside what the block filters.
+
+For example, take a luma picture of 128 x 192 with CTU row 2 beginning a patch, SAO off, ``alf_on`` 1, c3 = 16, c8 = 32 and the other coefficients 0. Column 40 is 100 in rows 122 and 126, 200 in rows 123 and 127, and 0 in row 124. Row 127 keeps 200. Row 123, the last row of band 1's unit, becomes ``(32 x 200 + 16 x (100 + 200) + 32) >> 6`` = 175.
+
+Releases 1.0 to 1.9 have no PATCH registers and filter across every patch boundary.
 
 SAO
 ---
 
-SAO works on deblocked samples. Let ``a`` be the sample and ``o0`` to ``o3`` the CTU's offsets.
+SAO works on deblocked samples. Let ``a`` be the sample and ``o0`` to ``o3`` the offsets of its CTU (see Parameters and coefficient sets). A neighbour at row ``y+dy`` and column ``x+dx`` is available when it lies in the picture (``0 <= x+dx <= Wc-1`` and ``0 <= y+dy <= Hc-1``) and on the same side of every patch boundary as the sample.
 
-Band class (``sao_mode`` 1): the band is ``a >> 5``. If ``(band - sao_band) mod 32`` is ``k`` with ``k < 4``, the offset is ``ok``, otherwise 0.
+Band class (``sao_mode`` 1): the four offset bands are ``b0 = sao_band``, ``b1 = sao_band + 1``, ``b2 = sao_second_band`` and ``b3 = sao_second_band + 1``, each modulo 32. A sample in band ``a >> 5`` takes the offset ``ok`` of the first ``k`` from 0 to 3 whose ``bk`` is that band, and 0 when there is none.
 
 Edge classes (``sao_mode`` 2 to 5) compare ``a`` with two neighbours:
 
@@ -66,12 +82,16 @@ If either neighbour is unavailable the offset is 0. Otherwise ``e = sign(a - n0)
 
 The SAO result is ``clip(a + offset, 0, 1023)``. Modes 0, 6 and 7 pass ``a`` through.
 
-For example, row 60 of band 1 with mode 3 has its upper neighbour in row 59, which lies in band 0's unit, so the offset is 0 and the sample passes through.
+The edge classes of row ``Bn-4``, the first carried row of band ``n``, compare it with row ``Bn-5``, which band ``n`` does not scan. The row store therefore keeps, with the four carried rows, the signs of each sample of row ``Bn-4`` against its upper-left, upper and upper-right neighbours, taken in band ``n-1``. The result is the one that the samples would give.
+
+For example, with ``sao_mode`` 3, ``o0`` = 3 and ``o1`` to ``o3`` = 0, ALF off, and rows 59, 60 and 61 of a column at 110, 100 and 110, row 60 (a carried row of band 1) has both neighbours available. Its edge sum is -2 and its result is 103. With ``sao_mode`` 1, ``sao_band`` 10, ``sao_second_band`` 14 and ``o2`` = 5, a sample of 450 (band 14) becomes 455.
+
+Releases 1.0 to 1.9 take a neighbour as available only inside the sample's unit, so row 60 of the first example passes through as 100. Their band class has no second band position. It gives ``ok`` where ``(band - sao_band) mod 32`` is ``k`` with ``k < 4``, and 0 otherwise, so the sample of 450 stays 450.
 
 ALF
 ---
 
-ALF works on SAO results. The filter is point symmetric with nine coefficients. Coefficient ``ck`` (k = 0 to 7) weights the pair of taps at ``(dy, dx)`` and ``(-dy, -dx)``:
+ALF works on SAO results. Coefficient ``ck`` (k = 0 to 7) weights a pair of taps, at ``(dy, dx)`` and ``(-dy, -dx)`` away from every boundary, and ``c8`` weights the sample itself:
 
 ==== ========== ==== ==========
 k    (dy, dx)   k    (dy, dx)
@@ -82,22 +102,33 @@ k    (dy, dx)   k    (dy, dx)
 3    (-1, 0)    7    (0, -1)
 ==== ========== ==== ==========
 
-``c8`` weights the sample itself. Near a boundary each tap is pulled in: ``(dy, dx)`` becomes ``(sign(dy) min(|dy|, dv), sign(dx) min(|dx|, dh))``. Both taps of a pair therefore move by the same amount, and the filter stays point symmetric.
+Near a boundary each tap is limited on its own side, by the distances of Units and boundaries:
 
-With ``s(dy, dx)`` the SAO result at the pulled-in tap,
+- The vertical taps at ``(-m, 0)`` and ``(+m, 0)`` (c0, c1 and c3, with m = 3, 2 and 1) read rows ``y - min(m, dt)`` and ``y + min(m, db)``.
+- The horizontal taps at ``(0, -m)`` and ``(0, +m)`` (c5, c6 and c7) read columns ``x - min(m, dl)`` and ``x + min(m, dr)``.
+- A diagonal tap (c2 and c4) above the sample reads row ``y-1`` when ``dt >= 1``, and one below it row ``y+1`` when ``db >= 1``, and row ``y`` otherwise. A tap to the left reads column ``x-1`` when ``dl >= 1``, and one to the right column ``x+1`` when ``dr >= 1``, and column ``x`` otherwise.
+- At a corner of a CTU, a diagonal tap that reads row ``y`` also reads column ``x`` when it lies to the left of a sample in the CTU's first column (``x mod B = 0``) or to the right of a sample in the CTU's last column (``x mod B = B-1``).
 
-``sum = c8 s(0,0) + sum over k of ck (s(dy,dx) + s(-dy,-dx))``
+With ``s`` the SAO result at each tap as it is read,
+
+``sum = c8 s(y, x) + sum over k of ck (first tap + second tap)``
 
 ``alf = clip((sum + 32) >> 6, 0, 1023)``, where ``>>`` is an arithmetic shift. A pair sum reaches 2046, so the products are formed as 11-bit unsigned by 8-bit signed numbers.
 
-The result is ``alf`` when the CTU's ``alf_on`` is 1, and the SAO result otherwise.
+The result is ``alf`` when the sample's ``alf_on`` is 1, and the SAO result otherwise.
 
-For example, in a flat area of 600 with c0 to c7 at 2 and c8 at 32, the sum is 16 x 2 x 600 + 32 x 600 = 38,400 and the result is 600.
+For example, in a flat area of 600 with c0 to c7 at 2 and c8 at 32, the sum is 16 x 2 x 600 + 32 x 600 = 38,400 and the result is 600. With SAO off, ``alf_on`` 1, c3 = 16, c8 = 32 and the other coefficients 0, and rows 0 and 1 of a column at 100 and 200, row 0 reads row 0 above and row 1 below, so its result is ``(32 x 100 + 16 x (100 + 200) + 32) >> 6`` = 125.
+
+Releases 1.0 to 1.9 pull both taps of a pair in by the same amount, so the filter stays point symmetric at a boundary. Each tap ``(dy, dx)`` becomes ``(sign(dy) min(|dy|, dv), sign(dx) min(|dx|, dh))`` with ``dv = min(dt, db)`` and ``dh = min(dl, dr)``, and there is no corner rule. Row 0 of the second example then reads row 0 for both taps of c3 and gives 100.
 
 Parameters and coefficient sets
 -------------------------------
 
-Every sample takes the parameters of its own CTU. The carried rows ``Bn-4`` to ``Bn-1`` belong to CTU row ``n-1``, so they take that row's SAO class, offsets, ``alf_on`` and luma region. The luma set is ``18s + region``, Cb uses ``18s+16`` and Cr ``18s+17``, where ``s`` is the slot.
+A sample at row ``y`` and column ``x`` takes its SAO class, band positions and offsets from the CTU that holds ``(y+4, x+4)``, and its ``alf_on`` and luma region from the CTU that holds ``(y+4, x)``, each coordinate first limited to the picture. So every row of band ``n``, its carried rows included, takes CTU row ``n``. Along a band, the SAO parameters of CTU column ``c`` hold from column ``Bc - 4`` on and its ALF parameters from column ``Bc`` on. The columns that take the SAO parameters of CTU ``c`` are its SAO block. The luma set is ``18s + region``, Cb uses ``18s+16`` and Cr ``18s+17``, where ``s`` is the slot.
+
+For example, with CTU row 0 at ``sao_mode`` 0 and ``alf_on`` 0, and CTU row 1 at ``sao_mode`` 1 and ``alf_on`` 1, rows 60 to 63 take CTU row 1's band offset and ALF. Columns 60 to 63 of a band take CTU column 1's SAO parameters and CTU column 0's ``alf_on``.
+
+Releases 1.0 to 1.9 give every sample the parameters of its own CTU, so their carried rows ``Bn-4`` to ``Bn-1`` take those of CTU row ``n-1``.
 
 Filter bypass
 ~~~~~~~~~~~~~
@@ -116,30 +147,39 @@ Each slot's record is kept for the same slot of the next pair. The record holds 
 
 A pair with an odd number of slots has no partner for its last slot. That happens only in the last band of a chroma component whose last band has an odd number of rows, which needs ``Hc`` odd (HEIGHT = 2 mod 4). The last slot is then the fourth padding slot, row ``Hc+3``, and its record is not kept. In the next pair that slot gets the word read last instead, which holds a record of rows below the picture too.
 
-No result depends on the record of that slot. It holds deblocked samples of row ``Hc+3`` and SAO results of row ``Hc+2``, both below the picture. The last unit ends at ``bot = Hc-1``, so a filtered sample has no available SAO neighbour below row ``Hc-1``, and ``dv`` pulls every ALF tap up to that row. Row ``Hc+3`` is only ever the lower SAO neighbour of row ``Hc+2``, which is not a result. For example, a picture 66 rows high has chroma planes of 33 rows, and their last band scans the carried rows 28 to 31, row 32 and four padding slots: 9 slots a pair, of which the ninth is not kept.
+No result depends on the record of that slot. It holds deblocked samples of row ``Hc+3`` and SAO results of row ``Hc+2``, both below the picture. The last unit ends at ``bot = Hc-1``, so a filtered sample has no available SAO neighbour below row ``Hc-1``, and ``db`` keeps every ALF tap at or above that row. Row ``Hc+3`` is only ever the lower SAO neighbour of row ``Hc+2``, which is not a result. For example, a picture 66 rows high has chroma planes of 33 rows, and their last band scans the carried rows 28 to 31, row 32 and four padding slots: 9 slots a pair, of which the ninth is not kept.
 
 Latency
 -------
 
 The window of the sample at row ``y`` and column ``x`` is the 9 x 9 footprint of rows ``y-4`` to ``y+4`` and columns ``x-4`` to ``x+4``, whatever the boundary rules replace inside it. The slot that completes it is the slot of row ``y+4`` in the pair that holds column ``x+4``: for both samples of pair ``p``, the slot of row ``y+4`` in pair ``p+2``. That slot is an input slot inside the picture, and a padding slot below the picture or in a padding pair.
 
-The latency of a result is the number of rising edges from the edge that takes its completing slot to the edge that transfers it east, less the refused edges among them, the first edge included. An input slot is taken at the edge of its input transfer. A slot that needs no input is taken at the first edge after the previous slot that does not follow a refused edge.
+The latency of a result is the number of rising edges from the edge that takes its completing slot to the edge that transfers it east, less the refused edges among them, the first edge included. So a result is transferred 11 edges after the edge that takes its completing slot, plus one edge for each refused edge from that edge on. An input slot is taken at the edge of its input transfer. A slot that needs no input is taken at the first edge after the previous slot that does not follow a refused edge.
 
 The latency is 11 cycles for every result, within the limit of 15: the input register, eight pipeline stages, the output queue and the output register. Time that a result waits while the writeback refuses it is not counted. The scan gives up the slot at the edge after each refused edge, so no two slots are taken with only refused edges between them. The output queue holds each result until the eleventh edge that is not refused, counted from its slot's edge, and offers it then. A result is therefore never sent early because an input gap drained the queue, and never late because of an earlier refusal. For example:
 
-- Row 59 of band 0 (luma) is completed by the slot of row 63 in pair ``p+2``, an input slot. Its window reaches rows 60 to 63 of band 1's unit, which the boundary rules never read.
+- Row 59 of band 0 (luma) is completed by the slot of row 63 in pair ``p+2``, an input slot. Its window reaches rows 60 to 63 of band 1's unit, of which only row 60 is read, by the SAO of row 59.
 - Row 199 of a picture 200 rows high is completed by the fourth padding slot of its pair, taken four cycles after the slot of row 199 when no edge is refused.
 - The last pair of a band is completed by the second padding pair.
+
+Picture end
+-----------
+
+The core holds a slot busy from the start of its picture until the picture's last result has been transferred and its scan has taken the last slot of the last band, whichever comes later. The scan still takes input after the last result when OWNED's last group lies left of the picture's last group, and every input transfer of the picture is taken while the slot is busy. STATUS shows this busy level, and the register port refuses a START of the slot and writes to it while it lasts (:doc:`interface`, STATUS). The dependency gate counts the slot as idle from the transfer of the last result, because every row of the picture is final from then on.
+
+For example, slot 0 with WIDTH 128, HEIGHT 120 and OWNED groups 0 to 15 sends its last result while the scan is in pair 18 of the last band's Cr. The slot stays busy, takes the transfers that remain of that Cr band, and goes idle once the scan has taken the last padding slot. A gate request for slot 1 with WHOLE set is granted by the decision in the cycle after that last result, while BUSY0 still reads 1.
+
+Releases 1.0 to 1.9 end the busy level at the transfer of the last result and take no input after it, so the remaining transfers of such a picture are left untaken.
 
 Dependency gate
 ---------------
 
-Each slot has a final-row counter, shown on ``gate_final0`` and ``gate_final1``. It is 0 after a core reset and after its slot starts a picture. From the edge after the transfer of the last result of band ``n``, the counter is ``64n + 56``, or ``H`` for the last band. The gate's decision in the cycle after that transfer already uses the new value. At that point luma rows up to ``64n+59`` and chroma rows up to ``32n+27`` (luma ``64n+55``) have been accepted.
+Each slot has a final-row counter, shown on ``gate_final0`` and ``gate_final1``. It is 0 after a core reset and after its slot starts a picture. From the edge after the transfer of the last result of band ``n``, the counter is ``64n + 56``, or ``H`` for the last band. The counter changes at the edge that transfers the band's last result, so the pins show the new value from the next edge on. The gate's decision in the cycle after that transfer already uses the new value. At that point luma rows up to ``64n+59`` and chroma rows up to ``32n+27`` (luma ``64n+55``) have been accepted.
 
 The slot started last holds the later picture. Motion fetch raises ``gate_req`` with ``gate_slot`` (``s``), ``gate_parity`` and ``gate_row``, and holds them until ``gate_grant``. The request is registered at the pin. In the cycle after it is registered, the gate grants when slot ``s`` has started a picture since the core's reset, that start carried ``gate_parity``, and one of these holds for the other slot ``o``:
 
 - slot ``s`` no longer holds the later picture, because ``o`` started a newer one;
-- ``o`` is idle;
+- ``o`` is idle (see Picture end);
 - ``o``'s final-row counter is above ``gate_row``.
 
 The decision uses the state after any start or completion in the same cycle. While it fails the request waits and is decided again in each cycle. ``gate_grant`` is high for one cycle. After a grant the gate takes a new request only once ``gate_req`` has been low.
@@ -160,4 +200,4 @@ Releases 1.0 to 1.3 have no WHOLE bit, and their gate grants on the counter rule
 Resets
 ------
 
-A core reset (``rst_n``) abandons both pictures: the scans, lanes, queues and counters return to idle, the gate's copies of the parity and WHOLE are cleared, and the start handshakes restart. The port domain sees CORE_READY fall, cancels pending starts and sets CORE_RESET. A port reset (``prst_n``) clears the port's registers and error bits, and the core finishes the pictures it has with the geometry it copied at their starts. Neither reset starts a picture.
+A core reset (``rst_n``) abandons both pictures: the scans, lanes, queues and counters return to idle, the gate's copies of the parity and WHOLE and the gate's wait for ``gate_req`` to fall are cleared, and the start handshakes restart. The port domain sees CORE_READY fall, cancels pending starts and sets CORE_RESET. What the pins show at a core reset is in :doc:`interface` (Core reset at the pins). A port reset (``prst_n``) clears the port's registers and error bits, and the core finishes the pictures it has with the geometry it copied at their starts. Neither reset starts a picture. The coefficient store keeps its contents through both resets.
