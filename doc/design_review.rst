@@ -537,3 +537,43 @@ The plan of revision F (:doc:`revf`) was reviewed by a reviewer with no part in 
      - global route log; sign-off ``ir``
 
 The review also found that record addresses 48 to 63 would select no macro (``3'b001 << 3`` is zero). This is not a fault: ``coef_loader`` forms the record address from the component (0 to 2) and four bits of the CTU, so it never exceeds 47. Checked and found sound by the review: the two macros' views apart from width, area and pins; the outline's derivation (598 rows, 4,486 sites, 40,875.4 um2) and the die check; every macro place; about 1,490 tracks for 534 pins at a channel; the read paths (revision E keeps at least +496.9 ps of setup and +84.9 ps of hold at SS on the same geometry); which half each access needs and the saving of a per-half enable (0.004 mW); power at the workload (about 72.7 mW) and on a stream (about 74.6 mW); the drop at the halves (revision E's row of stores drops about 0.7%); scan through both new gates.
+
+Revision G review
+-----------------
+
+The plan of revision G (:doc:`revg`) was reviewed by a reviewer with no part in it, who had the requirements, the block's plan and its review, the specification and interface of revision F and the plan, and read the AVS3 reference software (HPM) and the uavs3d decoder to compare the rules with the standard's behaviour. The reviewer worked the ALF taps at every unit edge, picture side and CTU corner, SAO at virtual and patch boundaries, the band positions, the parameters at CTU-row and CTU-column edges in luma and chroma, the west port's look-ahead, the row store's capacity and order with the sign words, the picture end against the gate and STATUS, the core reset's path to the ready pins at SS and the latency.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix or outcome
+     - Covered by
+   * - H1
+     - high
+     - The first plan scanned a band whose next CTU row begins a patch as a last band and filtered its four last rows with ALF. Both reference decoders end that band's unit four rows above the boundary and start the next unit at the boundary, so those rows take no ALF. In a 128 x 192 luma picture with CTU row 2 beginning a patch, row 127 gave 175 for the decoders' 200, and row 123 gave 125 for 175.
+     - The scan stays as it is at a patch boundary. The band that begins a patch scans the four rows above it as carried rows, with no SAO neighbour across the boundary and no ALF, and its unit starts at the boundary. The final-row counter keeps its rule.
+     - bench runs ``example_patches`` and ``model_case`` (cases ``patches``, ``patches_slot1``); model tests of the patch rule
+   * - H2
+     - high
+     - The first plan limited ``y+4`` to the sample's patch when it chose the SAO parameters, so the four rows above a patch boundary took the upper CTU row's. Both decoders take the lower CTU row's: a sample of 450 in band 14 stayed 450 for the decoders' 455.
+     - The SAO parameters come from the CTU that holds ``(y+4, x+4)`` limited to the picture alone, as everywhere else. With the scan of H1 the west port already delivers them in the band below the boundary.
+     - bench runs ``example_patches`` and ``model_case`` (cases ``patches``, ``patches_slot1``); model tests of the patch rule
+   * - H3
+     - medium
+     - With the slot busy until its scan has ended, a gate request with WHOLE set would wait past the other picture's last result for the rest of the scan, 565 cycles at least in the plan's picture-end example, against the specification's whole-picture rule.
+     - The gate counts a slot as idle from the transfer of its picture's last result, as before. STATUS and the refusal of a START follow the longer busy level.
+     - bench run ``picture_end`` (the WHOLE grant in the cycle after the last result while BUSY0 reads 1)
+   * - H4
+     - medium
+     - The path from ``rst_n`` to a ready pin has 62.5 ps at SS. An AND2x2 driving 4 fF takes 40.8 ps, so 25 um of wire uses the rest, and the plan left the ready pins anywhere along their 91 um run. A fall later than 444.5 ps after an edge reaches the pin inside the deblocker's setup window.
+     - Each ready pin stands next to ``rst_n`` at the centre of the west edge, the reset synchronizer beside the pin. The interface states that the ready guarantee holds for a fall that reaches the pin within 444.5 ps after a ``clk`` edge.
+     - sign-off port budgets at SS; bench run ``reset_phases``
+   * - H5
+     - low
+     - The plan's picture-end example gave 383 transfers left after the last result, a figure the reviewer recomputed as 385 or 386, depending on the edge that ends the 11 cycles.
+     - The example no longer gives a count. The bench counts them in its picture-end run.
+     - bench run ``picture_end``; model test of the picture end (385 transfers)

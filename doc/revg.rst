@@ -36,12 +36,12 @@ SAO of a band's first carried row (row ``Bn-4``) needs its deblocked neighbours 
 Patch boundaries
 ----------------
 
-Both reference decoders end the unit of the band above a patch boundary four rows above it and start the next unit at the boundary, so the four rows between take no ALF. The scan therefore stays as it is at a patch boundary. The band that begins a patch scans those four rows as its carried rows, stops SAO between them and its own rows, and skips their ALF with a bit that travels with the ALF tag. The west port then delivers their SAO parameters, those of CTU row ``n``, in the band below the boundary as everywhere else, and the final-row counters keep their rule (:doc:`design_review`, G1 and G2).
+Both reference decoders end the unit of the band above a patch boundary four rows above it and start the next unit at the boundary, so the four rows between take no ALF. The scan therefore stays as it is at a patch boundary. The band that begins a patch scans those four rows as its carried rows, stops SAO between them and its own rows, and skips their ALF with a bit that travels with the ALF tag. The west port then delivers their SAO parameters, those of CTU row ``n``, in the band below the boundary as everywhere else, and the final-row counters keep their rule (:doc:`design_review`, H1 and H2).
 
 Picture end
 -----------
 
-When OWNED's last group lies left of the picture's last group, the last result leaves while the scan still needs the input of the remaining pairs of the last band's Cr. Revision F went idle at the last result and left those transfers untaken. Revision G keeps the slot busy until its scan has taken the last slot, so that the deblocker can finish the picture, and STATUS and the refusal of a START follow that level. The dependency gate still counts the slot as idle from its last result, because every row is final from then on. Had the gate followed the longer level, a request with WHOLE set would have waited for the rest of the scan (:doc:`design_review`, G3).
+When OWNED's last group lies left of the picture's last group, the last result leaves while the scan still needs the input of the remaining pairs of the last band's Cr. Revision F went idle at the last result and left those transfers untaken. Revision G keeps the slot busy until its scan has taken the last slot, so that the deblocker can finish the picture, and STATUS and the refusal of a START follow that level. The dependency gate still counts the slot as idle from its last result, because every row is final from then on. Had the gate followed the longer level, a request with WHOLE set would have waited for the rest of the scan (:doc:`design_review`, H3).
 
 Reset path
 ----------
@@ -50,6 +50,6 @@ Revision F's ready pins were registers, so at the first edge after ``rst_n`` fel
 
 ``889 - 444.5 - 355 - 27 = 62.5 ps``
 
-inside the block, the 27 ps being the setup uncertainty. An AND2x2 driving 4 fF takes 40.8 ps, which leaves about 25 um of wire (:doc:`design_review`, G4). So both ready pins stand next to ``rst_n`` at the centre of the west edge, ``in1_ready`` right below it and ``in0_ready`` right above the clock, and the gates must stand beside the pins. Revision F also gated ``out0_valid`` and ``out1_valid`` with the synchronized reset, which could change them at any time in the cycle. Revision G drives them from their registers alone, like ``gate_grant`` and the counters, so they change only at ``clk`` edges, and a result offered before the fall can still be taken at the first edge after it.
+inside the block, the 27 ps being the setup uncertainty. An AND2x2 driving 4 fF takes 40.8 ps, which leaves about 25 um of wire (:doc:`design_review`, H4). So both ready pins stand next to ``rst_n`` at the centre of the west edge, ``in1_ready`` right below it and ``in0_ready`` right above the clock, and the gates must stand beside the pins. Revision F also gated ``out0_valid`` and ``out1_valid`` with the synchronized reset, which could change them at any time in the cycle. Revision G drives them from their registers alone, like ``gate_grant`` and the counters, so they change only at ``clk`` edges, and a result offered before the fall can still be taken at the first edge after it.
 
 The reset synchronizer is placed beside ``rst_n`` too. Its bound leaves the reset half a period inside the block after the input budget, and revision F's placement put the synchronizer 228 um from its pin, where the path kept +27.8 ps at SS (run 047).

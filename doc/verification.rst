@@ -343,3 +343,52 @@ The table above was first run on a wrapper with one gate for both halves. With a
 CI's landing checks of revision F run sign-off's lock, design and bench checks on the copy (``make bench REV=F BENCH_CHECKS=lock,design,bench``, 52 s), because revision F's RTL and bench equal no other level's. A copy of ``eco/revf_rtl.patch`` whose halves return each other's read data fails that check in the port reset and stored case runs (``band 1 component 0 pair 0 row 60: expected data 94a53 ... got 6899a``).
 
 ``checks/layout_targets.py --compact --halves`` holds revision F's placed and final layouts to its floorplan (:doc:`revf`), and ``checks/same_pins.py`` holds its pins to revision E's. Each fails a bad input of its own, made by ``tests/checks/make_bad_layouts.py``: a layout with the high halves of picture 0's row stores 0 and 1 swapped, so that each row store's two pin edges face different channels, and a layout with ``csr_addr[4]`` moved by one pitch. The netlist tests on the final netlist are recorded with the release run.
+
+Revision G
+----------
+
+Revision G (:doc:`revg`) changes the filter rules, the west port, the picture end and the pins at a core reset, so its tests are its own. Its test change is ``eco/revg_tests.patch``, which make applies after revision F's patches to the copy in ``build/revg/tree``, and its stored cases are ``eco/revg_cases``, which make copies into the copy's ``tests/cases``. Three models hold the rules of :doc:`specification`: the Python model (``model/``), which writes the stored cases, the testbench's reference package (``tb/celle_alf_reference.sv``), written apart from it, and the RTL. The testbench checks the RTL against the package in every run and against the Python model's stored cases in the ``model_case`` run, so a difference between any two of them shows.
+
+=============================================== ======================================== =================================
+Test                                            What it shows                            Result
+=============================================== ======================================== =================================
+``make test-model`` in the copy                 every example of the specification with  58 passed
+                                                its figure (125, 103, 455, 175 and 200),
+                                                the patch rule, the look-ahead, the
+                                                counters and the picture end
+``tests/unit/run_units.sh`` in the copy         sao_unit with the second band and the    3 passed
+                                                stored upper signs, alf_unit with the
+                                                per-side limits, the corner rule and the
+                                                ALF skip, out_queue at a core reset
+``make bench REV=G``                            sign-off's lock, design, bench,          passed, 16 of 16 bench items,
+                                                coverage and mutants on the copy         100% of lines and branches,
+                                                                                         28 of 30 and 20 of 20 mutants
+``model_case`` run                              17 stored cases equal, 10 of revision    passed
+                                                F's kept under the new rules and 7 new
+``example_alf``, ``example_sao``,               the specification's examples as          passed
+``example_band``, ``example_parameters``,       directed pictures, in luma and chroma,
+``example_patches``                             a band wrap past 31, patches at CTU rows
+                                                1 and 4 and random patch maps
+``picture_end``                                 128 x 120, groups 0 to 15: every input   passed
+                                                transfer taken, ``in0_ready`` low from
+                                                the edge after idle, the WHOLE grant in
+                                                the cycle after the last result while
+                                                BUSY0 reads 1, a write and a START
+                                                refused in that window
+``patch_map``                                   16 x 4320 pictures on both slots, one    passed
+                                                with every PATCH bit of rows 1 to 67
+                                                set and one with every other row set,
+                                                swapped in a second round, each word
+                                                read back
+``reset_phases``                                a fall of ``rst_n`` at nine points of    passed
+                                                the cycle before an input transfer, a
+                                                refused and a twice refused result and
+                                                a grant: ready low at the first edge,
+                                                a due result still offered there
+=============================================== ======================================== =================================
+
+The seven new runs were run on revision F's RTL behind a wrapper with the new pins, in a scratch copy that is not kept: each fails for its own reason (wrong figures in the four filter examples, 200 for 175 in the patch example, BUSY0 at 0 after the last result, a ready pin high at the first edge after the fall and a due result dropped), except the grant phase of ``reset_phases``, whose grant was already a plain register. The two models were also compared on 40 random pictures with patches, second bands and bypass, and agree on every transfer, and each of eleven old rules put back into a copy of either model makes its named check fail.
+
+The mutants check leaves two survivors, both out of any input's reach. Number 13 is revision F's number 13 (see Revision F). Number 24 holds bit 10 of ``pairs_sao`` in picture 0's scan at 0: the register holds the component's pair count less 3, at most 1021, so that bit is never 1. Number 14 of the first draw, a bit of picture 0's copy of the PATCH map held at 1, survived every run until ``patch_map`` was added: the copy shifts one place a band, so a held bit makes every later CTU row read as that value, and the two maps of the run catch it at either value in every place. A scratch copy with each of the 268 single bits of both pictures' copies held at 0 or at 1 failed that run in every case.
+
+The bench's twelve runs share sign-off's limit of twelve: ``sao`` and ``coef`` share a run, as do ``core_reset`` and ``reset_phases``, ``csr`` and ``patch_map``, and the new examples and ``picture_end`` share one. Each run has 60 s, up from 40 s, because the twelve runs took 38.1 s in Verilator, too near the old limit.
