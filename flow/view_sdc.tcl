@@ -88,7 +88,7 @@ foreach line $kept {
     }
     # A bound to the reset synchronizers alone, where the reset also feeds an output, names registers
     # that a timing view does not hold. The view keeps the port's clocked check instead, which reads
-    # it more strictly than the bound.
+    # it more loosely than the bound, so the integration notes state the bound.
     if {[regexp {^set_(max_delay -ignore_clock_latency \S+|false_path -hold) -from \[get_ports (\w+)\] -to \[all_registers -async_pins\]$} $line -> kind port]} {
         lappend written "# The source bounds $port to the reset synchronizers alone ([lindex $kind 0]). A timing view holds no"
         lappend written "# register, so it times $port as a clocked input, against its input delay above."

@@ -28,7 +28,8 @@ foreach macro $sram_macros {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 read_liberty $build/views/celle_alf_$corner.lib
-read_verilog runs/views_readback/top.v
+# Revision G has pins of its own, so it gives its own top in TOP_VERILOG.
+read_verilog [expr {[info exists ::env(TOP_VERILOG)] ? $::env(TOP_VERILOG) : "runs/views_readback/top.v"}]
 link_design readback_top
 
 # ports of the block's netlist, bit by bit
