@@ -466,4 +466,4 @@ west    ``rst_n``, then picture 1's pins in the same order, from the centre down
 
 ``constraints/celle_alf_revg_func.sdc`` bounds ``rst_n`` to one ``clk`` period with clock latency ignored, and drops its hold check, on its paths to the reset synchronizers alone (``-to [all_registers -async_pins]``). Its paths through the gates to ``in0_ready`` and ``in1_ready`` are timed as port paths, with the reset's input budget of 444.5 ps and the ready pins' output budget of 355 ps (:doc:`revg`, Reset path). A timing view holds no register that the bound could name, so the view SDCs give ``rst_n`` no bound and time its check at the pin as a clocked input against its input delay. That reads the synchronizer's path more loosely than the block's bound, by 213.5 ps at SS, 156.1 ps at TT and 126.5 ps at FF on the release build, and its hold more strictly, by up to 90.9 ps. The read-back of the views therefore fails on ``rst_n`` alone, and its paths to the ready pins read as in the block. Hold ``rst_n`` to the block's bound yourself: its fall and rise must reach the pin within 444.5 ps after a ``clk`` edge, which the block's sign-off closes with +134.4 ps at SS. They restate the ``prst_n`` bound as for revision F.
 
-It has a netlist and layout of its own, so take every view from revision G's build: ``make views REV=G`` writes them into ``build/revg/views``, with the view SDCs written from ``constraints/celle_alf_revg_func.sdc`` and ``constraints/celle_alf_revg_shift.sdc``. Its clock arrivals, power and static drop are not yet recorded. To start a picture with patch boundaries, write the slot's PATCH words with the geometry, before START. BUSY stays set until the slot's scan has ended as well as until its last result has left, so wait for it as before.
+It has a netlist and layout of its own, so take every view from revision G's build: ``make views REV=G`` writes them into ``build/revg/views``, with the view SDCs written from ``constraints/celle_alf_revg_func.sdc`` and ``constraints/celle_alf_revg_shift.sdc``. On the release build (runs 049 and 050) its clock insertion is 264.2 ps at SS against revision F's 300.1 ps, the register clock skew 31.5 ps, the skew at the port registers 17.9 ps, the power at the workload 74.2 mW and the static drop 2.38%, all estimates, because the SRAMs have typical views only. To start a picture with patch boundaries, write the slot's PATCH words with the geometry, before START. BUSY stays set until the slot's scan has ended as well as until its last result has left, so wait for it as before.
