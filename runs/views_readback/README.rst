@@ -9,7 +9,7 @@ These scripts read the hand-off views of one layout the way the chip will, and h
    SDC_FUNC=constraints/celle_alf_1250_func.sdc runs/views_readback/run.sh build/1250
    PIN_ORDER=flow/revc/pin_order.txt PIN_CENTRE=39.792 runs/views_readback/run.sh build/reve
 
-``SDC_FUNC`` names the grade's functional constraints, as ``make GRADE=1250`` does, and ``SDC_SHIFT`` the shift constraints (``constraints/celle_alf_shift.sdc`` by default). Revisions C, D, E and F have their own pin order, whose west runs start from the centre of the band below the row stores, so give ``PIN_ORDER`` and ``PIN_CENTRE`` (um) for them. For revision F give its constraints (``constraints/celle_alf_revf_*.sdc``) and its macros in ``SRAM_MACROS`` (``fakeram_256x128 fakeram7_64x256 fakeregfile_128x64``). Revision G has two pins more, so give it also its own top, ``TOP_VERILOG=runs/views_readback/top_revg.v``, its pin order ``flow/revg/pin_order.txt`` and its constraints (``constraints/celle_alf_revg_*.sdc``). ``run.sh`` stops at once if a view SDC is missing or was written from other constraints than these.
+``SDC_FUNC`` names the grade's functional constraints, as ``make GRADE=1250`` does, and ``SDC_SHIFT`` the shift constraints (``constraints/celle_alf_shift.sdc`` by default). Revisions C, D, E and F have their own pin order, whose west runs start from the centre of the band below the row stores, so give ``PIN_ORDER`` and ``PIN_CENTRE`` (um) for them. For revision F give its constraints (``constraints/celle_alf_revf_*.sdc``) and its macros in ``SRAM_MACROS`` (``fakeram_256x128 fakeram7_64x256 fakeregfile_128x64``). Revision G has two pins more, so give it also its own top, ``TOP_VERILOG=runs/views_readback/top_revg.v``, its pin order ``flow/revg/pin_order.txt``, its constraints (``constraints/celle_alf_revg_*.sdc``) and its two ready pins, which ``rst_n`` gates, in ``PASS_THROUGH="in0_ready in1_ready"``. ``run.sh`` stops at once if a view SDC is missing or was written from other constraints than these.
 
 The scripts run 18 single-threaded sessions, at most ``SESSIONS`` (4) side by side, and take about 8 minutes for one configuration. ``THREADS`` gives each session more threads. Logs and slack tables go to ``BUILD/readback/``.
 

@@ -133,6 +133,10 @@ dict for {name direction} $netlist {
     if {$name eq "scan_en"} {
         set want {clk pclk}
     }
+    # Revision G gates its ready pins with rst_n, which PASS_THROUGH names.
+    if {[info exists ::env(PASS_THROUGH)] && $name in $::env(PASS_THROUGH)} {
+        set want {clk rst_n}
+    }
     set have [expr {[dict exists $related $name] ? [lsort [dict keys [dict get $related $name]]] : ""}]
     if {$have ne $want} {
         fail "$name relates to '$have' in the timing view, not '$want'"
