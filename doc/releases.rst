@@ -1,9 +1,9 @@
 Releases
 ========
 
-Celle-ALF comes in two speed grades that share the RTL, the outline, the pins, the floorplan and the filter latency of 11 cycles: the 1,125 MHz design of release 1.0 (889 ps) and the 1,250 MHz grade (800 ps). Release 1.2 adds a per-slot filter bypass, the register CONTROL, to both grades by ECO 1, a script on each grade's routed 1.1 database. Release 1.3 adds revision B of both grades: the function of release 1.2 synthesized whole and laid out anew, with spare cells in its base layers so that a later change can be made in metal alone. Release 1.4 adds WHOLE, a per-slot fallback of the dependency gate that makes the later picture wait for the whole earlier one, to revision B of both grades by ECO 2, a change of metal and vias alone that takes its logic from the spare cells. Release 1.5 adds revision C of the 1,125 MHz design, a fifth less area in a compact outline. Release 1.6 adds revision D, revision C with the clocks of its row stores and coefficient store gated. Release 1.7 adds revision E at 1,125 MHz, revision D with its SRAMs clocked ahead of the registers. Release 1.8 adds revision E at 1,250 MHz, revision E's RTL synthesized for 800 ps in the same compact outline. Release 1.9 adds revision F, revision E at 1,125 MHz with each row store built from two 256x128 macros, whose table of targets stands in the README.
+Celle-ALF comes in two speed grades that share the RTL, the outline, the pins, the floorplan and the filter latency of 11 cycles: the 1,125 MHz design of release 1.0 (889 ps) and the 1,250 MHz grade (800 ps). Release 1.2 adds a per-slot filter bypass, the register CONTROL, to both grades by ECO 1, a script on each grade's routed 1.1 database. Release 1.3 adds revision B of both grades: the function of release 1.2 synthesized whole and laid out anew, with spare cells in its base layers so that a later change can be made in metal alone. Release 1.4 adds WHOLE, a per-slot fallback of the dependency gate that makes the later picture wait for the whole earlier one, to revision B of both grades by ECO 2, a change of metal and vias alone that takes its logic from the spare cells. Release 1.5 adds revision C of the 1,125 MHz design, a fifth less area in a compact outline. Release 1.6 adds revision D, revision C with the clocks of its row stores and coefficient store gated. Release 1.7 adds revision E at 1,125 MHz, revision D with its SRAMs clocked ahead of the registers. Release 1.8 adds revision E at 1,250 MHz, revision E's RTL synthesized for 800 ps in the same compact outline. Release 1.9 adds revision F, revision E at 1,125 MHz with each row store built from two 256x128 macros. Release 2.0 adds revision G, revision F with SAO and ALF as the AVS3 standard defines them, whose table of targets stands in the README.
 
-Each release keeps the configurations of the one before it. The sections below give the pictures and the table of targets against measured results of the configurations that releases 1.0 to 1.8 added, what each release closed, and the open items that bear only on its configurations. The README lists every release's commit and release run, and the items still open on revisions E and F. When a new release puts its own table in the README, the table that it replaces moves here unchanged, as a section after the last one, and the open items that no longer bear on the newest configurations move to the end of their release's section.
+Each release keeps the configurations of the one before it. The sections below give the pictures and the table of targets against measured results of the configurations that releases 1.0 to 1.9 added, what each release closed, and the open items that bear only on its configurations. The README lists every release's commit and release run, and the items still open on revision G and the released configurations. When a new release puts its own table in the README, the table that it replaces moves here unchanged, as a section after the last one, and the open items that no longer bear on the newest configurations move to the end of their release's section.
 
 Releases 1.0 and 1.1
 --------------------
@@ -434,6 +434,15 @@ Closed at release 1.7:
 - every clock pin's edge checked against 60 ps at TT, the tree's own pins included (``make clock-slews``): none over it in revision E;
 - CI now runs revision E's landing checks and shows that its netlist and stitched layout are revision D's.
 
+Open items:
+
+- In revision E one hold buffer serves both a register's D and other logic, a class that revision D did not have, so "no more hold buffers on any other class" is missed by one buffer (run 038).
+- Revision E's power is revision D's within 0.002 mW (71.832 against 71.833 mW, estimates): the new clock buffers take back most of what the hold buffers saved, because most remaining hold buffers switch only with scan data.
+- Revision E's hold slack at FF is +9.8 ps against revision D's +16.6 ps, because the repairs keep the measured margins. Its static drop rose from 1.90% to 2.10%, at the delay line branch buffer of picture 1 on the south edge, 43 um below the feed row (run 038).
+- Revision E's clock insertion is 280.2 ps at SS against 223.1 ps, because two buffers of delay stand ahead of every register, so that the row stores can be clocked ahead of them. The chip's clock balance must allow for it.
+- Revision E's coefficient store write port keeps 3 hold buffers and revision F's 4, because its gate stays on the port clock's trunk, the earliest net of that tree.
+- Revision E's detailed routing leaves 3 spacing faults on M4 at the coefficient store's pin edge after 30 rounds, which the ECO's incremental routing clears (run 037).
+
 Revision E at 1,250 MHz (release 1.8)
 -------------------------------------
 
@@ -501,3 +510,68 @@ Open items:
 
 - At 1,250 MHz the router's faults at the coefficient store's read data pins, which stand 24 nm from the macro's own supply straps, are cleared by routing the nets around them again (``flow/route_faults.tcl``), which treats the symptom; the stage stops if one is left (runs 042 and 043).
 - Revision E at 1,250 MHz draws 78.81 mW on a picture stream with both slots busy, 0.09 mW under the workload's goal of 78.9 mW (run 043, estimate). Its tree's hold margin of 5 ps, set on the first build, is 0.1 ps under the 99% of its own build, which the global routes' repair covers.
+
+Release 1.9
+-----------
+
+.. figure:: layout_revf.png
+   :width: 420
+
+   Revision F (``make picture REV=F``), with the row store halves and the SRAM clock buffers marked
+
+Revision F keeps revision C's outline of 246.564 x 165.78 um, its pins and its keep-out (``doc/revf.rst``). The twelve row store halves, 16.72 x 84 um each, stand in one row flush with the north edge. Each row store's low half (MY) and high half (R0) face one channel of 6.912 um, so the six channels each take the two pin edges of one store, and each half has its own clock gate at the top of its channel. The two pictures lie side by side in the band below, where revision E has them.
+
+Revision F is revision E at 1,125 MHz with ``sram_256x256`` holding bits 127 to 0 in one ``fakeram_256x128`` and bits 255 to 128 in another, each behind a clock gate of its own (``doc/revf.rst``). No other RTL changes. ``make signoff REV=F`` builds and signs it off (level ``celle_alf_revf``). Its figures come from run 048, the release run of 1.9 on commit 09087c1, whose final netlist and DEF equal the build of run 047. Revision E's figures are those of run 040, the release run of 1.7 on commit 2eed28b, and its hold buffers, clock pins and global routes were measured on the same final layout in run 038. The scan shift row is the exception. Since run 041 the shift constraints time every register behind the clock gates, so revision E's row gives its figure under them, from its whole sign-off in run 044. Figures marked as estimates rest on the SRAMs' typical views and the specification's macro powers.
+
+=============================================== =========================== =========================== ==============================
+Target                                          Revision F, run 048         Revision E, 1,125 MHz       Measured by
+=============================================== =========================== =========================== ==============================
+Sign-off                                        SIGNOFF PASS, 28 passed;    SIGNOFF PASS, 28 passed;    ``make signoff REV=F``;
+                                                release run 29 passed       release run 29 passed       ``signoff run --release``
+Power at the workload at most 75.0 mW           73.8 mW, 75.7 mW on a       71.8 mW, 73.7 mW on a       sign-off power;
+                                                stream (estimates)          stream (estimates)          ``make stream-power``
+Die area at most 41,577 um2, 3:2, keep-out of   40,875.4 um2, keep-out      40,875.4 um2, keep-out      sign-off size;
+36.504 x 36.72 um clear of cells and wires      clear                       clear                       ``checks/layout_targets.py``
+Pins, their order and shapes equal to           equal, 321 pins             the reference               ``make check-pins REV=F``
+revision E's
+Twelve halves in one north row, six channels    6.912 um, 0 failures        not applicable              ``checks/layout_targets.py``
+of at least 6.808 um                                                                                    ``--compact --halves``
+Setup at SS, TT, FF (func)                      +27.8, +124.9, +175.7 ps    +42.1, +166.4, +215.6 ps    sign-off slack
+Hold at SS, TT, FF (func)                       +21.8, +13.0, +8.4 ps       +26.4, +16.7, +9.8 ps       sign-off slack
+Scan shift at 100 MHz, setup at SS              +3,033.5 ps, hold as func   +3,519.8 ps, hold as func   sign-off slack
+                                                                            (run 044)
+Latency exactly 11 cycles, spread 0             11, RTL and netlist         11, RTL and netlist         goals; ``checks/gate_latency``
+At least 1.42 samples a cycle                   1.752                       1.752                       sign-off bench and goals
+Output transfers equal to revision C's          691,959 in 13 runs          691,959 in 13 runs          ``make compare-revc REV=F``
+SLVT at most 28% of cells                       16.8%                       7.8%                        ``checks/slvt_share.tcl``
+Static IR drop within 3% per rail               2.36% (estimate)            2.10% (estimate)            sign-off ir
+At most 24 loads on lane and fan-out registers  worst 23                    worst 23                    ``checks/fanout.tcl``
+Every scan chain shifts                         17 chains                   17 chains                   ``checks/scan_shift``
+DRC and LVS clean, signals on M1 to M7          yes, drc seeds 1 to 4 too   yes, drc seeds 1 to 4 too   sign-off drc, lvs, routing;
+                                                                                                        ``make drc-draws REV=F``
+Own equivalence proof decides                   EQUIVALENT                  EQUIVALENT                  ``make equivalence REV=F``
+Spare area at most 2% of the cell area          1.55%, 53 groups, reach     1.24%, 40 groups            ``checks/spares.py``
+                                                28.1 um
+Hold buffers on SRAM inputs at most 10          4                           3                           ``make hold-buffers REV=F``
+Hold buffers, all classes                       2,201                       1,731                       ``make hold-buffers REV=F``
+No clock pin over 60 ps at TT                   1, 63.7 ps (missed)         0                           ``make clock-slews REV=F``
+Register clock skew at most 31.5 ps             25.0 ps                     23.8 ps                     sign-off clocks
+Tightest global-route area at most revision     94%                         105%                        global route log
+E's 105%
+Placed cells                                    42,767                      42,223                      sign-off size
+Cell area                                       7,469.2 um2                 7,299.4 um2                 sign-off size
+Wire length                                     431,744 um                  383,871 um                  sign-off size
+=============================================== =========================== =========================== ==============================
+
+Closed at release 1.9:
+
+- revision F at 1,125 MHz, revision E with each row store built from two ``fakeram_256x128`` halves and fifteen macros in all, planned (``doc/revf.rst``), reviewed (``doc/design_review.rst``, F1 to F5) and built with revision E's function, pins, outline, keep-out and latency. It signs off with SIGNOFF PASS, draws 73.79 mW at the workload against revision E's 71.83 mW (estimates), keeps 4 hold buffers on SRAM inputs, and its tightest global-route area is 94% against revision E's 105% (run 048);
+- its floorplan of twelve halves in one north row and six channels of 6.912 um, with a clock gate for each half fixed at the top of its channel, held by ``checks/layout_targets.py --compact --halves``, and its pins held to revision E's stitched layout by ``make check-pins REV=F``, both in CI's landing checks of revision F;
+- CI with revision F's landing checks, which passed in 1,094 s on the release commit, within its aim of 20 minutes (run 048);
+- revision F's tests: the project's own model of the half, the macro clock checks bound to all twelve halves, and the output transfers equal to revision C's, 691,959 in 13 runs, on the RTL and the final netlists (``doc/verification.rst``, Revision F).
+
+Open items:
+
+- Revision F misses the target of no clock pin over 60 ps at TT: one leaf buffer's input, on a long net of the tree that reaches the spare flops in the channels, has 63.7 ps (60.9 ps on run 046's build). Four changes to the tree moved such edges to other pins without removing them (run 046).
+- Revision F's setup at SS is +27.8 ps against revision E's +42.1 ps and the plan's +42 ps, on the reset bound: placement put the reset synchronizer 228 um from the ``rst_n`` pin. Its power is 1.96 mW over revision E's and its wire 12% longer, because the narrow channels hold no registers and the row stores' logic shares the band with the lanes (run 047). On a stream with both slots busy it draws 75.72 mW, over the workload's goal of 75.0 mW, and 74.78 mW over one period of the stream (run 048, estimates).
+- Number 13 of revision F's draw of mutants survives. It holds the high half's write enable of picture 0's row store 1 at 1, which no test can reach, because every word that a band reads is written again in that band before any later read (``doc/verification.rst``, Revision F).

@@ -68,3 +68,5 @@ run,name,stage reached,timing from,wns_ps,tns_ps,hold_ps,overflow_tracks,drc,cel
 046,revf_first_signoff,routed; whole sign-off but record and routing,sign-off,46.6,0,7.6,0,3,7484.6
 047,revf_second_build,routed; whole sign-off but record,sign-off,27.8,0,8.4,0,0,7469.2
 048,release_1.9,thirteen configurations; whole sign-off and release run of revision F,sign-off,27.8,0,8.4,0,0,7469.2
+049,revg_first_signoff,routed; whole sign-off but record,sign-off,1.3,0,10.5,0,0,7708.8
+050,release_2.0,fourteen configurations; whole sign-off and release run of revision G,sign-off,1.3,0,10.5,0,0,7708.8

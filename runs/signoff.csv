@@ -220,3 +220,20 @@ celle_alf_revf,setup_slack_ns,0.02775
 celle_alf_revf,synth_cells,35976
 celle_alf_revf,timed_endpoints,48698
 celle_alf_revf,wire_length_um,431744
+celle_alf_revg,bench_cycles,35162
+celle_alf_revg,bench_latency_cycles,11
+celle_alf_revg,bench_samples_per_cycle,1.752
+celle_alf_revg,cell_area_um2,7708.83
+celle_alf_revg,core_area_um2,39112.7
+celle_alf_revg,die_area_um2,40875.4
+celle_alf_revg,excepted_endpoints,1294
+celle_alf_revg,exceptions,16
+celle_alf_revg,hold_slack_ns,0.01052
+celle_alf_revg,latency_spread_cycles,0
+celle_alf_revg,max_delays_ns,14.889
+celle_alf_revg,period_ns,0.889
+celle_alf_revg,power_mw,74.2335
+celle_alf_revg,setup_slack_ns,0.001329
+celle_alf_revg,synth_cells,37636
+celle_alf_revg,timed_endpoints,50238
+celle_alf_revg,wire_length_um,445731
