@@ -57,7 +57,7 @@ Select a run with ``+test=NAME`` and a seed with ``+seed=N`` (default 1). The co
      - Requests before any start, before their slot's start with the next parity, at a counter equal to the row, in the same cycle as a completion and one cycle before it, in both slot orders, and held high after the grant.
      - R5, S1
    * - core_reset
-     - ``rst_n`` alone in mid-picture on both slots, then transfers marked first and a START in the first cycle after it. The START is refused, CORE_RESET is set, no picture starts, and new pictures run from the registers and sets that the port kept.
+     - ``rst_n`` alone in mid-picture on both slots, then transfers marked first and a START in the first cycle after it. The START is refused, CORE_RESET is set, no picture starts, and new pictures run from the registers and sets that the port kept. CORE_RESET stays set through a write of ones to an unmapped address, whose data the pins hold until the next access, and through a STATUS write of ones to every bit but 10, and clears on a STATUS write with bit 10 set.
      - R6
    * - port_reset
      - ``prst_n`` alone in mid-picture, then a COEF write and a START in the first cycles after it. Both are refused, the geometry reads 0, the running picture finishes unchanged and the other slot is loaded and started.
@@ -69,6 +69,8 @@ Select a run with ``+test=NAME`` and a seed with ``+seed=N`` (default 1). The co
 The ctu run also checks that its own tests reach what they aim at. Moving any region bound of the tall pictures to 0 or to its largest value must change the expected results, and both tall pictures must take every scan slot at the same edge. Each refused burst must move the row read of slot 3 in the released pair onto the edge at which the loader's record read for the next component reaches the row store. That edge comes nine edges after the release, so the burst is six edges long. In the last band the burst works in luma only, because a chroma pair there has no result to refuse in the edges just after its release.
 
 The edges run may take up to 300,000 core edges before its watchdog stops it, and every other run 150,000.
+
+The two CORE_RESET steps of the core_reset run were seen to fail on bad inputs, in scratch copies of the RTL that are not kept, with the bench of the commit that added the steps. With line 317 of ``rtl/csr_port.sv`` clearing CORE_RESET whenever bit 10 of the port's write data pins is 1, whatever the access (``writing && is_status || wdata_pin[10]``), the run fails at the unmapped write, STATUS 0x204 against 0x604 under mask 0x707. It does so in the simulator on the tree's RTL and on the copies of ECO 1, ECO 2, revision D, revision E at 1,250 MHz, revision F and revision G, and in sign-off's bench check on the tree. With the test of the data bit left out (``writing && is_status``), the run fails at the STATUS write, 0x004 against 0x404. At the default seed the same fault on bit 8 fails the csr run, and on bit 9 the csr and core_reset runs.
 
 Mutants
 -------

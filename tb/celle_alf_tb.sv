@@ -1551,6 +1551,14 @@ module celle_alf_tb;
     core_wait(400);
     wait_core_ready();
     expect_status(32'h0000_0407, 32'h0000_0404, "the core reset");
+
+    // CORE_RESET clears only on a STATUS write with bit 10 set: a write of ones to an unmapped
+    // address, whose data the pins hold until the next access, and a STATUS write of ones to
+    // every bit but 10 leave it set
+    csr_write_word('h3ff, 32'hffff_ffff);
+    expect_status(32'h0000_0707, 32'h0000_0604, "a write of ones to an unmapped address");
+    csr_write_word(STATUS_ADDRESS, 32'hffff_fbff);
+    expect_status(32'h0000_0707, 32'h0000_0404, "a STATUS write of ones to every bit but 10");
     csr_write_word(STATUS_ADDRESS, 32'h0000_0700);
     expect_status(32'h0000_0707, 32'h0000_0004, "clearing the error bits");
     core_sync();
